@@ -1,0 +1,200 @@
+Calamine-PEX interface
+======================
+
+Calamine-PEX sits between the OFDM modulator on its west side and the RF
+drive synthesizer and modulation encoder on its east side, with its register
+file, clocks, resets and scan on the north side. This document gives what
+you see at the ports and registers, fully enough to verify the block from
+them. The arithmetic and the schedule behind them are in the specification.
+
+Ports
+-----
+
+Every data and control pin is registered at the boundary on the block side,
+except the clocks, the resets (which go into reset synchronizers) and the
+scan ports. Timing is for the functional mode, against the pin's own clock.
+
+==================  ===  =====  =====  ============  ==================================
+Port                Dir  Width  Edge   Clock         Timing and use
+==================  ===  =====  =====  ============  ==================================
+``comp_valid``      in   1      west   ``clk``       2.6 ns input delay
+``comp_sym_start``  in   1      west   ``clk``       2.6 ns input delay, first sample of
+                                                     a symbol
+``comp_i``          in   16     west   ``clk``       2.6 ns input delay, signed
+``comp_q``          in   16     west   ``clk``       2.6 ns input delay, signed
+``comp_ready``      out  1      west   ``clk``       2.6 ns output delay
+``polar_strobe``    in   1      east   ``clk``       3.1 ns input delay, one cycle high
+``polar_env``       out  16     east   ``clk``       3.1 ns output delay, unsigned
+``polar_phase``     out  16     east   ``clk``       3.1 ns output delay, 2π = 2^16
+``polar_valid``     out  1      east   ``clk``       3.1 ns output delay
+``clk``             in   1      north               155 MHz compute clock
+``rst_n``           in   1      north               compute reset, active low,
+                                                     asynchronous
+``apb_pclk``        in   1      north               50 MHz register clock,
+                                                     asynchronous to ``clk``
+``apb_presetn``     in   1      north               register reset, active low,
+                                                     asynchronous
+``apb_psel``        in   1      north  ``apb_pclk``  9 ns input delay
+``apb_penable``     in   1      north  ``apb_pclk``  9 ns input delay
+``apb_pwrite``      in   1      north  ``apb_pclk``  9 ns input delay
+``apb_paddr``       in   8      north  ``apb_pclk``  9 ns input delay, byte address
+``apb_pwdata``      in   32     north  ``apb_pclk``  9 ns input delay
+``apb_prdata``      out  32     north  ``apb_pclk``  9 ns output delay
+``apb_pready``      out  1      north  ``apb_pclk``  9 ns output delay
+``apb_pslverr``     out  1      north  ``apb_pclk``  9 ns output delay
+``scan_en``         in   1      north               shift mode only
+``test_mode``       in   1      north               1 in every test mode, 0 in use
+``scan_in``         in   16     north               chain inputs, shift mode only
+``scan_out``        out  16     north               chain outputs, shift mode only
+==================  ===  =====  =====  ============  ==================================
+
+In functional use ``scan_en`` and ``test_mode`` are held at 0.
+
+West composite port
+-------------------
+
+A sample transfers at a rising edge of ``clk`` at which ``comp_valid`` and
+``comp_ready`` are both high. ``comp_ready`` is a register, so it can fall
+one cycle after the buffer's last free position is taken; the block then
+keeps the one sample that transfers in that cycle in a holding register, and
+you may hold ``comp_valid`` high throughout. ``comp_sym_start`` is high with
+the first sample of each 270-sample symbol and low with the others.
+
+``comp_ready`` is low while ``rst_n`` is asserted and until the compute side
+has finished its first configuration round after reset (under 0.2 us), while
+CTRL.ENABLE is clear, and while both symbol buffers and the holding register
+are full. After ENABLE is set, samples before the first one with
+``comp_sym_start`` are accepted and discarded.
+
+At the sample rate (one sample every 3,332 or 3,333 cycles) ``comp_ready``
+never falls within a stream. A source that sends faster fills both buffers
+and is then held off until a buffer has been read out, once every 8,640
+slots.
+
+East polar port
+---------------
+
+The east neighbor strobes ``polar_strobe`` high for one cycle, at intervals
+of 100 cycles or more (104 or 105 in normal use). Let E(m) be the rising
+edge of ``clk`` that samples strobe m high at the pin. The port registers
+load at E(m) + 1 and hold polar sample m until E(m+1) + 1, so you sample
+polar sample m at any edge after E(m) + 1 up to and including E(m+1) + 1; a
+neighbor that samples at the edge on which it raises strobe m + 1 gets polar
+sample m.
+
+``polar_valid`` is high for a sample of the stream. When it is low
+``polar_env`` carries FLOOR scaled by CARRIER (rounded and saturated as in
+the specification) and ``polar_phase`` is 0. A strobe that arrives fewer than
+100 cycles after the one before is an error: the sample it carries has
+``polar_valid`` low, STATUS.STROBE is set, and the stream restarts.
+
+Polar sample 0 is carried by the first strobe at the pin in the same cycle
+as, or after, the cycle in which composite sample 0 is transferred at the
+west pins. Composite sample n is centred in polar sample 32n + L, with
+L = 9,359 at five stages. The first sample with ``polar_valid`` high after a
+start or restart is polar sample 8,647.
+
+APB port
+--------
+
+The port is an AMBA APB slave with wait states. Its inputs are registered
+at the boundary and its outputs come from registers, so every transfer takes
+its setup cycle and three access cycles: ``apb_pready`` is high for one
+cycle, in the third cycle of the access phase, together with
+``apb_prdata`` and ``apb_pslverr``. A write takes effect at that edge.
+``apb_pready`` is low while ``apb_presetn`` is asserted and for two cycles
+of ``apb_pclk`` after it is released. A transfer that starts in the first
+cycle after the release waits for ``apb_pready`` and completes normally.
+
+Register map
+~~~~~~~~~~~~
+
+=======  ================  ======  ==========  =======================================
+Offset   Register          Access  Reset       Fields
+=======  ================  ======  ==========  =======================================
+0x00     ``CTRL``          RW      0x00000000  [0] ENABLE
+0x04     ``LEVELS``        RW      0x80000200  [15:0] FLOOR, [31:16] CARRIER
+0x08     ``STATUS``        RW1C    0x00000000  [0] UNDERRUN, [1] SYNC, [2] STROBE
+0x10     ``CLIP_INTERP``   RO/WC   0x00000000  [7:0] count
+0x14     ``CLIP_STAGE1``   RO/WC   0x00000000  [7:0] count
+0x18     ``CLIP_STAGE2``   RO/WC   0x00000000  [7:0] count
+0x1C     ``CLIP_STAGE3``   RO/WC   0x00000000  [7:0] count
+0x20     ``CLIP_STAGE4``   RO/WC   0x00000000  [7:0] count
+0x24     ``CLIP_STAGE5``   RO/WC   0x00000000  [7:0] count
+0x28     ``CLIP_OUTPUT``   RO/WC   0x00000000  [7:0] count
+=======  ================  ======  ==========  =======================================
+
+Unused bits read 0 and ignore writes. Any other offset, and an offset that is
+not a multiple of 4, answers with ``apb_pslverr`` high, reads 0 and ignores
+the write. With fewer than five stages, the counters of the missing stages
+read 0.
+
+FLOOR and CARRIER share one register, so that one write changes both and
+every copy of them inside the block holds a pair that was written together.
+FLOOR is in envelope units; CARRIER is unsigned with 0x8000 = 1.0.
+
+Each clip counter counts the slots in which its unit saturated a valid
+sample, and stops at 255. A write of any value clears it. STATUS bits are
+sticky and clear when written with 1.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+==================================================  ============================================
+Case                                                Outcome
+==================================================  ============================================
+LEVELS written during a configuration round         the round carries the value before the
+                                                    write if its copy is taken in or before the
+                                                    write's cycle; the next round carries the
+                                                    new value. The pair reaches the datapath at
+                                                    one of two successive slot starts.
+Clip event in the cycle of a counter clear          the counter reads 1 afterwards: the clear
+                                                    acts first and the event is counted
+Clip event at a counter of 255                      the counter stays at 255
+STATUS event in the cycle of a write-one-to-clear   the bit stays set
+Strobe during a restart                             slots keep running and the strobe check
+                                                    stays active; an early strobe restarts the
+                                                    stream again
+ENABLE cleared mid-symbol                           the stream is flushed, the partial symbol is
+                                                    discarded, and ``comp_ready`` falls within
+                                                    8 cycles of ``clk`` after the synchronized
+                                                    ENABLE falls; a sample transferred before
+                                                    it falls is discarded
+ENABLE set again                                    the writer waits for the next sample with
+                                                    ``comp_sym_start``, which is sample 0
+Error while already restarting                      the STATUS bit is set; the restart goes on
+==================================================  ============================================
+
+Resets
+------
+
+==================================  ===================================================
+Reset                               Effect
+==================================  ===================================================
+``rst_n`` alone                     Clears the compute domain: stream, buffers,
+                                    schedule, port registers (``polar_valid`` low,
+                                    ``comp_ready`` low). Every APB register and counter
+                                    keeps its value, and a reset never changes what APB
+                                    reads. After release the compute side finishes one
+                                    configuration round, so it uses the current LEVELS,
+                                    and then follows ENABLE and restarts the stream.
+``apb_presetn`` alone               Returns every register and counter to its reset
+                                    value. ENABLE is then clear, which stops the stream
+                                    as a clear of ENABLE does. The default LEVELS cross
+                                    in the next round. An event whose request is
+                                    already raised when the reset ends is counted after
+                                    it.
+Both                                Both of the above.
+==================================  ===================================================
+
+No port accepts a transfer while the logic behind it is in reset:
+``comp_ready`` and ``apb_pready`` are low then.
+
+Test pins
+---------
+
+In the shift mode both clocks run at 20 ns, ``scan_en`` and ``test_mode``
+are 1, and ``scan_in[i]`` shifts into chain i, whose last register drives
+``scan_out[i]``. Chain 15 holds the ``apb_pclk`` registers and chains 0 to
+14 the ``clk`` registers. In ``test_mode`` the reset synchronizers are
+bypassed, so ``rst_n`` and ``apb_presetn`` act directly.

@@ -1,0 +1,470 @@
+Calamine-PEX specification
+==========================
+
+Calamine-PEX is the polar exciter of a solid-state AM IBOC transmitter. It
+takes the NRSC-5 hybrid composite (analog AM plus digital sidebands) as 16-bit
+I and Q samples at 46.51 kS/s from the OFDM modulator on its west edge,
+buffers one OFDM symbol at a time, interpolates by 32 to the polar rate of
+1.488 MS/s, and passes the result through five iteration stages. Each stage
+floors and low-pass filters the envelope, and renormalizes and low-pass
+filters the phase. The east neighbor (RF drive synthesizer and modulation
+encoder) takes one 16-bit envelope and one 16-bit phase on each of its
+strobes. The block is one flat level on IHP SG13G2, clocked at 155 MHz, with
+twelve SRAMs.
+
+The ports, the register map and the protocols are in the interface
+document (``interface.rst``). This document gives the function, the
+arithmetic, the slot schedule, the latency, and the physical plan. The
+Python reference model in ``model/`` is the bit-exact form of the
+arithmetic below; where this text and the model disagree, the model is
+wrong and is corrected.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   west                                                              east
+   comp_* -> pex_input -> pex_interp -> u_stage_1 ... u_stage_5 -> pex_output -> polar_*
+               (2 SRAM)                   (2 SRAM each)
+                              pex_sched -> schedule bus, eastward, one register per stage
+                              pex_sched <- strobe, westward, one register per stage
+   apb_*  -> pex_apb_regs <-> pex_config_cdc <-> pex_sched (FLOOR, CARRIER, ENABLE, events)
+
+=================  ====================  ==============================================
+Unit               Module                Contents
+=================  ====================  ==============================================
+Input buffer       ``pex_input``         west port registers, symbol writer, two
+                                         ``RM_IHPSG13_1P_256x64_c2_bm_bist`` in
+                                         ping-pong, reader
+Interpolator       ``pex_interp``        five half-band x2 filters in cascade, delay
+                                         lines in flip-flops, one pre-add MAC each for
+                                         I and Q shared by the cascade
+Schedule           ``pex_sched``         strobe retiming and check, slot sequencer,
+                                         tap index, coefficient ROM, stream control,
+                                         start of the schedule bus
+Iteration stage    ``pex_stage`` (x5)    vectoring CORDIC, envelope floor, rotation
+                                         CORDIC, two ``RM_IHPSG13_1P_256x48_c2_bm_bist``,
+                                         three 17x18 pre-add MACs
+Output             ``pex_output``        vectoring CORDIC (phase), final floor,
+                                         carrier scaling, east port registers, east
+                                         strobe register and check
+Registers          ``pex_apb_regs``      APB slave, CTRL, LEVELS, STATUS, clip counters
+Crossings          ``pex_config_cdc``    ENABLE synchronizer, configuration round,
+                                         event channels
+Wrappers           ``pex_sram_256x48``,  every macro, clock gate and synchronizer is
+                   ``pex_sram_256x64``,  instantiated through these
+                   ``pex_clock_gate``,
+                   ``pex_sync``,
+                   ``pex_reset_sync``
+=================  ====================  ==============================================
+
+The top module ``calamine_pex`` has the parameter ``N_STAGES`` (3 to 5,
+default 5). The stage instances are ``u_stage_1`` to ``u_stage_5``.
+
+Number formats
+--------------
+
+=====================  ==========================  =====================================
+Quantity               Format                      Notes
+=====================  ==========================  =====================================
+Composite I, Q         signed 16 bit (Q1.15)
+Phasor I, Q            signed 16 bit (Q1.15)
+Envelope               unsigned 16 bit             same units as FLOOR
+Phase (port)           unsigned 16 bit             2π = 2^16, modular
+Angle (internal)       unsigned 20 bit             2π = 2^20, modular
+CORDIC x, y            signed 22 bit               4 guard bits below the sample LSB
+Filter coefficients    signed 18 bit               1.0 = 2^17
+Pre-add sum            17 bit                      unsigned for the envelope, signed
+                                                   for I and Q
+Product                signed 35 bit
+Accumulator            signed 42 bit               96 terms
+FLOOR                  unsigned 16 bit             envelope units
+CARRIER                unsigned 16 bit             1.0 = 2^15 (0x8000)
+=====================  ==========================  =====================================
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every narrowing of a value ``v`` by ``s`` bits rounds to nearest with ties
+away from zero::
+
+   rnd(v, s) = (v + 2^(s-1)) >> s          for v >= 0
+   rnd(v, s) = -((-v + 2^(s-1)) >> s)      for v < 0
+
+The result then saturates to the target range: ``sat_s16`` to
+[-32768, 32767], ``sat_u16`` to [0, 65535]. A narrowing that saturates is a
+clip. Angles are the exception: they round as unsigned values and wrap,
+``(z + 8) >> 4`` modulo 2^16 for the port phase, and never clip. Inside the
+CORDIC iterations, ``>>>`` is an arithmetic shift (rounding toward minus
+infinity), as usual for a CORDIC; that is part of the algorithm, not a
+narrowing.
+
+CORDIC
+~~~~~~
+
+The angle table has sixteen entries, ``A[i] = round(atan(2^-i) * 2^20 /
+2π)``:
+
+===  ======  ===  =====  ===  ====  ===  ===
+i    A[i]    i    A[i]   i    A[i]  i    A[i]
+===  ======  ===  =====  ===  ====  ===  ===
+0    131072  4    10417  8    652   12   41
+1    77376   5    5213   9    326   13   20
+2    40884   6    2607   10   163   14   10
+3    20753   7    1304   11   81    15   5
+===  ======  ===  =====  ===  ====  ===  ===
+
+The CORDIC gain of sixteen micro-rotations is K = 1.6467602578654548.
+
+**Vectoring** takes (I, Q), signed 16 bit, and gives a magnitude and a
+20-bit angle:
+
+1. ``x = I << 4``, ``y = Q << 4``. If ``x < 0``: ``x = -x``, ``y = -y``,
+   ``z = 2^19``; else ``z = 0``.
+2. For i = 0 to 15: if ``y >= 0``: ``x' = x + (y >>> i)``,
+   ``y' = y - (x >>> i)``, ``z' = z + A[i]``; else ``x' = x - (y >>> i)``,
+   ``y' = y + (x >>> i)``, ``z' = z - A[i]``. Both updates use the old x and y.
+   z is kept modulo 2^20.
+3. Magnitude ``m = sat_u16(rnd(x, 4))`` (K times the true magnitude); the
+   angle is z.
+
+For I = Q = 0 every step takes the first branch, so z ends at the sum of the
+table, 290,924. The model and the RTL agree on this, and it matters only in
+the zero-input pre-roll described under *Stream start*.
+
+**Rotation** takes a 20-bit angle z and gives a phasor of magnitude
+K x 16384:
+
+1. Let ``w`` be z read as signed 20 bit. If ``w > 2^18``: ``x = -R``,
+   ``w = w - 2^19``. If ``w < -2^18``: ``x = -R``, ``w = w + 2^19``.
+   Otherwise ``x = R``. Here ``R = 16384 << 4 = 262144``, and ``y = 0``.
+2. For i = 0 to 15: if ``w >= 0``: ``x' = x - (y >>> i)``,
+   ``y' = y + (x >>> i)``, ``w' = w - A[i]``; else ``x' = x + (y >>> i)``,
+   ``y' = y - (x >>> i)``, ``w' = w + A[i]``. w needs 21 bits signed.
+3. ``u_i = sat_s16(rnd(x, 4))``, ``u_q = sat_s16(rnd(y, 4))``.
+
+Neither CORDIC can overflow 22 bits: the largest vectoring x is
+32768 x √2 x 16 x K = 1.22 x 10^6, below 2^21.
+
+Filters
+~~~~~~~
+
+All coefficients come from ``model/filters.py``, which designs them, rounds
+them to 18 bits, adjusts the centre terms so that each DC gain is exact,
+prints the measured responses, and writes the generated tables
+``model/coefficients.json`` and ``rtl/pex_coeff_pkg.sv``. The responses
+below are the ones it prints.
+
+**Interpolator.** Level l (1 to 5) is a half-band x2 interpolator with
+N_l = 23, 11, 7, 7, 7 taps, so P_l = (N_l + 1) / 4 = 6, 3, 2, 2, 2 tap pairs.
+With input x_{l-1} (x_0 is the composite stream) and output x_l::
+
+   x_l[2m]   = sat_s16(rnd(sum_{j=0}^{P-1} g_l[j] * (x_{l-1}[m-j] + x_{l-1}[m-2P+1+j]), 17))
+   x_l[2m+1] = x_{l-1}[m-P+1]                               for l = 1 to 4
+   x_5[2m+1] = sat_s16(rnd(c_5 * x_4[m-1], 17))
+
+Samples before the stream (negative indices) are zero. The even-phase
+coefficients g_l include the interpolation gain of 2, and the sum of each
+phase is exactly 1.0 (2 x sum g_l = 2^17). Level 5 also absorbs the
+vectoring gain: its coefficients are scaled by 1/K, ``c_5 = 79594`` and
+2 x sum g_5 = c_5. Stage 1's vectoring magnitude, and therefore FLOOR, is
+then in the units of the composite's own magnitude. The group delay of the
+cascade is 11 x 16 + 5 x 8 + 3 x 4 + 3 x 2 + 3 = 237 polar samples.
+
+**Stage filters.** Both are 191-tap symmetric low-pass filters h[0..190] with
+h[190-k] = h[k]. Only h[0..95] is stored, as the 96-word coefficient ROM of
+``pex_sched`` (envelope set ``he`` and phasor set ``hp``, 36 bits a word).
+For delay-line contents x[n] (newest) to x[n-190]::
+
+   acc = h[95] * x[n-95] + sum_{k=0}^{94} h[k] * (x[n-k] + x[n-190+k])
+
+The envelope set has a DC gain of exactly 1.0 (2 x sum he[0..94] + he[95] =
+2^17). The phasor set absorbs the rotation gain: its DC gain is
+``G_p = round(2^17 x 1.5 / K) = 119391``, so a filtered unit phasor has a
+magnitude of about 24,576 (0.75), which leaves headroom for the filter's
+overshoot.
+
+Iteration stage
+~~~~~~~~~~~~~~~
+
+Stage k (1 to 5) takes one sample a slot: a valid bit, an envelope ``e_in``
+(unsigned) and a phasor ``(i_in, q_in)``. For each sample it computes:
+
+1. Vectoring CORDIC of (i_in, q_in): magnitude m and angle z.
+2. Raw envelope: ``m`` for stage 1, ``e_in`` for stages 2 to 5 (whose
+   magnitude is not used).
+3. Floored envelope ``e = max(raw, FLOOR)``.
+4. Rotation CORDIC of z: unit phasor ``(u_i, u_q)``.
+5. The delay lines take ``e``, ``u_i`` and ``u_q`` as their newest entry x[n].
+6. ``e_out = sat_u16(rnd(acc_e, 17))``, ``i_out = sat_s16(rnd(acc_i, 17))``,
+   ``q_out = sat_s16(rnd(acc_q, 17))``. The envelope's pre-add sum is
+   unsigned (0 to 131,070) and its multiplier takes it zero-extended; the I
+   and Q sums are signed.
+7. The output carries the input's valid bit.
+
+A stage clips in a slot when its sample is valid and the magnitude (stage 1
+only), e_out, i_out or q_out saturates. It then sends one clip event.
+
+Output unit
+~~~~~~~~~~~
+
+The output unit takes stage 5's sample and computes:
+
+1. Phase ``((z + 8) >> 4) mod 2^16`` from the vectoring CORDIC of
+   (i_out, q_out) of stage 5.
+2. ``e = max(e_out, FLOOR)``.
+3. ``polar_env = sat_u16(rnd(e * CARRIER, 15))``. Saturation is an output
+   clip.
+
+For an invalid sample the output is ``polar_env = sat_u16(rnd(FLOOR *
+CARRIER, 15))``, ``polar_phase = 0`` and ``polar_valid = 0``, and no clip
+is counted.
+
+Clip events
+~~~~~~~~~~~
+
+Each of the seven units (interpolator, stages 1 to 5, output) sends at most
+one clip event a slot, and only for a valid sample. The interpolator clips in
+slot j (its output index, see below) when j >= 0 and any value that it
+narrows in that slot saturates; only even-phase outputs can saturate. Because
+only valid samples count, old delay-line contents left in the stage SRAMs by
+a reset or a restart never add clip counts: by the time the first valid
+sample reaches a stage, its delay lines hold only samples written since the
+restart.
+
+Slot schedule
+-------------
+
+A slot is the work for one polar sample. Slot m starts with polar strobe m.
+The east neighbor strobes every 104 or 105 cycles at 155 MHz; the block
+works with any interval of 100 cycles or more. ``polar_strobe`` is
+registered at the east edge, carried west through one register in each stage
+column, and starts a slot in ``pex_sched``. From there the schedule bus runs
+east through two registers in each stage, a local copy that drives only that
+stage's datapath and a forward copy that drives only the next stage's
+copies. Stage k therefore runs k cycles behind ``pex_sched``, and the output
+unit N_STAGES + 1 cycles behind. No schedule register drives loads in more
+than one stage; ``scripts/check_fanout.py`` checks this on the final netlist.
+
+Schedule bus
+~~~~~~~~~~~~
+
+===============  =====  ===============================================================
+Field            Bits   Meaning, at the unit's own slot cycle c
+===============  =====  ===============================================================
+``slot_start``   1      1 when c = 0
+``slot_cycle``   7      c, counting from 0 and holding at 127
+``flush``        1      1 for one cycle to restart the stream: every valid bit clears
+``tap``          7      tap index whose SRAM read is issued in this cycle, 127 for none
+``coef``         36     {he[k], hp[k]} of the tap read two cycles earlier
+``floor``        16     FLOOR for this slot
+``carrier``      16     CARRIER for this slot
+===============  =====  ===============================================================
+
+``floor`` and ``carrier`` change only when ``slot_start`` is 1, so a new
+pair takes effect in every unit at the start of the same slot.
+
+Stage slot, cycle by cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Half A of a stage's delay line holds x[n-1] to x[n-95], half B holds
+x[n-96] to x[n-190]. Each stage keeps its own 8-bit write pointer p, which
+steps once a slot. A[p] receives x[n] and B[p] receives x[n-95], so in the
+slot of sample n, x[n-j] lies at A[p-j] (j = 1 to 95) and x[n-190+k] at
+B[p-95+k] (k = 0 to 94), all modulo 256. A word holds the envelope in bits
+15:0, I in 31:16 and Q in 47:32.
+
+==========  ==============================================================
+Cycle c     Work (stage's own cycle)
+==========  ==============================================================
+2           read A[p-95], the centre x[n-95] (tap 95); it is also kept
+            for the write to B
+3 to 96     read A[p-k] and B[p-95+k] for k = 1 to 94
+97          read B[p-95] for k = 0; x[n] comes from the bypass register
+98          write x[n] to A[p] and x[n-95] to B[p]; p steps
+12          take the predecessor's sample
+12 to 60    vectoring, floor, rotation; x[n] ready in the bypass register
+4 to 103    pre-add, multiply, accumulate, two cycles behind each read
+104 to 106  round, saturate, update the output registers
+==========  ==============================================================
+
+Every SRAM read goes straight into a flip-flop next to the macro's pins.
+The multiply-accumulate is split into pre-add, partial products to carry-save
+form, and final add with accumulation, each under 4.5 ns at the slow corner.
+With a slot of 100 cycles the last cycles fall into the next slot's cycles 0
+to 6, before that slot's first read result arrives and before the successor
+takes the sample at its own cycle 12 (the predecessor's cycle 13).
+
+Unit handoff
+~~~~~~~~~~~~
+
+Every handoff is bound to a slot count, never to "the first slot after the
+data is ready", so the latency is the same for every strobe interval of 100
+cycles or more. With j the interpolator output index:
+
+=======================  ==========================  ==============================
+Unit                     Works on sample j in slot   Takes its input at
+=======================  ==========================  ==============================
+Reader                   8640 + 32n (composite n)    slot start
+Interpolator             8640 + j                    its slot cycle 12
+Stage k                  8640 + j + k                its slot cycle 12
+Output unit              8640 + j + N_STAGES + 1     its slot cycle 12
+East port registers      loaded by strobe 8640 + j + N_STAGES + 2
+=======================  ==========================  ==============================
+
+A stage therefore passes a sample on about one slot (100 to 110 cycles)
+after receiving it, within the limit of 200 cycles.
+
+Stream start, latency and errors
+--------------------------------
+
+Stream start
+~~~~~~~~~~~~
+
+After reset, and once the compute side has finished one configuration round
+(see *Clocks, resets and crossings*), ``comp_ready`` rises while CTRL.ENABLE
+is set. The first sample transferred with ``comp_sym_start`` is composite
+sample 0; samples transferred before it are discarded. Polar sample indices
+count strobes at the ports: polar sample 0 is carried by the first strobe at
+the ``polar_strobe`` pin in the same cycle as, or after, the cycle in which
+composite sample 0 is transferred at the west pins. Slot 0 is the slot that
+this strobe starts.
+
+The strobe reaches ``pex_sched`` several registers after its pin, while a
+west transfer reaches the writer one register after its pin. The writer
+therefore delays its sample-0 mark by the difference before tagging it with a
+slot, so that sample 0 is tagged with slot 0 wherever it falls relative to
+the strobe.
+
+The reader starts symbol s in slot 8640 (s + 1) and gives the interpolator
+composite sample n in slot 8640 + 32n. Before slot 8640 the interpolator
+receives zeros. This zero pre-roll is at least 8,640 slots long, so every
+delay line holds only samples derived from it by the time sample 0 arrives:
+the interpolator's are zero, and each stage's hold FLOOR and the constant
+phasor of the zero vector.
+
+Port sample timing
+~~~~~~~~~~~~~~~~~~
+
+Let edge E(m) be the clock edge that samples strobe m high at the
+``polar_strobe`` pin. The east port registers load at the next edge,
+E(m) + 1, and hold polar sample m until E(m+1) + 1. The neighbor samples
+polar sample m at any edge after E(m) + 1 up to and including E(m+1) + 1,
+for example at the edge on which it raises strobe m + 1. Polar sample m is
+the output unit's result of slot m - 1.
+
+Latency
+~~~~~~~
+
+Composite sample n leaves as polar sample 32n + L. With five stages:
+
+=============================================  ==============
+Part                                           Polar samples
+=============================================  ==============
+Symbol buffer (reader start)                   8,640
+Slots through interpolator, stages, output     7
+Interpolator group delay                       237
+Stage group delay, 5 x 95                      475
+**L**                                          **9,359**
+Limit                                          9,500
+=============================================  ==============
+
+The interpolator output j = 32n + 237 is the centre of composite sample n,
+and stage filters add 95 each. The first valid polar sample is polar sample
+8,647, which carries j = 0. With N_STAGES stages, L = 8,640 + N_STAGES + 2 +
+237 + 95 x N_STAGES.
+
+Input buffer
+~~~~~~~~~~~~
+
+A symbol is 270 samples, stored two to a 64-bit word (the even sample in bits
+31:0 with I in 15:0, the odd one in 63:32) in 135 words of one SRAM. The
+writer fills one SRAM while the reader reads the other. ``comp_ready`` is a
+register. It stays high until all 270 positions of the write-side SRAM are
+taken. A transfer that arrives in the cycle after the last position is taken
+goes into a one-sample holding register and becomes the next symbol's first
+sample. ``comp_ready`` then stays low until the other SRAM has been read out
+and the holding register has been written into it. ``comp_ready`` is low
+during reset, while disabled, while the first configuration round is
+pending, and while the holding register is full.
+
+Errors and restart
+~~~~~~~~~~~~~~~~~~
+
+============================  =====================================================
+Error                         Condition
+============================  =====================================================
+Underrun (STATUS.UNDERRUN)    the reader's start slot for symbol s comes before
+                              all 270 samples of symbol s are written
+Sync (STATUS.SYNC)            a sample with ``comp_sym_start`` at a position other
+                              than 0 of a symbol, or a sample at position 0 of
+                              symbol s >= 1 without it
+Strobe (STATUS.STROBE)        a strobe fewer than 100 cycles after the previous one
+============================  =====================================================
+
+Each error sets its STATUS bit, flushes the pipeline (every valid bit clears,
+the interpolator's delay lines clear to zero, the writer and reader return to
+their start) and restarts the stream: the writer discards samples up to the
+next sample that carries ``comp_sym_start``, which becomes the new sample 0,
+and L holds again. The sample that raised a sync error is discarded. While
+the stream restarts ``polar_valid`` is low and the outputs carry the invalid
+value above. Clearing CTRL.ENABLE flushes the pipeline in the same way and
+holds ``comp_ready`` low. Strobe errors are checked whether or not the stream
+is enabled.
+
+The strobe check is made twice: in ``pex_sched``, which raises the error and
+the flush, and at the east strobe register, which loads ``polar_valid`` low at
+once for an early strobe, so that a stale sample is never sent as valid.
+
+Clocks, resets and crossings
+----------------------------
+
+==============  ========  ==============================================
+Clock           Period    Use
+==============  ========  ==============================================
+``clk``         6.45 ns   everything but the register file
+``apb_pclk``    20 ns     ``pex_apb_regs``, APB half of ``pex_config_cdc``
+==============  ========  ==============================================
+
+The two clocks are asynchronous. Each domain has its own reset, asserted
+asynchronously and released synchronously by ``pex_reset_sync``; in
+``test_mode`` the synchronizer is bypassed and the reset comes straight from
+its pin.
+
+The compute side starts every configuration round. After its own reset and
+after each completed round it raises a request, and the APB side copies LEVELS (FLOOR and CARRIER) into a
+hold register and acknowledges. The compute side captures the hold register, drops the request,
+and waits for the acknowledge to fall. A round takes under 0.2 us and a slot
+0.67 us. ``pex_sched`` applies a captured pair at the next slot start, so a
+write reaches the datapath at one of two slot starts, depending on the phase
+of the two clocks. ENABLE crosses as a level through ``pex_sync``; the
+compute side accepts it only after its first round.
+
+Clip and STATUS events cross from the compute side as four-phase requests,
+one channel a source, at most one event a slot a source, and are counted or
+latched in the APB domain. No multi-bit value crosses except the hold
+register, which is stable while the request is high. Every handshake is
+four-phase, so a reset on either side leaves both sides at rest. Crossing
+paths are bounded by ``set_max_delay`` of 6.45 ns with ``set_false_path
+-hold``.
+
+A reset of ``rst_n`` alone clears the compute domain and keeps every APB
+register and counter. A reset of ``apb_presetn`` alone returns the registers
+and counters to their defaults (ENABLE low), which stops the stream, and the
+defaults cross in the next round.
+
+Test
+~~~~
+
+Full scan uses sixteen chains: fifteen for ``clk`` registers and one for
+``apb_pclk`` registers, so no chain crosses a domain, and no chain ends on a
+synchronizer's first stage. The scan ports are declared in the RTL with
+``scan_out`` driven low, and the chains are stitched after placement. Clock
+gates (``sg13g2_slgcp_1`` through ``pex_clock_gate``) gate the CORDIC
+iteration registers, the interpolator delay lines and idle units, with their
+test enable on ``scan_en``. SRAM BIST inputs are tied inactive and
+``A_DLY`` is tied high.
+
+The block is one flat level, so flat timing across a hierarchy does not
+apply to it.

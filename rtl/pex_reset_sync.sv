@@ -1,0 +1,27 @@
+// Reset synchronizer
+
+module pex_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_n_sync
+);
+
+  logic stage_1;
+  logic stage_2;
+
+  // assert at once, release after two edges
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_1 <= 1'b0;
+      stage_2 <= 1'b0;
+    end else begin
+      stage_1 <= 1'b1;
+      stage_2 <= stage_1;
+    end
+  end
+
+  // Bypass the synchronizer in test mode so that scan controls the reset from its pin.
+  assign rst_n_sync = test_mode ? rst_n : stage_2;
+
+endmodule
