@@ -27,12 +27,12 @@ Port                Dir  Width  Edge   Clock         Timing and use
 ``polar_env``       out  16     east   ``clk``       3.1 ns output delay, unsigned
 ``polar_phase``     out  16     east   ``clk``       3.1 ns output delay, 2π = 2^16
 ``polar_valid``     out  1      east   ``clk``       3.1 ns output delay
-``clk``             in   1      north               155 MHz compute clock
-``rst_n``           in   1      north               compute reset, active low,
+``clk``             in   1      north  none          155 MHz compute clock
+``rst_n``           in   1      north  none          compute reset, active low,
                                                      asynchronous
-``apb_pclk``        in   1      north               50 MHz register clock,
+``apb_pclk``        in   1      north  none          50 MHz register clock,
                                                      asynchronous to ``clk``
-``apb_presetn``     in   1      north               register reset, active low,
+``apb_presetn``     in   1      north  none          register reset, active low,
                                                      asynchronous
 ``apb_psel``        in   1      north  ``apb_pclk``  9 ns input delay
 ``apb_penable``     in   1      north  ``apb_pclk``  9 ns input delay
@@ -42,10 +42,10 @@ Port                Dir  Width  Edge   Clock         Timing and use
 ``apb_prdata``      out  32     north  ``apb_pclk``  9 ns output delay
 ``apb_pready``      out  1      north  ``apb_pclk``  9 ns output delay
 ``apb_pslverr``     out  1      north  ``apb_pclk``  9 ns output delay
-``scan_en``         in   1      north               shift mode only
-``test_mode``       in   1      north               1 in every test mode, 0 in use
-``scan_in``         in   16     north               chain inputs, shift mode only
-``scan_out``        out  16     north               chain outputs, shift mode only
+``scan_en``         in   1      north  none          shift mode only
+``test_mode``       in   1      north  none          1 in every test mode, 0 in use
+``scan_in``         in   16     north  none          chain inputs, shift mode only
+``scan_out``        out  16     north  none          chain outputs, shift mode only
 ==================  ===  =====  =====  ============  ==================================
 
 In functional use ``scan_en`` and ``test_mode`` are held at 0.
@@ -144,24 +144,24 @@ Where requests meet
 Case                                                Outcome
 ==================================================  ============================================
 LEVELS written during a configuration round         the round carries the value before the
-                                                    write if its copy is taken in or before the
-                                                    write's cycle; the next round carries the
-                                                    new value. The pair reaches the datapath at
-                                                    one of two successive slot starts.
+                                                     write if its copy is taken in or before the
+                                                     write's cycle; the next round carries the
+                                                     new value. The pair reaches the datapath at
+                                                     one of two successive slot starts.
 Clip event in the cycle of a counter clear          the counter reads 1 afterwards: the clear
-                                                    acts first and the event is counted
+                                                     acts first and the event is counted
 Clip event at a counter of 255                      the counter stays at 255
 STATUS event in the cycle of a write-one-to-clear   the bit stays set
 Strobe during a restart                             slots keep running and the strobe check
-                                                    stays active; an early strobe restarts the
-                                                    stream again
+                                                     stays active; an early strobe restarts the
+                                                     stream again
 ENABLE cleared mid-symbol                           the stream is flushed, the partial symbol is
-                                                    discarded, and ``comp_ready`` falls within
-                                                    8 cycles of ``clk`` after the synchronized
-                                                    ENABLE falls; a sample transferred before
-                                                    it falls is discarded
+                                                     discarded, and ``comp_ready`` falls within
+                                                     8 cycles of ``clk`` after the synchronized
+                                                     ENABLE falls; a sample transferred before
+                                                     it falls is discarded
 ENABLE set again                                    the writer waits for the next sample with
-                                                    ``comp_sym_start``, which is sample 0
+                                                     ``comp_sym_start``, which is sample 0
 Error while already restarting                      the STATUS bit is set; the restart goes on
 ==================================================  ============================================
 

@@ -151,10 +151,11 @@ Filters
 ~~~~~~~
 
 All coefficients come from ``model/filters.py``, which designs them, rounds
-them to 18 bits, adjusts the centre terms so that each DC gain is exact,
-prints the measured responses, and writes the generated tables
-``model/coefficients.json`` and ``rtl/pex_coeff_pkg.sv``. The responses
-below are the ones it prints.
+them to 18 bits, adjusts one term of each filter so that its DC gain is
+exact, prints the measured responses, and writes the generated tables
+``model/coefficients.json`` and ``rtl/pex_coeff_pkg.sv``. The adjusted term
+is the largest one: g_l[P_l - 1] in a half-band filter and h[95] in a stage
+filter.
 
 **Interpolator.** Level l (1 to 5) is a half-band x2 interpolator with
 N_l = 23, 11, 7, 7, 7 taps, so P_l = (N_l + 1) / 4 = 6, 3, 2, 2, 2 tap pairs.
@@ -172,6 +173,13 @@ vectoring gain: its coefficients are scaled by 1/K, ``c_5 = 79594`` and
 then in the units of the composite's own magnitude. The group delay of the
 cascade is 11 x 16 + 5 x 8 + 3 x 4 + 3 x 2 + 3 = 237 polar samples.
 
+Each half-band filter is fitted by reweighted least squares for the
+smallest peak error over the composite band (0 to 15 kHz). A half-band
+response is symmetric about a quarter of its output rate, so the same fit
+sets its rejection of the image band, which starts 15 kHz below half the
+output rate. The even phase is scaled to a DC gain of exactly one before it
+is rounded.
+
 **Stage filters.** Both are 191-tap symmetric low-pass filters h[0..190] with
 h[190-k] = h[k]. Only h[0..95] is stored, as the 96-word coefficient ROM of
 ``pex_sched`` (envelope set ``he`` and phasor set ``hp``, 36 bits a word).
@@ -184,6 +192,42 @@ The envelope set has a DC gain of exactly 1.0 (2 x sum he[0..94] + he[95] =
 ``G_p = round(2^17 x 1.5 / K) = 119391``, so a filtered unit phasor has a
 magnitude of about 24,576 (0.75), which leaves headroom for the filter's
 overshoot.
+
+Both sets come from one Kaiser-windowed sinc with a cutoff of 57.5 kHz and
+a beta of 6.9. This pair gives the smallest worst-case error over the
+passband (0 to 40 kHz) and the stopband (from 75 kHz) together. A full
+reversal of the unit phasor overshoots to 31,067 at the filter output,
+below the saturation limit. Only a contrived phase sequence can reach the
+bound of 39,571 (the phasor magnitude times the sum of the absolute values
+of hp) and clip. The largest accumulator value is 1.38 x 10^10, well within
+42 bits.
+
+**Measured responses.** ``model/filters.py`` prints the following for the
+rounded coefficients. Ripple is the largest deviation from the DC gain over
+the passband, attenuation is the smallest over the stopband, and group
+delay is in samples at the filter's output rate.
+
+=========  ===========  ==========  ============  ================  ===========  =======
+Filter     Output rate  Passband    Ripple        Stopband          Attenuation  Delay
+=========  ===========  ==========  ============  ================  ===========  =======
+Level 1    93.02 kS/s   0-15 kHz    ±0.0019 dB    from 31.5 kHz     73.3 dB      11
+Level 2    186.0 kS/s   0-15 kHz    ±0.001 dB     from 78.0 kHz     78.8 dB      5
+Level 3    372.1 kS/s   0-15 kHz    ±0.0012 dB    from 171.0 kHz    77.4 dB      3
+Level 4    744.2 kS/s   0-15 kHz    ±0.00007 dB   from 357.1 kHz    101.5 dB     3
+Level 5    1.488 MS/s   0-15 kHz    ±0.000005 dB  from 729.2 kHz    125.6 dB     3
+Cascade    1.488 MS/s   0-15 kHz    ±0.004 dB     images of 0-15    74.5 dB      237
+                                                  kHz at multiples
+                                                  of 46.51 kHz
+``he``     1.488 MS/s   0-40 kHz    ±0.003 dB     from 75 kHz       71.7 dB      95
+``hp``     1.488 MS/s   0-40 kHz    ±0.0038 dB    from 75 kHz       71.5 dB      95
+=========  ===========  ==========  ============  ================  ===========  =======
+
+The cascade's passband gain peaks slightly above one (about +0.004 dB), and
+its residual images add a ripple of a few LSB to the envelope. A
+constant-envelope composite at full scale (a 2 kHz tone of magnitude
+32,767) therefore clips the interpolator by a few LSB at its peaks, and you
+will see interpolator clip counts for such a stimulus. The same tone at a
+magnitude of 32,000 clips only in the transient at the start of the stream.
 
 Iteration stage
 ~~~~~~~~~~~~~~~
@@ -227,7 +271,9 @@ Clip events
 Each of the seven units (interpolator, stages 1 to 5, output) sends at most
 one clip event a slot, and only for a valid sample. The interpolator clips in
 slot j (its output index, see below) when j >= 0 and any value that it
-narrows in that slot saturates; only even-phase outputs can saturate. Because
+narrows in that slot saturates. Only even-phase outputs can saturate. Level
+l computes its output x_l[k] in slot k x 2^(5-l), the first slot whose
+output needs it, so its saturation counts in that slot. Because
 only valid samples count, old delay-line contents left in the stage SRAMs by
 a reset or a restart never add clip counts: by the time the first valid
 sample reaches a stage, its delay lines hold only samples written since the
@@ -303,15 +349,16 @@ Every handoff is bound to a slot count, never to "the first slot after the
 data is ready", so the latency is the same for every strobe interval of 100
 cycles or more. With j the interpolator output index:
 
-=======================  ==========================  ==============================
-Unit                     Works on sample j in slot   Takes its input at
-=======================  ==========================  ==============================
-Reader                   8640 + 32n (composite n)    slot start
-Interpolator             8640 + j                    its slot cycle 12
-Stage k                  8640 + j + k                its slot cycle 12
-Output unit              8640 + j + N_STAGES + 1     its slot cycle 12
-East port registers      loaded by strobe 8640 + j + N_STAGES + 2
-=======================  ==========================  ==============================
+=======================  ===================================  ====================
+Unit                     Works on sample j in slot            Takes its input at
+=======================  ===================================  ====================
+Reader                   8640 + 32n (composite n)             slot start
+Interpolator             8640 + j                             its slot cycle 12
+Stage k                  8640 + j + k                         its slot cycle 12
+Output unit              8640 + j + N_STAGES + 1              its slot cycle 12
+East port registers      loaded by strobe 8640 + j +          edge E(m) + 1
+                         N_STAGES + 2
+=======================  ===================================  ====================
 
 A stage therefore passes a sample on about one slot (100 to 110 cycles)
 after receiving it, within the limit of 200 cycles.

@@ -1,0 +1,154 @@
+Calamine-PEX design review
+==========================
+
+The plan was reviewed against the requirements before design work began.
+Each finding below was shown with a concrete failing case, and the plan was
+changed where the finding held. A second reading of the plan added the cases
+S1 to S4. The test or run in the last column is the one that must show the
+case; the testbench runs are named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``comp_valid`` held high while both input SRAMs fill. ``comp_ready``
+       is a register and falls one cycle late, so the source transfers the
+       next symbol's first sample into a full buffer, the next beat lacks its
+       symbol-start flag, and the stream restarts at every symbol.
+     - high
+     - A one-sample holding register takes the transfer that can follow the
+       last free position (S1 replaced the earlier rule of falling at two
+       free positions).
+     - bench run with ``comp_valid`` held high across buffer-full: no sample
+       lost, no SYNC or UNDERRUN
+   * - R2
+     - Sample 0 transferred within about three cycles after a strobe is
+       tagged one slot early, because the strobe reaches ``pex_sched``
+       several registers after its pin, so L reads one lower.
+     - medium
+     - Polar sample indices are defined at the ports, and the writer delays
+       its sample-0 mark by the difference in register depth.
+     - bench restarts with sample 0 at offsets from two cycles before to six
+       after a strobe, L compared
+   * - R3
+     - A LEVELS value captured in the cycle of a slot start takes effect in
+       slot s on one run and s+1 on another, so a model with a fixed change
+       slot mismatches.
+     - low
+     - The change slot may vary by one. The model takes it as an input.
+     - bench configuration-change run, exact match at one of the two slots
+   * - R4
+     - Envelope tap pair 40,000 + 30,000 = 70,000 read as a signed 17-bit
+       operand becomes -61,072, so the envelope MAC adds a term of the wrong
+       sign.
+     - low
+     - The envelope pre-add sum is unsigned and zero-extended into the
+       multiplier.
+     - bench vectors with envelope pair sums above 65,535, compared with the
+       model
+   * - R5
+     - ``rst_n`` alone in mid-traffic, no APB write pending: with APB-started
+       rounds nothing resends FLOOR and CARRIER, and the compute side
+       restarts with reset values.
+     - high
+     - The compute side starts every round, after its reset and after each
+       round. ENABLE is accepted only after the first round.
+     - bench workload resets (``rst_n`` alone, non-default LEVELS, output
+       against the model)
+   * - R6
+     - Gray-coded clip counters in the compute domain: a compute reset changes
+       several bits at once, clears counts that APB should keep, and an APB
+       reset does not clear them.
+     - medium
+     - Saturating binary counters in the APB domain. Each clip and STATUS
+       source crosses as a four-phase request, at most one a slot.
+     - bench reset runs reading every counter and STATUS bit, and the clip
+       run (saturation at 255 and clear)
+   * - R7
+     - Strobe at T and the next at T+30: the output registers load the old
+       sample again with ``polar_valid`` high before the flush arrives.
+     - low
+     - The 100-cycle check is repeated at the east strobe register, which
+       loads ``polar_valid`` low at once.
+     - bench error run with an early strobe
+   * - R8
+     - An output phase of 32,767.75 LSB saturates to 32,767 and counts a
+       clip, although it is the angle -32,768.
+     - low
+     - Angles are unsigned and modular: they round and wrap, and never
+       clip.
+     - bench vectors with phase crossing ±π, output clip counter at 0
+   * - R9
+     - Stage rows with 40 um channels leave too little width for the turned
+       input SRAMs, and 62% counted on plain flops becomes 65% after scan
+       replacement.
+     - high
+     - 20 um channels as placement blockages, core width 3.44 mm, area
+       counted with scan flops.
+     - floorplan check script in CI; outline recorded at RTL freeze
+   * - R10
+     - 81 pins in one 40 um gap between north SRAMs, which block Metal1 to
+       Metal4.
+     - medium
+     - ``apb_`` pins above the input column; only ``clk`` and ``rst_n`` in
+       the central gap; scan pins spread.
+     - pin placement script and floorplan check of pin sides; global route
+       overflow
+   * - R11
+     - The turned input SRAMs' Metal4 supply strips run parallel to the
+       Metal5 stripes, so the grid reaches them only by chance.
+     - low
+     - A macro grid of their own, TopMetal1 stripes with stacked vias in each
+       supply band.
+     - sign-off macro and grid checks, static IR drop
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A source at the sample rate: after the 269th sample one position is
+       free, fewer than two, so ``comp_ready`` falls and the 270th sample is
+       never accepted. Every symbol then underruns.
+     - high
+     - ``comp_ready`` stays high until all 270 positions are taken, and the
+       holding register of R1 catches the one transfer that can follow.
+     - bench workload (source at the sample rate, every symbol complete)
+   * - S2
+     - FLOOR and CARRIER in two registers: a round between the two writes
+       sends a pair that was never requested, for one slot.
+     - medium
+     - One register, LEVELS, holds both, so one write changes both.
+     - bench configuration-change run
+   * - S3
+     - After ``rst_n`` alone, old samples left in the stage SRAMs run through
+       the filters and raise clip counts although ``polar_valid`` is low.
+     - medium
+     - Clip events count only for valid samples, and a stage first sees a
+       valid sample after its delay lines hold only new samples.
+     - bench workload resets with counters read after each restart
+   * - S4
+     - The plan did not say which polar sample a strobe carries, so block and
+       neighbor can each measure a constant L that differs by one.
+     - medium
+     - The interface document fixes the edge at which the port registers load
+       and the window in which polar sample m is sampled; L is measured by
+       that rule.
+     - bench workload (L = 9,359 by the interface document's rule)
