@@ -10,35 +10,76 @@
     "rtl/pex_sram_256x64.sv",
     "rtl/pex_cordic_vector.sv",
     "rtl/pex_cordic_rotate.sv",
+    "rtl/pex_stage_mac.sv",
     "rtl/pex_stage.sv",
     "rtl/pex_input.sv",
+    "rtl/pex_interp_line.sv",
     "rtl/pex_interp.sv",
     "rtl/pex_sched.sv",
     "rtl/pex_output.sv",
     "rtl/pex_config_cdc.sv",
+    "rtl/pex_apb_counter.sv",
     "rtl/pex_apb_regs.sv",
     "rtl/calamine_pex.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 6.45, "target_ns": 6.45},
-    {"port": "apb_pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 6.45,
+      "target_ns": 6.45
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "calamine_pex_tb",
-    "files": ["tb/calamine_pex_tb.sv"],
+    "files": [
+      "tb/calamine_pex_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/pex_model.py",
-  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/calamine_pex_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_sample", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/calamine_pex_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_sample",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
