@@ -1,0 +1,57 @@
+# Tool commands
+
+SYNTH_TOOL := gatesyn
+EQUIV_TOOL := eqcheck
+PNR_TOOL := laypnr
+
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_SLOW_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_SLOW_LIBS := $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# Synthesis
+SYNTH_SETUP_FILES := tools/synth.tcl
+SYNTH_SDC_DIR := /opt/signoff
+
+define SYNTH_RUN
+rm -rf $(SYNTH_DIR)/stages
+mkdir -p $(SYNTH_DIR)
+SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+SYNTH_SOURCES="$(RTL)" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+$(SYNTH_TOOL) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+endef
+
+# Equivalence
+# The checker refuses paths through links and inputs beside its job, so it
+# runs in the real folder behind build/, with its inputs in in/ below it.
+EQUIV_SETUP_FILES := tools/eqcheck/job.yaml.in
+EQUIV_WALL_S := 3600
+EQUIV_DROPPED_PORTS := scan_out
+EQUIV_LIBERTY := $(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQUIV_LIBERTY_LIST := $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(EQUIV_LIBERTY)))
+
+define EQUIV_RUN
+rm -rf $(EQUIV_DIR)
+mkdir -p $(EQUIV_DIR)/in
+$(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(EQUIV_LIBERTY),--lib $(lib)) \
+    $(foreach port,$(EQUIV_DROPPED_PORTS),--remove-port $(port)) --threads $(THREADS) \
+    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL) 2>&1 | tee $(EQUIV_DIR)/ref.log
+python3 scripts/drop_ports.py $(NETLIST) $(EQUIV_DIR)/in/$(TOP).v $(EQUIV_DROPPED_PORTS)
+cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+    -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" \
+    tools/eqcheck/job.yaml.in > $(EQUIV_DIR)/job.yaml
+real=$$(cd $(EQUIV_DIR) && pwd -P) && cd $$real && $(EQUIV_TOOL) --config job.yaml 2>&1 | tee run.log
+endef
+
+# Place and route
+# The layout stages in flow/ run as batch scripts of OpenROAD commands,
+# with the thread count pinned so that runs repeat.
+PNR_THREADS := 8
+PNR_BATCH := $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit
+
+# Let the equivalence target go by the checker's name too
+.PHONY: eqcheck
+eqcheck: equiv
