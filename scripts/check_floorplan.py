@@ -1,0 +1,551 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "flow"))
+import settings as flow_settings  # noqa: E402
+
+STAGE_SRAM = re.compile(r"(?:^|[./])u_stage_(\d+)[./]u_sram_([ab])[./]u_macro$")
+INPUT_SRAM = re.compile(r"(?:^|[./])u_input[./]u_sram_([01])[./]u_macro$")
+
+# Direction of an SRAM's pin edge (south in R0) after each DEF orientation
+PIN_EDGE = {"N": "south", "FN": "south", "S": "north", "FS": "north",
+            "W": "east", "FE": "east", "E": "west", "FW": "west"}
+
+
+def plain(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_lef(paths):
+    """Return sizes, pin directions and layer directions from LEF files."""
+    sizes, directions, layers = {}, {}, {}
+    for path in paths:
+        macro = pin = layer = None
+        for line in Path(path).read_text().splitlines():
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro, pin, layer = words[1], None, None
+                directions[macro] = {}
+            elif words[0] == "LAYER" and macro is None and len(words) == 2:
+                layer = words[1]
+            elif words[0] == "DIRECTION" and layer and macro is None:
+                layers[layer] = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] == layer:
+                layer = None
+            elif macro and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and words[0] == "DIRECTION":
+                directions[macro][pin] = words[1]
+            elif macro and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    return sizes, directions, layers
+
+
+def read_supply_pins(paths):
+    """Return {macro: [(pin, layer, rect)]} for the supply pins of block LEFs."""
+    pins = {}
+    for path in paths:
+        macro = pin = layer = None
+        supply = False
+        for line in Path(path).read_text().splitlines():
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                pins[macro] = []
+            elif macro and words[0] == "PIN":
+                pin, supply = words[1], False
+            elif pin and words[0] == "USE":
+                supply = words[1] in ("POWER", "GROUND")
+            elif pin and words[0] == "LAYER":
+                layer = words[1]
+            elif pin and supply and words[0] == "RECT":
+                pins[macro].append((pin, layer, [float(value) for value in words[1:5]]))
+            elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    return pins
+
+
+def place_rect(rect, component, size):
+    """Move a rectangle from macro coordinates into the die by the DEF orientation."""
+    width, height = size
+    x, y = component["x"], component["y"]
+    corners = [(rect[0], rect[1]), (rect[2], rect[3])]
+    turned = {
+        "N": lambda px, py: (x + px, y + py),
+        "FS": lambda px, py: (x + px, y + height - py),
+        "S": lambda px, py: (x + width - px, y + height - py),
+        "FN": lambda px, py: (x + width - px, y + py),
+        "W": lambda px, py: (x + height - py, y + px),
+        "E": lambda px, py: (x + py, y + width - px),
+        "FW": lambda px, py: (x + py, y + px),
+        "FE": lambda px, py: (x + height - py, y + width - px),
+    }[component["orient"]]
+    points = [turned(px, py) for px, py in corners]
+    return [min(p[0] for p in points), min(p[1] for p in points),
+            max(p[0] for p in points), max(p[1] for p in points)]
+
+
+def read_def(path):
+    """Read the parts of a DEF that the checks need."""
+    text = Path(path).read_text()
+    design = {"units": 1000, "rows": [], "pins": {}, "components": {}, "blockages": [],
+              "nets": {}, "wire_layers": set(), "vias": {}, "supply_vias": {}}
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if units:
+        design["units"] = int(units.group(1))
+    scale = 1.0 / design["units"]
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    design["die"] = [int(value) * scale for value in die.groups()]
+    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        site, x, y, count, _, step, _ = match.groups()
+        design["rows"].append((int(x) * scale, int(y) * scale, (int(x) + int(count) * int(step)) * scale))
+
+    def section(name):
+        found = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.M | re.S)
+        return [statement.strip() for statement in found.group(1).split(";")] if found else []
+
+    for statement in section("PINS"):
+        if not statement.startswith("-"):
+            continue
+        name = plain(statement.split()[1])
+        layer = re.search(r"\+ LAYER (\S+)", statement)
+        place = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \)", statement)
+        direction = re.search(r"\+ DIRECTION (\S+)", statement)
+        use = re.search(r"\+ USE (\S+)", statement)
+        design["pins"][name] = {
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(1)) * scale if place else None,
+            "y": int(place.group(2)) * scale if place else None,
+            "direction": direction.group(1) if direction else None,
+            "use": use.group(1) if use else "SIGNAL"}
+    for statement in section("COMPONENTS"):
+        if not statement.startswith("-"):
+            continue
+        words = statement.split()
+        place = re.search(r"\+ (FIXED|PLACED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        design["components"][plain(words[1])] = {
+            "master": words[2],
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) * scale if place else None,
+            "y": int(place.group(3)) * scale if place else None,
+            "orient": place.group(4) if place else None}
+    for statement in section("BLOCKAGES"):
+        match = re.search(r"- PLACEMENT(.*?)RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        if match:
+            design["blockages"].append({"soft": "SOFT" in match.group(1) or "PARTIAL" in match.group(1),
+                                        "box": [int(value) * scale for value in match.groups()[1:]]})
+    for statement in section("VIAS"):
+        match = re.search(r"- (\S+) .*?\+ LAYERS (\S+) (\S+) (\S+)", statement)
+        if match:
+            design["vias"][match.group(1)] = (match.group(2), match.group(4))
+    for statement in section("SPECIALNETS"):
+        if not statement.startswith("-"):
+            continue
+        name = plain(statement.split()[1])
+        points = re.findall(r"\( (-?\d+) (-?\d+) \) (\S+)\s*(?:NEW|$)", statement + " NEW")
+        design["supply_vias"][name] = [(int(x) * scale, int(y) * scale, via) for x, y, via in points]
+    for statement in section("NETS"):
+        if not statement.startswith("-"):
+            continue
+        head = statement.split("+", 1)[0]
+        name = plain(head.split()[1])
+        design["nets"][name] = [(plain(inst), plain(pin)) for inst, pin in
+                                re.findall(r"\( (\S+) (\S+) \)", head)]
+        for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", statement):
+            design["wire_layers"].add(layer)
+    return design
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}")
+        if not passed:
+            self.failures += 1
+
+
+def box_of(component, sizes):
+    width, height = sizes[component["master"]]
+    if component["orient"] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def covered(box, blockages):
+    return any(not item["soft"] and item["box"][0] <= box[0] + 0.005 and item["box"][1] <= box[1] + 0.005
+               and item["box"][2] >= box[2] - 0.005 and item["box"][3] >= box[3] - 0.005 for item in blockages)
+
+
+def core_box(design, row_height):
+    rows = design["rows"]
+    return [min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[2] for row in rows), max(row[1] for row in rows) + row_height]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
+    parser.add_argument("--start-def", help="DEF at placement start (default: 2_scan.def beside it)")
+    parser.add_argument("--settings", default=str(ROOT / "flow/settings.tcl"))
+    args = parser.parse_args()
+
+    values = flow_settings.load(args.settings)
+    number = lambda name: flow_settings.number(values, name)  # noqa: E731
+    sizes, directions, layer_direction = read_lef([values["tech_lef"], values["cell_lef"]]
+                                                  + values["sram_lefs"].split())
+    report = Report()
+    print(f"check_floorplan: reading {args.def_path}")
+    design = read_def(args.def_path)
+    row_height = number("row_height")
+    core = core_box(design, row_height)
+    die = design["die"]
+    components = design["components"]
+    macros = {name: item for name, item in components.items() if item["master"] in
+              (values["stage_sram"], values["input_sram"])}
+    cells = {name: item for name, item in components.items() if name not in macros}
+
+    # Utilization at placement start
+    start_path = args.start_def or str(Path(args.def_path).with_name("2_scan.def"))
+    if Path(start_path).exists():
+        start = read_def(start_path)
+        area = sum(sizes[item["master"]][0] * sizes[item["master"]][1] for item in start["components"].values())
+        start_core = core_box(start, row_height)
+        utilization = area / ((start_core[2] - start_core[0]) * (start_core[3] - start_core[1]))
+        target, tolerance = number("core_utilization"), number("utilization_tolerance")
+        report.check("utilization at start", abs(utilization - target) <= tolerance,
+                     f"{100 * utilization:.2f}% of the core, target {100 * target:.1f}% +- {100 * tolerance:.1f}")
+    else:
+        report.check("utilization at start", False, f"no start DEF {start_path}")
+    area = sum(sizes[item["master"]][0] * sizes[item["master"]][1] for item in components.values())
+    print(f"info  placed utilization: {100 * area / ((core[2] - core[0]) * (core[3] - core[1])):.2f}%, "
+          f"{len(cells)} cells")
+
+    # Aspect ratio
+    width, height = core[2] - core[0], core[3] - core[1]
+    aspect = width / height
+    report.check("aspect ratio", number("aspect_ratio_min") <= aspect <= number("aspect_ratio_max"),
+                 f"core {width:.2f} x {height:.2f} um, {aspect:.2f}:1, "
+                 f"allowed {values['aspect_ratio_min']} to {values['aspect_ratio_max']}")
+
+    # SRAM places and orientations
+    stage_count = int(number("stage_count"))
+    stage, buffers = {}, {}
+    for name in macros:
+        if match := STAGE_SRAM.search(name):
+            stage[(int(match.group(1)), match.group(2))] = macros[name]
+        elif match := INPUT_SRAM.search(name):
+            buffers[int(match.group(1))] = macros[name]
+    complete = (set(stage) == {(k, half) for k in range(1, stage_count + 1) for half in "ab"}
+                and set(buffers) == {0, 1} and len(macros) == 2 * stage_count + 2)
+    report.check("SRAM count", complete, f"{len(macros)} SRAMs, {len(stage)} in stages, {len(buffers)} in input")
+    if not complete:
+        return finish(report)
+    unplaced = [name for name, item in macros.items() if item["status"] not in ("FIXED", "FIRM")]
+    report.check("SRAMs fixed", not unplaced, f"{len(unplaced)} not fixed {unplaced[:3]}")
+    boxes = {key: box_of(item, sizes) for key, item in stage.items()}
+    wrong = [f"stage {k}{half} {stage[(k, half)]['orient']}" for (k, half) in sorted(stage)
+             if stage[(k, half)]["orient"] != ("W" if half == "a" else "E")]
+    report.check("stage SRAM orientation", not wrong, "A in W (R90), B in E (R270)"
+                 + (f", wrong: {wrong}" if wrong else ""))
+    unfaced = [k for k in range(1, stage_count + 1)
+               if PIN_EDGE.get(stage[(k, "a")]["orient"]) != "east"
+               or PIN_EDGE.get(stage[(k, "b")]["orient"]) != "west"
+               or boxes[(k, "a")][2] > boxes[(k, "b")][0]]
+    report.check("stage SRAMs face their column", not unfaced, "A pins east, B pins west, A west of B"
+                 + (f", wrong in stages {unfaced}" if unfaced else ""))
+
+    # Stage columns
+    depth = sizes[values["stage_sram"]][1]
+    columns = [round(boxes[(k, "b")][0] - boxes[(k, "a")][2], 3) for k in range(1, stage_count + 1)]
+    input_band = 2 * depth + number("input_column") + number("input_gap")
+    channel = number("stage_channel")
+    planned = (width - input_band - (stage_count - 1) * channel) / stage_count - 2 * depth
+    report.check("stage logic columns", max(columns) - min(columns) < 0.01
+                 and abs(columns[0] - planned) <= number("site_width")
+                 and columns[0] >= number("stage_column_min"),
+                 f"{columns} um, {planned:.2f} um from the core width, at least {values['stage_column_min']} um")
+    core_middle = (core[1] + core[3]) / 2
+    levels = [k for k in range(1, stage_count + 1)
+              if abs(boxes[(k, "a")][1] - boxes[(k, "b")][1]) > 0.01
+              or abs((boxes[(k, "a")][1] + boxes[(k, "a")][3]) / 2 - core_middle) > row_height]
+    report.check("stage SRAMs level and centred", not levels, "A and B at the same y, centred within a row"
+                 + (f", wrong in stages {levels}" if levels else ""))
+    order = [boxes[(k, half)] for k in range(1, stage_count + 1) for half in "ab"]
+    gaps = [round(boxes[(k + 1, "a")][0] - boxes[(k, "b")][2], 3) for k in range(1, stage_count)]
+    report.check("stage columns west to east",
+                 all(a[2] <= b[0] for a, b in zip(order, order[1:])) and all(abs(gap - channel) < 0.01 for gap in gaps)
+                 and abs(boxes[(stage_count, "b")][2] - core[2]) <= number("site_width"),
+                 f"channels {gaps} um, planned {channel:g}, stage {stage_count} B "
+                 f"{core[2] - boxes[(stage_count, 'b')][2]:.2f} um from the east core edge")
+    input_boxes = sorted((box_of(item, sizes), item["orient"]) for item in buffers.values())
+    (west_box, west_orient), (east_box, east_orient) = input_boxes
+    turned = buffers[0]["orient"] == "W" and buffers[1]["orient"] == "E"
+    facing = PIN_EDGE.get(west_orient) == "east" and PIN_EDGE.get(east_orient) == "west"
+    column = east_box[0] - west_box[2]
+    report.check("input SRAMs face each other", turned and facing and abs(column - number("input_column")) < 0.01,
+                 f"sram_0 {buffers[0]['orient']}, sram_1 {buffers[1]['orient']}, column {column:.2f} um")
+    centre_offset = (west_box[1] + west_box[3]) / 2 - core_middle
+    gap = boxes[(1, "a")][0] - east_box[2]
+    report.check("input column place", abs(centre_offset) <= row_height and abs(gap - number("input_gap")) < 0.01
+                 and abs(west_box[0] - core[0]) < 0.01,
+                 f"centre {centre_offset:+.2f} um from the core's, {gap:.2f} um from stage 1")
+    lowest = (west_box[3] - west_box[1]) + number("sram_margin_rows") * row_height
+    report.check("core height over the input SRAMs", height >= lowest,
+                 f"{height:.2f} um, at least {lowest:.2f} um")
+
+    # SRAM supply pins on the grid
+    supply_pins = read_supply_pins(values["sram_lefs"].split())
+    net_of_pin = {"VDD!": "VDD", "VDDARRAY!": "VDD", "VSS!": "VSS"}
+    landings = {}
+    for net, points in design["supply_vias"].items():
+        landings[net] = [(x, y) for x, y, via in points if design["vias"].get(via, ("", ""))[0] == "Metal4"]
+    if not any(landings.values()):
+        report.check("SRAM supply pins reach the grid", False, "the DEF has no supply vias on Metal4")
+    else:
+        total = missed = 0
+        for name, item in macros.items():
+            for pin, layer, rect in supply_pins[item["master"]]:
+                placed = place_rect(rect, item, sizes[item["master"]])
+                total += 1
+                net = net_of_pin.get(pin, pin)
+                if not any(placed[0] <= x <= placed[2] and placed[1] <= y <= placed[3]
+                           for x, y in landings.get(net, [])):
+                    missed += 1
+        report.check("SRAM supply pins reach the grid", missed == 0,
+                     f"{total - missed} of {total} Metal4 supply pin shapes carry a grid via")
+
+    # Channel blockages
+    channels = [[boxes[(k, "b")][2], boxes[(k, "b")][1], boxes[(k + 1, "a")][0], boxes[(k, "b")][3]]
+                for k in range(1, stage_count)]
+    open_channels = [box for box in channels if not covered(box, design["blockages"])]
+    report.check("channel blockages", not open_channels,
+                 f"{len(channels) - len(open_channels)} of {len(channels)} channels blocked")
+    intruders = [name for name, item in cells.items() if item["x"] is not None and item["master"] in sizes
+                 and any(overlaps(box_of(item, sizes), box) for box in channels)]
+    report.check("channels free of cells", not intruders, f"{len(intruders)} cells in channels {intruders[:3]}")
+
+    # Logic in data-flow order
+    # Combinational cells carry no unit name, so each unit is placed by the
+    # centre of its named registers. The output unit shares the east end with
+    # the last stage, and its envelope half is drawn west in the north band
+    # by the scheduler's settings, so it need only lie east of the stage
+    # before the last.
+    def unit(name):
+        for part in re.split(r"[./]", name):
+            if part.startswith("u_"):
+                return part
+        return None
+
+    xs = {}
+    for name, item in cells.items():
+        if item["x"] is not None and unit(name):
+            xs.setdefault(unit(name), []).append(item["x"])
+    flow_units = ["u_input", "u_interp"] + [f"u_stage_{k}" for k in range(1, stage_count + 1)]
+    centres = {name: sum(xs[name]) / len(xs[name]) for name in flow_units + ["u_output"] if name in xs}
+    ordered = all(name in centres for name in flow_units) and all(
+        centres[a] < centres[b] for a, b in zip(flow_units, flow_units[1:]))
+    before_last = centres.get(f"u_stage_{stage_count - 1}", core[2])
+    report.check("logic in data-flow order", ordered and centres.get("u_output", 0) > before_last,
+                 ", ".join(f"{name[2:]} {centres[name]:.0f}" for name in centres) + " um")
+
+    # Pin sides
+    north_channels = [[boxes[(k, "b")][2], boxes[(k + 1, "a")][0]] for k in range(1, stage_count)]
+    clock_stage = int(number("clock_channel_stage"))
+    clock_channel = north_channels[clock_stage - 1]
+    test_channels = [span for span in north_channels if span != clock_channel]
+    column_span = [west_box[0], east_box[2]]
+    height_mid = (die[1] + die[3]) / 2
+
+    def on_edge(pin, side):
+        return {"west": abs(pin["x"] - die[0]) < 1, "east": abs(pin["x"] - die[2]) < 1,
+                "north": abs(pin["y"] - die[3]) < 1, "south": abs(pin["y"] - die[1]) < 1}[side]
+
+    def within(pin, span):
+        return span[0] <= pin["x"] <= span[1]
+
+    clock_label = f"north channel of stages {clock_stage} and {clock_stage + 1}"
+    rules = [("comp_", "west", lambda pin: True, "west edge"),
+             ("polar_", "east", lambda pin: True, "east edge"),
+             ("apb_", "north", lambda pin: within(pin, column_span), "north edge over the input column"),
+             ("clk", "north", lambda pin: within(pin, clock_channel), clock_label),
+             ("rst_n", "north", lambda pin: within(pin, clock_channel), clock_label),
+             ("scan_", "north", lambda pin: any(within(pin, span) for span in test_channels), "other north channels"),
+             ("test_mode", "north", lambda pin: any(within(pin, span) for span in test_channels), "other north channels")]
+    signal_pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    for prefix, side, where, label in rules:
+        group = {name: pin for name, pin in signal_pins.items()
+                 if (name.startswith(prefix) if prefix.endswith("_") else name == prefix)}
+        wrong = [name for name, pin in group.items() if pin["x"] is None or not on_edge(pin, side) or not where(pin)]
+        report.check(f"pins {prefix}*" if prefix.endswith("_") else f"pin {prefix}", group and not wrong,
+                     f"{len(group)} pins, wanted on the {label}" + (f", wrong: {wrong[:4]}" if wrong else ""))
+        if side in ("west", "east") and group and not wrong:
+            middle = sum(pin["y"] for pin in group.values()) / len(group)
+            report.check(f"pins {prefix}* centred", abs(middle - height_mid) < 0.05 * (die[3] - die[1]),
+                         f"middle at {middle:.1f} um, die centre {height_mid:.1f} um")
+    known = [name for name in signal_pins if any(
+        name.startswith(prefix) if prefix.endswith("_") else name == prefix for prefix, *_ in rules)]
+    report.check("every pin has a side", len(known) == len(signal_pins),
+                 f"{len(signal_pins) - len(known)} pins without a rule")
+
+    # Routing layers
+    order = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+    allowed = order[1:5]
+    bad_pins = [name for name, pin in signal_pins.items() if pin["layer"] not in allowed]
+    report.check("signal pin layers", not bad_pins, f"all on Metal2 to Metal5" if not bad_pins else f"{bad_pins[:4]}")
+    cross = [name for name, pin in signal_pins.items() if pin["layer"] in layer_direction and
+             (layer_direction[pin["layer"]] == "VERTICAL") != on_edge(pin, "north")]
+    report.check("pin layer directions", not cross, "vertical layers on the north edge, horizontal on the sides"
+                 + (f", wrong: {cross[:4]}" if cross else ""))
+    settings_layers = {name: values[name] for name in values if name.startswith("pin_layer_") or name in
+                       ("signal_layer_bottom", "signal_layer_top")}
+    high = {name: layer for name, layer in settings_layers.items() if order.index(layer) > order.index("Metal5")}
+    report.check("layer settings", not high, f"{settings_layers}" if not high else f"above Metal5: {high}")
+    high_wires = sorted(layer for layer in design["wire_layers"] if layer in order and order.index(layer) > 4)
+    report.check("signal wires", not high_wires,
+                 f"{len(design['wire_layers'])} layers routed" + (f", above Metal5: {high_wires}" if high_wires else ""))
+
+    check_scan(report, values, design, directions)
+    return finish(report)
+
+
+def check_scan(report, values, design, directions):
+    """Trace each chain from scan_in to scan_out through the DEF's nets."""
+    components = design["components"]
+    nets = design["nets"]
+    net_of = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            net_of[(inst, pin)] = net
+
+    def direction(inst, pin):
+        if inst == "PIN":
+            return "OUTPUT" if design["pins"].get(pin, {}).get("direction") == "INPUT" else "INPUT"
+        return directions.get(components[inst]["master"], {}).get(pin, "INPUT")
+
+    def driver(net):
+        for inst, pin in nets.get(net, []):
+            if direction(inst, pin) == "OUTPUT":
+                return inst, pin
+        return None
+
+    def single_input(inst):
+        pins = [pin for pin, kind in directions[components[inst]["master"]].items()
+                if kind == "INPUT" and (inst, pin) in net_of]
+        return pins[0] if len(pins) == 1 else None
+
+    gates = values["scan_clock_gate_cells"].split()
+
+    def clock_root(net, depth=0):
+        source = driver(net)
+        if source is None or depth > 40:
+            return ""
+        inst, pin = source
+        if inst == "PIN":
+            return pin
+        if components[inst]["master"] in gates:
+            return clock_root(net_of.get((inst, "CLK")), depth + 1)
+        other = single_input(inst)
+        return clock_root(net_of.get((inst, other)), depth + 1) if other else ""
+
+    def is_repeater(inst):
+        master = components[inst]["master"] if inst in components else ""
+        return any(kind in master for kind in ("buf", "inv", "dlygate"))
+
+    def reached(net, inverted=False, depth=0):
+        """Loads of a net with their polarity, seen through buffers and inverters."""
+        found = []
+        for inst, pin in nets.get(net, []):
+            if direction(inst, pin) == "OUTPUT":
+                continue
+            if inst != "PIN" and is_repeater(inst) and depth < 20:
+                output = [p for p, kind in directions[components[inst]["master"]].items() if kind == "OUTPUT"]
+                flip = inverted != ("inv" in components[inst]["master"])
+                found += reached(net_of.get((inst, output[0])), flip, depth + 1)
+            else:
+                found.append((inst, pin, inverted))
+        return found
+
+    scan_flops = {name for name, item in components.items() if "SCD" in directions.get(item["master"], {})}
+    domain = {name: clock_root(net_of.get((name, "CLK"))) for name in scan_flops}
+    pattern = re.compile(values["scan_first_stage_pattern"])
+    ties = set(values["tie_cells"].split())
+
+    def first_stage(name):
+        if pattern.search(name):
+            return True
+        source = driver(net_of.get((name, "D")))
+        if source is None:
+            return False
+        inst, _ = source
+        if inst == "PIN" or components[inst]["master"] in ties:
+            return True
+        return inst in domain and domain[inst] != domain[name]
+
+    clk_chains, apb_chains = int(values["scan_chains_clk"]), int(values["scan_chains_apb"])
+    seen = {}
+    problems = []
+    lengths = []
+    inverted = 0
+    for index in range(clk_chains + apb_chains):
+        want = values["scan_clock_main"] if index < clk_chains else values["scan_clock_apb"]
+        net = net_of.get(("PIN", f"scan_in[{index}]"))
+        chain = []
+        while True:
+            loads = reached(net) if net else []
+            next_flops = [inst for inst, pin, _ in loads if pin == "SCD" and inst in scan_flops]
+            ends = [pin for inst, pin, _ in loads if inst == "PIN" and pin == f"scan_out[{index}]"]
+            inverted += sum(1 for inst, pin, flip in loads if flip and (pin == "SCD" or inst == "PIN"))
+            if ends and chain:
+                break
+            if len(next_flops) != 1:
+                problems.append(f"chain {index} breaks after {len(chain)} flops ({len(next_flops)} next)")
+                break
+            flop = next_flops[0]
+            if flop in seen:
+                problems.append(f"chain {index} meets {flop} of chain {seen[flop]}")
+                break
+            seen[flop] = index
+            chain.append(flop)
+            net = net_of.get((flop, "Q"))
+        lengths.append(len(chain))
+        domains = {domain[flop] for flop in chain}
+        if chain and domains != {want}:
+            problems.append(f"chain {index} holds clocks {sorted(domains)}, wants {want}")
+        if chain and first_stage(chain[-1]):
+            problems.append(f"chain {index} ends on a first synchronizer stage {chain[-1]}")
+    report.check("scan chains", not problems,
+                 f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops" + (f", {problems[:4]}" if problems else ""))
+    print(f"info  {inverted} chain links invert the shifted data")
+    missing = sorted(scan_flops - set(seen))
+    report.check("every scan flop in a chain", not missing, f"{len(seen)} of {len(scan_flops)} stitched"
+                 + (f", missing {missing[:3]}" if missing else ""))
+    plain_flops = [name for name, item in components.items()
+                   if re.match(r"sg13g2_df", item["master"])]
+    report.check("flops replaced by scan flops", not plain_flops, f"{len(plain_flops)} plain flops left")
+
+
+def finish(report):
+    print(f"check_floorplan: {report.failures} failed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
