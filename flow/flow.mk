@@ -7,6 +7,10 @@ FLOW_PICTURE ?= doc/images/calamine_pex_placed.png
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
 
+# Content stamps of each stage's script and the common settings
+$(STAMPS)/flow-%.sha: FORCE
+	@$(STAMP) $@ $(wildcard flow/$*.tcl flow/$*.py) $(FLOW_COMMON) flow/settings.py
+
 # Run one stage and keep its log
 # $(1) is the stage script, $(2) the log name.
 define FLOW_STAGE
@@ -22,43 +26,43 @@ place-reports: $(FLOW_DIR)/reports/placed_worst_paths.tsv
 place-picture: $(FLOW_PICTURE)
 
 # Floorplan geometry from the netlist
-$(FLOW_DIR)/floorplan_data.tcl: flow/floorplan.py flow/settings.py flow/settings.tcl $(FLOW_NETLIST)
+$(FLOW_DIR)/floorplan_data.tcl: $(STAMPS)/flow-floorplan.sha $(NETLIST_STAMP)
 	@mkdir -p $(FLOW_DIR)/logs
 	$(FLOW_ENV) python3 flow/floorplan.py --netlist $(FLOW_NETLIST) --tcl $@ \
 	    --json $(FLOW_DIR)/floorplan.json 2>&1 | tee $(FLOW_DIR)/logs/0_geometry.log
 
 # Outline, SRAMs, channel blockages and pins
-$(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_DIR)/floorplan_data.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_DIR)/1_floorplan.odb: $(STAMPS)/flow-floorplan.sha $(FLOW_DIR)/floorplan_data.tcl $(STAMPS)/constraints.sha
 	$(call FLOW_STAGE,flow/floorplan.tcl,1_floorplan)
 
 # Scan flops in place of plain flops
-$(FLOW_DIR)/2_scan.odb: flow/scan_replace.tcl $(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON)
+$(FLOW_DIR)/2_scan.odb: $(STAMPS)/flow-scan_replace.sha $(FLOW_DIR)/1_floorplan.odb
 	$(call FLOW_STAGE,flow/scan_replace.tcl,2_scan)
 
 # Supply grid
-$(FLOW_DIR)/3_grid.odb: flow/power_grid.tcl $(FLOW_DIR)/2_scan.odb $(FLOW_COMMON)
+$(FLOW_DIR)/3_grid.odb: $(STAMPS)/flow-power_grid.sha $(FLOW_DIR)/2_scan.odb
 	$(call FLOW_STAGE,flow/power_grid.tcl,3_grid)
 
 # First global placement, which places the flops for chain ordering
-$(FLOW_DIR)/4_global.odb: flow/global_place.tcl $(FLOW_DIR)/3_grid.odb $(FLOW_COMMON)
+$(FLOW_DIR)/4_global.odb: $(STAMPS)/flow-global_place.sha $(FLOW_DIR)/3_grid.odb
 	$(call FLOW_STAGE,flow/global_place.tcl,4_global)
 
-$(FLOW_DIR)/scan_chains.tcl: flow/scan_chains.py $(FLOW_DIR)/4_global.odb
+$(FLOW_DIR)/scan_chains.tcl: $(STAMPS)/flow-scan_chains.sha $(FLOW_DIR)/4_global.odb
 	python3 flow/scan_chains.py --flops $(FLOW_DIR)/4_scan_flops.csv --tcl $@ \
 	    --csv $(FLOW_DIR)/scan_chains.csv 2>&1 | tee $(FLOW_DIR)/logs/4_chains.log
 
 # Chains stitched by location
-$(FLOW_DIR)/5_stitch.odb: flow/scan_stitch.tcl $(FLOW_DIR)/scan_chains.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/5_stitch.odb: $(STAMPS)/flow-scan_stitch.sha $(FLOW_DIR)/scan_chains.tcl
 	$(call FLOW_STAGE,flow/scan_stitch.tcl,5_stitch)
 
 # Placement, repair and legalization
-$(FLOW_DIR)/placed.odb: flow/detail_place.tcl $(FLOW_DIR)/5_stitch.odb $(FLOW_COMMON)
+$(FLOW_DIR)/placed.odb: $(STAMPS)/flow-detail_place.sha $(FLOW_DIR)/5_stitch.odb
 	$(call FLOW_STAGE,flow/detail_place.tcl,6_placed)
 
 $(FLOW_DIR)/placed.def: $(FLOW_DIR)/placed.odb
 
 # Timing, limits and scan enable tree at placement
-$(FLOW_DIR)/reports/placed_worst_paths.tsv: flow/report.tcl $(FLOW_DIR)/placed.odb $(FLOW_COMMON)
+$(FLOW_DIR)/reports/placed_worst_paths.tsv: $(STAMPS)/flow-report.sha $(FLOW_DIR)/placed.odb
 	$(call FLOW_STAGE,flow/report.tcl,7_report)
 
 # Picture of the placed block

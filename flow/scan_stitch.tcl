@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] load.tcl]
 load_stage 4_global
 source $flow_dir/scan_chains.tcl
 set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster $scan_out_buffer_cell]
+set gate_master [[ord::get_db] findMaster $scan_out_gate_cell]
+set enable_net [[$block findBTerm $scan_enable_port] getNet]
 
 # Find or make a port's net
 proc port_net {block name} {
@@ -74,20 +75,22 @@ foreach {index flops} $scan_chains {
         incr position
     }
 
-    # Drive scan_out from the last flop through a buffer beside it
+    # Gate scan_out with scan_en beside the last flop
+    # The last flop may hold an unknown value in functional mode (no reset, or
+    # loaded from an unwritten SRAM), so the port is held low outside shift.
     set out_net [port_net $block "scan_out\[$index\]"]
     free_output $block $out_net
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm X] connect $out_net
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $enable_net
+    [$gate findITerm X] connect $out_net
     lassign [$inst getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
     puts "scan_stitch: chain $index, [llength $flops] flops, ends on $name"
 }
 
 # Report what the scan enable drives
-set enable_net [[$block findBTerm $scan_enable_port] getNet]
 puts "scan_stitch: $scan_enable_port drives [llength [$enable_net getITerms]] pins before buffering"
 
 save_stage 5_stitch

@@ -85,7 +85,7 @@ set scan_flop_map {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set scan_enable_port scan_en
-set scan_out_buffer_cell sg13g2_buf_1
+set scan_out_gate_cell sg13g2_and2_1
 set scan_chains_clk 15
 set scan_chains_apb 1
 set scan_clock_main clk

@@ -465,8 +465,27 @@ def check_scan(report, values, design, directions):
         other = single_input(inst)
         return clock_root(net_of.get((inst, other)), depth + 1) if other else ""
 
+    def source_pin(net, inverted=False, depth=0):
+        """The port that drives a net in true polarity through buffers and inverters."""
+        source = driver(net) if net else None
+        if source is None or depth > 40:
+            return ""
+        inst, pin = source
+        if inst == "PIN":
+            return "" if inverted else pin
+        master = components[inst]["master"]
+        if "buf" not in master and "inv" not in master:
+            return ""
+        flip = inverted != ("inv" in master)
+        return source_pin(net_of.get((inst, single_input(inst))), flip, depth + 1)
+
+    # Repair may resize the gate, so match the cell family
+    gate_family = re.sub(r"_\d+$", "", values["scan_out_gate_cell"])
+
     def is_repeater(inst):
         master = components[inst]["master"] if inst in components else ""
+        if re.sub(r"_\d+$", "", master) == gate_family:
+            return source_pin(net_of.get((inst, "B"))) == values["scan_enable_port"]
         return any(kind in master for kind in ("buf", "inv", "dlygate"))
 
     def reached(net, inverted=False, depth=0):
