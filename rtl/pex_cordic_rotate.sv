@@ -16,7 +16,7 @@ module pex_cordic_rotate (
   localparam logic signed [20:0] QUARTER = 21'sd262144;
   localparam logic signed [20:0] HALF = 21'sd524288;
 
-  // arctangent table, 2 pi = 2^20
+  // look up atan(2^-i), 2 pi = 2^20
   function automatic logic signed [20:0] arctan(input logic [3:0] index);
     case (index)
       4'd0:    arctan = 21'sd131072;
@@ -63,7 +63,7 @@ module pex_cordic_rotate (
   logic signed [21:0] x_shifted;
   logic signed [21:0] y_shifted;
 
-  // iteration control
+  // count the micro-rotations
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -94,7 +94,7 @@ module pex_cordic_rotate (
   assign x_shifted = x >>> step;
   assign y_shifted = y >>> step;
 
-  // micro-rotations, after folding the angle into plus or minus a quarter turn
+  // fold the angle into a quarter turn either side, then rotate
   always_ff @(posedge gated_clk) begin
     if (start) begin
       y <= 22'sd0;
@@ -119,7 +119,7 @@ module pex_cordic_rotate (
     end
   end
 
-  // output registers
+  // round and saturate the phasor
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;

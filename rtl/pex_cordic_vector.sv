@@ -13,7 +13,7 @@ module pex_cordic_vector (
   output logic [19:0]        angle
 );
 
-  // arctangent table, 2 pi = 2^20
+  // look up atan(2^-i), 2 pi = 2^20
   function automatic logic [19:0] arctan(input logic [3:0] index);
     case (index)
       4'd0:    arctan = 20'd131072;
@@ -48,7 +48,7 @@ module pex_cordic_vector (
   logic signed [21:0] y_shifted;
   logic [17:0]        x_rounded;
 
-  // iteration control
+  // count the micro-rotations
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -74,14 +74,13 @@ module pex_cordic_vector (
     .gated_clk   (gated_clk)
   );
 
-  // fold the left half plane onto the right
   assign i_scaled = 22'(in_i) <<< 4;
   assign q_scaled = 22'(in_q) <<< 4;
 
   assign x_shifted = x >>> step;
   assign y_shifted = y >>> step;
 
-  // micro-rotations
+  // fold the left half plane onto the right, then rotate toward the x axis
   always_ff @(posedge gated_clk) begin
     if (start) begin
       if (in_i < 0) begin

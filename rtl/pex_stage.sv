@@ -26,11 +26,18 @@ module pex_stage #(
   localparam logic [6:0] CYCLE_CAPTURE = 7'd12;
   localparam logic [6:0] CYCLE_WRITE = 7'd98;
 
-  pex_pkg::sched_bus_t schedule;
+  logic [6:0]  slot_cycle;
+  logic        flush;
+  logic [6:0]  tap;
+  logic [35:0] coef;
+  logic [15:0] floor_level;
 
   logic        capture;
   logic        sample_valid;
   logic [15:0] sample_env;
+  logic [15:0] sample_i;
+  logic [15:0] sample_q;
+  logic        vector_start;
   logic        vector_done;
   logic [15:0] magnitude;
   logic        magnitude_clip;
@@ -54,7 +61,7 @@ module pex_stage #(
   logic [47:0] read_b_data;
   logic [47:0] centre;
 
-  logic [6:1]  first_tap;
+  logic [4:1]  first_tap;
   logic [6:1]  last_tap;
   logic [4:1]  any_tap;
   logic [47:0] operand_a;
@@ -65,22 +72,26 @@ module pex_stage #(
   logic        env_clip;
   logic        i_clip;
   logic        q_clip;
+  logic        clipped;
 
-  // schedule copies: the local one drives this stage, the forward one the next
+  // copy the schedule fields this stage uses
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      schedule.slot_start <= 1'b0;
-      schedule.slot_cycle <= 7'd127;
-      schedule.flush <= 1'b0;
-      schedule.tap <= TAP_NONE;
-      schedule.coef <= 36'd0;
-      schedule.floor <= 16'd0;
-      schedule.carrier <= 16'd0;
+      slot_cycle <= 7'd127;
+      flush <= 1'b0;
+      tap <= TAP_NONE;
+      coef <= 36'd0;
+      floor_level <= 16'd0;
     end else begin
-      schedule <= sched_in;
+      slot_cycle <= sched_in.slot_cycle;
+      flush <= sched_in.flush;
+      tap <= sched_in.tap;
+      coef <= sched_in.coef;
+      floor_level <= sched_in.floor;
     end
   end
 
+  // forward the schedule to the next stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sched_out.slot_start <= 1'b0;
@@ -95,6 +106,7 @@ module pex_stage #(
     end
   end
 
+  // pass the strobe west
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       strobe_out <= 1'b0;
@@ -106,35 +118,41 @@ module pex_stage #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture <= 1'b0;
+      vector_start <= 1'b0;
       sample_valid <= 1'b0;
     end else begin
-      capture <= schedule.slot_cycle == CYCLE_CAPTURE - 7'd1;
-      if (schedule.flush)
+      capture <= slot_cycle == CYCLE_CAPTURE - 7'd1;
+      vector_start <= capture;
+      if (flush)
         sample_valid <= 1'b0;
       else if (capture)
         sample_valid <= in_valid;
     end
   end
 
+  // Register the sample with no logic in front, because the predecessor sits a column away.
   always_ff @(posedge clk) begin
-    if (capture)
+    if (capture) begin
       sample_env <= in_env;
+      sample_i <= in_i;
+      sample_q <= in_q;
+    end
   end
 
   pex_cordic_vector u_vector (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .start          (capture),
-    .in_i           (in_i),
-    .in_q           (in_q),
+    .start          (vector_start),
+    .in_i           (sample_i),
+    .in_q           (sample_q),
     .done           (vector_done),
     .magnitude      (magnitude),
     .magnitude_clip (magnitude_clip),
     .angle          (angle)
   );
 
-  // floor the envelope; stages after the first ignore their magnitude
+  // select the raw envelope, the magnitude in stage 1 only
   assign raw_env = (STAGE == 1) ? magnitude : sample_env;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -144,9 +162,10 @@ module pex_stage #(
       magnitude_clipped <= (STAGE == 1) && magnitude_clip;
   end
 
+  // floor the envelope into the bypass register
   always_ff @(posedge clk) begin
     if (vector_done)
-      bypass[15:0] <= (raw_env > schedule.floor) ? raw_env : schedule.floor;
+      bypass[15:0] <= (raw_env > floor_level) ? raw_env : floor_level;
   end
 
   pex_cordic_rotate u_rotate (
@@ -160,18 +179,20 @@ module pex_stage #(
     .out_q   (phasor_q)
   );
 
+  // add the unit phasor to the bypass register
   always_ff @(posedge clk) begin
     if (rotate_done)
       bypass[47:16] <= {phasor_q, phasor_i};
   end
 
-  // delay line addressing
-  assign read_a = schedule.tap != TAP_NONE && schedule.tap != 7'd0;
-  assign read_b = schedule.tap != TAP_NONE && schedule.tap != TAP_CENTRE;
-  assign write = schedule.slot_cycle == CYCLE_WRITE;
-  assign address_a = write ? pointer : pointer - 8'(schedule.tap);
-  assign address_b = write ? pointer : pointer + 8'(schedule.tap) - 8'(TAP_CENTRE);
+  // address the delay line halves
+  assign read_a = tap != TAP_NONE && tap != 7'd0;
+  assign read_b = tap != TAP_NONE && tap != TAP_CENTRE;
+  assign write = slot_cycle == CYCLE_WRITE;
+  assign address_a = write ? pointer : pointer - 8'(tap);
+  assign address_b = write ? pointer : pointer + 8'(tap) - 8'(TAP_CENTRE);
 
+  // step the write pointer once a slot
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       pointer <= 8'd0;
@@ -203,16 +224,16 @@ module pex_stage #(
     read_b_data <= sram_b_data;
   end
 
-  // tap markers, one bit per cycle after the read
+  // mark the taps, one bit per cycle after the read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_tap <= 6'd0;
+      first_tap <= 4'd0;
       last_tap <= 6'd0;
       any_tap <= 4'd0;
     end else begin
-      first_tap <= {first_tap[5:1], schedule.tap == TAP_CENTRE};
-      last_tap <= {last_tap[5:1], schedule.tap == 7'd0};
-      any_tap <= {any_tap[3:1], schedule.tap != TAP_NONE};
+      first_tap <= {first_tap[3:1], tap == TAP_CENTRE};
+      last_tap <= {last_tap[5:1], tap == 7'd0};
+      any_tap <= {any_tap[3:1], tap != TAP_NONE};
     end
   end
 
@@ -222,7 +243,7 @@ module pex_stage #(
       centre <= read_a_data;
   end
 
-  // newest sample from the bypass at tap 0; no partner for the centre tap
+  // take x[n] from the bypass at tap 0, and no partner for the centre tap
   assign operand_a = last_tap[2] ? bypass : read_a_data;
   assign operand_b = first_tap[2] ? 48'd0 : read_b_data;
 
@@ -231,7 +252,7 @@ module pex_stage #(
     .rst_n       (rst_n),
     .operand_a   (operand_a[15:0]),
     .operand_b   (operand_b[15:0]),
-    .coefficient (schedule.coef[35:18]),
+    .coefficient (coef[35:18]),
     .accumulate  (any_tap[4]),
     .clear       (first_tap[4]),
     .finish      (last_tap[5]),
@@ -244,7 +265,7 @@ module pex_stage #(
     .rst_n       (rst_n),
     .operand_a   (operand_a[31:16]),
     .operand_b   (operand_b[31:16]),
-    .coefficient (schedule.coef[17:0]),
+    .coefficient (coef[17:0]),
     .accumulate  (any_tap[4]),
     .clear       (first_tap[4]),
     .finish      (last_tap[5]),
@@ -257,7 +278,7 @@ module pex_stage #(
     .rst_n       (rst_n),
     .operand_a   (operand_a[47:32]),
     .operand_b   (operand_b[47:32]),
-    .coefficient (schedule.coef[17:0]),
+    .coefficient (coef[17:0]),
     .accumulate  (any_tap[4]),
     .clear       (first_tap[4]),
     .finish      (last_tap[5]),
@@ -265,7 +286,9 @@ module pex_stage #(
     .clip        (q_clip)
   );
 
-  // output registers, once a slot after the last tap
+  // update the outputs once a slot, after the last tap
+  assign clipped = magnitude_clipped || env_clip || i_clip || q_clip;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -274,9 +297,8 @@ module pex_stage #(
       out_q <= 16'd0;
       clip_event <= 1'b0;
     end else begin
-      clip_event <= last_tap[6] && sample_valid && !schedule.flush
-                    && (magnitude_clipped || env_clip || i_clip || q_clip);
-      if (schedule.flush)
+      clip_event <= last_tap[6] && sample_valid && !flush && clipped;
+      if (flush)
         out_valid <= 1'b0;
       else if (last_tap[6])
         out_valid <= sample_valid;

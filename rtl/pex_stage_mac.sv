@@ -26,7 +26,7 @@ module pex_stage_mac #(
   logic signed [41:0] accumulator_biased;
   logic signed [24:0] rounded;
 
-  // pre-add, unsigned or signed 17 bit
+  // add the symmetric pair, unsigned or signed 17 bit
   always_comb begin
     if (SIGNED_DATA)
       sum_next = 18'($signed(operand_a)) + 18'($signed(operand_b));
@@ -34,6 +34,7 @@ module pex_stage_mac #(
       sum_next = 18'(operand_a) + 18'(operand_b);
   end
 
+  // register the pair sum and its coefficient
   always_ff @(posedge clk) begin
     sum <= sum_next;
     coefficient_held <= coefficient;
@@ -64,7 +65,7 @@ module pex_stage_mac #(
       rounded <= 25'(accumulator_biased >>> 17);
   end
 
-  // saturate
+  // saturate the result
   always_comb begin
     if (SIGNED_DATA) begin
       clip = rounded > 25'sd32767 || rounded < -25'sd32768;
