@@ -152,3 +152,68 @@ Second review
        and the window in which polar sample m is sampled; L is measured by
        that rule.
      - bench workload (L = 9,359 by the interface document's rule)
+
+Floorplan change
+----------------
+
+The first synthesis gave 65,000 cells instead of the estimated 103,000, so
+the plan's arrangement gave an outline of 3.76:1 at 62% and the SRAM
+arrangement was revisited (F1). The changed floorplan was then reviewed in
+the same way, against the requirements and the plan only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - With stage SRAM A on the north edge and B on the south edge, the
+       width is fixed at 3.44 mm, and 1.95 mm2 of cells and SRAMs at 62%
+       give 3.44 x 0.91 mm, 3.76:1, outside the 2.3 to 2.8 of the plan.
+     - high
+     - Every SRAM turned, each stage's pair facing across its own logic
+       column, width from the area at 5:2: 2.80 x 1.12 mm, 62.1%.
+     - floorplan check (aspect, utilization) in CI
+   * - F2
+     - The grid had no Metal5, which the requirements name as a grid layer.
+     - high
+     - Metal5 stripes in the core and over each SRAM's Metal4 supply pins.
+     - floorplan check of grid layers; sign-off grid and ir
+   * - F3
+     - SRAM B in R270 reverses the bit order against A in R90: bit 0 of the
+       two halves is 575 um apart, about 30 mm of extra wire a stage, and
+       up to 763 um on the input pair.
+     - medium
+     - SRAM B and the second input SRAM mirrored so that bit i of both
+       halves sits at the same height.
+     - floorplan check of bit-pair distance
+   * - F4
+     - A 20 um channel holds at most 14 scan pins at 1.44 um, and the west
+       channel would need 16 or more.
+     - low
+     - Scan pins spread along the north edge above their chains.
+     - floorplan check of pin sides
+   * - F5
+     - 79 ``apb_`` pins at 1.92 um span 150 um, wider than the 100 um input
+       column.
+     - low
+     - The span is stated as 150 um centred over the input column.
+     - floorplan check of pin sides
+   * - F6
+     - The FLOOR and CARRIER copies pull the output unit's registers about
+       480 um west of the east pins.
+     - low
+     - None: the ``polar_`` paths keep about 1 ns of slack, and the check
+       requires the output unit east of stage 4.
+     - placed timing of ``polar_`` outputs
+   * - F7
+     - A clock trunk along the middle band crosses four SRAM walls with no
+       buffer sites.
+     - low
+     - The trunk runs in the north band with a spine down each logic
+       column.
+     - clock tree report: insertion delay spread and SRAM clock skew
