@@ -76,6 +76,16 @@ set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[15]}]
 set_output_delay {*}$apb_outside -max $apb_test [get_ports {scan_out[15]}]
 set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[15]}]
 
+# Gate on the APB chain's output
+# scan_en (timed against clk) reaches scan_out[15] (timed against apb_pclk)
+# through the gate that holds scan_out low outside shift. With scan_en free
+# in the flow, this test-only path would be bounded as a crossing and can
+# never meet it. Sign-off holds scan_en constant in both modes, so the
+# exception is for the flow alone.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[15]}]
+}
+
 # Asynchronous resets
 # Both resets are asserted asynchronously and released through a
 # synchronizer, so they have no clock. Bound their way to the synchronizers

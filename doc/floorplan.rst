@@ -5,11 +5,11 @@ Calamine-PEX is laid out as one flat rectangle, long from west to east, in
 which the data flows the same way as in *Calamine-PEX specification*,
 section *Data flow*. The two input SRAMs stand turned at the west end,
 facing each other across a narrow column. Each iteration stage owns one
-column of the die, in which its SRAM A and SRAM B stand turned and face
-each other across the stage's logic, and stages 1 to 5 follow from west to
-east. Bit i of both SRAMs meets in that logic at the same height. The logic
-also fills the bands above and below the SRAMs along the whole die, and
-the output unit ends at the east pins.
+column of the die, in which its SRAM A stands turned and its SRAM B
+mirrored, so that both face each other across the stage's logic, and stages
+1 to 5 follow from west to east. Bit i of both SRAMs meets in that logic at
+the same height. The logic also fills the bands above and below the SRAMs
+along the whole die, and the output unit ends at the east pins.
 
 .. image:: images/calamine_pex_placed.png
    :alt: Placed Calamine-PEX, SRAMs and cells
@@ -31,12 +31,12 @@ root of 2.5 times the area.
 ========================================  =============
 Quantity                                  Value
 ========================================  =============
-Cells in the netlist, without SRAMs       64,740
-Flops among them                          8,133
-Cell area at scan-flop size               1,052,307 um2
+Cells in the netlist, without SRAMs       65,241
+Flops among them                          8,298
+Cell area at scan-flop size               1,065,352 um2
 SRAM area, twelve                         894,860 um2
-Core area at 62%                          3,140,592 um2
-Width at 5:2                              2,802.05 um
+Core area at 62%                          3,161,633 um2
+Width at 5:2                              2,811.42 um
 ========================================  =============
 
 Every SRAM is turned by 90 degrees, so each takes its 118.78 um depth
@@ -52,8 +52,8 @@ Column between them                         100.00        337.56
 Gap to stage 1                              40.00         377.56
 Stage SRAMs, turned, ten                    10 x 118.78   1,565.36
 Channels between stage columns, four        4 x 20.00     1,645.36
-Stage logic columns, five                   5 x 231.36    2,802.16
-Core width, rounded up to the site                        2,802.24
+Stage logic columns, five                   5 x 233.28    2,811.76
+Core width, rounded up to the site                        2,811.84
 ==========================================  ============  ==========
 
 The height is then the core area divided by that width, rounded to the
@@ -62,7 +62,7 @@ nearest 3.78 um row.
 ========================================  =============
 Quantity                                  Value
 ========================================  =============
-Core height, 296 rows                     1,118.88 um
+Core height, 297 rows                     1,122.66 um
 Utilization at placement start            62.10%
 Core aspect ratio                         2.50:1
 ========================================  =============
@@ -98,16 +98,25 @@ All SRAMs have their signal pins on one long edge. They are placed fixed,
 at positions computed from the outline, and the flow refuses a netlist
 whose SRAM names do not match the data flow.
 
-==========================  ===========  ===============================  ================
-SRAM                        Orientation  Place                            Pin edge faces
-==========================  ===========  ===============================  ================
-``u_input/u_sram_0``        R90          west core edge                   east
-``u_input/u_sram_1``        R270         100 um east of sram_0            west
-``u_stage_k/u_sram_a``      R90          west side of stage k's column    east
-``u_stage_k/u_sram_b``      R270         C east of sram_a                 west
-==========================  ===========  ===============================  ================
+==========================  ================  ===============================  ================
+SRAM                        Orientation       Place                            Pin edge faces
+==========================  ================  ===============================  ================
+``u_input/u_sram_0``        R90 (DEF W)       west core edge                   east
+``u_input/u_sram_1``        MXR90 (DEF FW)    100 um east of sram_0            west
+``u_stage_k/u_sram_a``      R90 (DEF W)       west side of stage k's column    east
+``u_stage_k/u_sram_b``      MXR90 (DEF FW)    C east of sram_a                 west
+==========================  ================  ===============================  ================
 
-Stage k's SRAM A starts 377.56 + (k - 1) x 488.92 um east of the core's
+The data pins run along the pin edge in bit order, so ``A_DOUT[i]`` lies
+10.75 + 11.24 i um from the SRAM's corner. Turned by 90 degrees, bit 0 of
+SRAM A is at its bottom. Turned by 270 degrees, SRAM B would have bit 0 at
+its top, and ``A_DOUT[i]`` of the two halves would lie up to 575 um apart
+(778 um for ``A_DIN`` in the input pair). SRAM B and ``u_input/u_sram_1`` are therefore
+mirrored instead, which turns the pin edge west and keeps bit 0 at the
+bottom, so every bit of a pair meets its twin at the same height. The
+SRAMs' LEF allows this orientation (``SYMMETRY X Y R90``).
+
+Stage k's SRAM A starts 377.56 + (k - 1) x 490.84 um east of the core's
 west edge, which is the width of two SRAMs, one logic column C and one
 channel a stage. Both SRAMs of a stage stand at the same height, and every
 SRAM is centred north to south to within one row. The input column holds
@@ -135,46 +144,90 @@ Signal pins stand on Metal2 to Metal5 only, and each side uses a layer of
 the right preferred direction: Metal3 and Metal5 run horizontally, Metal2
 and Metal4 vertically.
 
-=========================  ======  =======  ==========================================
-Ports                      Edge    Layer    Place
-=========================  ======  =======  ==========================================
-``comp_*``                 west    Metal5   centred north to south, 2.52 um apart
-``polar_*``                east    Metal5   centred north to south, 2.52 um apart
-``apb_*``                  north   Metal4   centred over the input column, 1.92 um apart
-``clk``, ``rst_n``         north   Metal4   channel between stages 2 and 3
-``scan_*``, ``test_mode``  north   Metal4   channels 1-2, 3-4 and 4-5, 1.44 um apart
-=========================  ======  =======  ==========================================
+===============================  ======  =======  ================================================
+Ports                            Edge    Layer    Place
+===============================  ======  =======  ================================================
+``comp_*``                       west    Metal5   one in each gap between the supply straps of
+                                                  sram_0, the gaps nearest the middle
+``polar_*``                      east    Metal5   the same over stage 5's SRAM B
+``apb_*``                        north   Metal4   1.92 um apart, 149.76 um in all, centred over
+                                                  the input column
+``clk``, ``rst_n``               north   Metal4   channel between stages 2 and 3, 5.76 um apart
+``scan_in[i]``, ``scan_out[i]``  north   Metal4   side by side, 1.44 um apart, over chain i's slice
+``scan_en``, ``test_mode``       north   Metal4   side by side at the middle of the edge
+===============================  ======  =======  ================================================
 
 The west pins lie behind the input SRAM sram_0 and the east pins behind
 stage 5's SRAM B, and both SRAMs block Metal1 to Metal4. The side pins are
 therefore on Metal5, so that their wires can run straight over the SRAM
-into the logic. The clock root is the channel nearest to the middle of the
-north edge, so that the tree reaches both ends over similar lengths. Each
-scan chain keeps its scan_in and scan_out pins side by side, over the
-channel nearest to the flops it holds.
+into the logic. Half of the Metal5 over these SRAMs is taken by supply
+straps (see `Power grid`_), so each side pin sits on a track in a gap
+between two straps.
+
+Note that the 79 APB pins span 149.76 um, wider than the 100 um input
+column, and reach about 25 um over each input SRAM.
+
+The clock root is the channel nearest to the middle of the north edge, so
+that the tree reaches both ends over similar lengths. Each scan chain keeps
+its scan_in and scan_out pins side by side over its own slice of flops.
+The slices are cut only after the first placement (see `Scan`_), so the
+geometry step estimates them as fifteen shares of equal placeable area,
+from west to east, and puts chain i's pins over the middle of share i. A
+pin pair that would fall within 10 um of the APB pins or the clock pins is
+moved to the nearer free side. The APB chain's pins sit beside the APB
+pins, and ``scan_en``, whose buffer tree spans the die, sits at the middle.
+
+Clock plan
+~~~~~~~~~~
+
+The SRAM walls cut the middle band of the die into columns, so a trunk
+cannot run west to east there. The clock trunk runs along the north band
+from the root, and one spine goes down each logic column (the input
+column and the five stage columns) to the leaf clusters. The bands south
+of the SRAMs are reached from the bottoms of the spines.
 
 Power grid
 ----------
 
-==============  ==========================================  ============  ============
+==============  ==========================================  ============  ================
 Layer           Use                                         Width (um)    Pitch (um)
-==============  ==========================================  ============  ============
+==============  ==========================================  ============  ================
 Metal1          rails along the rows                        0.44          3.78
+Metal5          core mesh, along the rows                   2.2           75.6
+Metal5          straps on the SRAM supply pins              2.81          as the pins
 TopMetal1       core mesh, upright                          2.2           75.6
 TopMetal1       straps over every SRAM                      2.2           12.0
 TopMetal2       core mesh, block supply pins                2.2           75.6
-==============  ==========================================  ============  ============
+==============  ==========================================  ============  ================
+
+The rails reach TopMetal1 through stacked vias. The Metal5 mesh runs along
+the rows, so it cannot meet the rails, and each of its straps lies midway
+between two rails, clear of their vias (32.13 um above the core edge for
+the first VSS strap, with VDD 34.02 um higher). It is joined to the
+TopMetal1 mesh where they cross.
 
 The SRAMs carry their supplies (``VDD!``, ``VDDARRAY!`` and ``VSS!``) on
-Metal4 stripes, which run west to east once the SRAM is turned. ``VDD!``
-covers only the 38.8 um of the SRAM next to its pin edge and ``VDDARRAY!``
-the rest. Each SRAM gets its own grid of upright TopMetal1 straps, 12 um
-apart and offset by 5 um, so that every supply band is crossed by straps
-of both nets and no strap lies on the edge of a band. Stacked vias join
-the straps to the pins below and to the TopMetal2 mesh above. Every supply
-pin shape of every SRAM gets at least one via, which the floorplan check
-counts (1,920 shapes). Signal routing stays on Metal2 to Metal5, and the
-block's supply pins are its TopMetal2 straps.
+Metal4 stripes 2.81 um wide, which run west to east once the SRAM is
+turned. ``VDD!`` covers only the 38.8 um of the SRAM next to its pin edge
+and ``VDDARRAY!`` the rest of the same band. The stripes alternate between
+the nets 5.62 um apart, except over the SRAM's control block, where the
+pitch changes. The flow therefore draws one Metal5 strap on top of each
+band of pins, as wide as the pin and as deep as the SRAM, and the grid
+builder joins every strap to its pins below with via arrays along the
+whole pin. Each SRAM also gets its own grid of upright TopMetal1 straps,
+12 um apart and offset by 5 um, which cross every Metal5 strap and join it
+to the TopMetal2 mesh above.
+
+Between two straps a gap of 2.81 um remains (2.34 um over the control
+block), which holds about five Metal5 tracks. Signals that cross an SRAM
+wall can only use these gaps, since the SRAM blocks Metal1 to Metal4. The
+floorplan check counts the free tracks across each SRAM (558 to 739) and
+the nets that must cross it (27 to 75 at placement).
+
+Every supply pin shape of every SRAM lies under a Metal5 strap of its net
+and gets at least one via, which the floorplan check counts (1,920
+shapes). Signal routing stays on Metal2 to Metal5, and the block's supply
+pins are its TopMetal2 straps.
 
 Scan
 ----
@@ -198,11 +251,13 @@ section *Test pins*, requires.
 =========  ==========  ==================  ===================================
 Chains     Clock       Flops per chain     Order
 =========  ==========  ==================  ===================================
-0 to 14    clk         525 or 526          slices of equal count, west to east
+0 to 14    clk         536 or 537          slices of equal count, west to east
 15         apb_pclk    247                 the whole APB domain
 =========  ==========  ==================  ===================================
 
-Each chain runs south through one half of its slice in bands and back north
+The chains take the slices in the west-to-east order of their scan_in
+pins, which the floorplan puts in chain order. Each chain runs south
+through one half of its slice in bands and back north
 through the other half, so that it starts and ends near the north edge,
 where its pins are. The clock of each flop is found by walking its clock net back
 through clock gates and buffers to the port, so no chain mixes the two
@@ -213,7 +268,7 @@ other clock, a port or a tie cell, and the ordering moves the last allowed
 flop to the end of the chain. The last flop drives ``scan_out[i]`` through
 a buffer that replaces the tie in the netlist.
 
-Note that ``scan_en`` reaches about 8,150 pins. The repair at placement
+Note that ``scan_en`` reaches about 8,330 pins. The repair at placement
 builds its buffer tree, and the placement reports give its size and depth.
 
 Placement
@@ -282,21 +337,43 @@ aspect ratio                       the core lies within 2.3:1 to 2.8:1
 core height                        at least the input SRAMs' length plus four rows
 SRAM orientation and place         as in the SRAM table, pin edges facing the stage's logic
                                    column, A and B of a stage at the same height, centred
+SRAM orientations legal            every orientation is allowed by the SRAM LEF's SYMMETRY
+bit pairs level                    ``A_DOUT[i]`` of SRAM A and SRAM B of every stage, and
+                                   ``A_DOUT[i]`` and ``A_DIN[i]`` of both input SRAMs, lie
+                                   within one row (3.78 um) of each other, taken from the LEF
+                                   pins and the placed orientation
 stage columns                      equal logic columns of at least 150 um, within one site of
                                    the width that the core leaves, stages west to east with
                                    20 um channels, stage 5's SRAM B at the east core edge
 input column                       100 um column, centred, 40 um from stage 1
 SRAM supply pins                   every Metal4 supply pin shape of every SRAM carries a grid via
+grid layers                        both supply nets have straps on Metal5, TopMetal1 and
+                                   TopMetal2 in the DEF's SPECIALNETS
+Metal5 straps on SRAM pins         every Metal4 supply pin shape lies under a Metal5 strap of
+                                   its net
+free Metal5 tracks                 each SRAM keeps at least twice as many free Metal5 tracks
+                                   across it as nets that must cross it, a track being free
+                                   where no supply metal comes within 0.34 um of its centre
 channel blockages                  all four channels are blocked and hold no cell
 logic in data-flow order           unit register centres run input, interpolator, stages 1 to 5,
                                    with the output unit east of stage 4
-pin sides                          each port group on its edge and span, side groups centred
+pin sides                          each port group on its edge, side groups centred and on free
+                                   Metal5 tracks over the outer SRAMs, clock pins over their
+                                   channel, test pins at least 10 um from the APB and clock pins
+APB pins                           79 pins 1.92 um apart, centred over the input column within
+                                   one site
+scan pins                          scan_in[i] beside scan_out[i], chains 0 to 14 west to east,
+                                   each pair within 25 um of the span of its chain's flops
 routing layers                     signal pins and layer settings on Metal2 to Metal5, pin layers
                                    of the edge's direction, no signal wire above Metal5
 scan chains                        16 chains from scan_in[i] to scan_out[i], traced through the
                                    nets, one clock per chain, no chain ending on a first
                                    synchronizer stage, every scan flop in exactly one chain
 =================================  ==============================================================
+
+The check also prints the placed wire length (half-perimeter, from cell
+centres and the SRAMs' pin positions) and the part of it on nets at SRAM
+pins.
 
 The constraint checks of sign-off also run on the placed DEF::
 

@@ -504,49 +504,54 @@ defaults cross in the next round.
 Size and floorplan
 ------------------
 
-The first synthesis at full size gives 64,740 cells (62,801 logic cells
-without buffers and ties), of which 8,133 are flip-flops, and 1.83 mm2 with
-the twelve SRAMs. This is below the 103,000 cells that the plan estimated,
-so ``N_STAGES`` stays at 5 and 64,740 cells is the planned size of the
-block. Its cells take 1.05 mm2 once every flop is counted at its scan-flop
-size.
+The first synthesis at full size gave 64,740 cells, below the 103,000 cells
+that the plan estimated, so ``N_STAGES`` stays at 5 and the measured count
+is the planned size of the block. The current netlist has 65,241 standard
+cells and twelve SRAMs (1.84 mm2), of which 8,298 are flip-flops. Its cells
+take 1.07 mm2 once every flop is counted at its scan-flop size. The run
+records (``runs/``) give the count of each synthesis.
 
 The block is one flat rectangle, long from west to east, in data-flow
 order. Every SRAM is turned so that its pin edge faces a logic column: the
 input SRAMs face each other across a 100 um column at the west end, and each
-stage's SRAM A (west, R90) and SRAM B (east, R270) face each other across
-that stage's logic column, at the same height, so bit i of both halves
-meets in the logic between them. 20 um channels between stage columns are
-placement blockages. The core area is the cell area at scan size plus the
-SRAM area, at 62% starting utilization, and the outline is 5:2:
+stage's SRAM A (west, R90) and SRAM B (east, mirrored R90) face each other
+across that stage's logic column, with bit i of both halves at the same
+height, so that each tap pair meets in the logic between them. 20 um
+channels between stage columns are placement blockages. The core area is
+the cell area at scan size plus the SRAM area, at 62% starting utilization,
+and the outline is 5:2:
 
 =======================================  ======================
 Quantity                                 Value
 =======================================  ======================
-Core area at 62%                         3.14 mm2
-Core                                     2,802.24 x 1,118.88 um
-Stage logic column                       231.36 um
+Core area at 62%                         3.16 mm2
+Core                                     2,811.84 x 1,122.66 um
+Stage logic column                       233.28 um
 Aspect ratio                             2.50:1
 =======================================  ======================
 
-The plan's first arrangement, with stage SRAM A on the north edge and B on
-the south edge, fixes the width at 3.44 mm and gives 3.44 x 0.91 mm
-(3.76:1) at this size, outside the 2.3 to 2.8 that the plan allows. The
-floorplan document (*Calamine-PEX floorplan*, section *Outline*) derives
-every size and margin, and its review is in the design review table (F1).
+The outline follows the netlist until RTL freeze. The plan's first
+arrangement, with stage SRAM A on the north edge and B on the south edge,
+fixes the width at 3.44 mm and gave 3.44 x 0.91 mm (3.76:1) at this size,
+outside the 2.3 to 2.8 that the plan allows. The floorplan document
+(*Calamine-PEX floorplan*, section *Outline*) derives every size and
+margin, and the design review table records the change (F1 to F7).
 
 Pins follow the data flow: ``comp_`` centred on the west edge, ``polar_``
-centred on the east edge, ``apb_`` on the north edge above the input
-column, ``clk`` and ``rst_n`` on the north edge above the channel between
-stages 2 and 3 at the clock root, and the scan pins spread over the rest of
-the north edge. The supply grid has Metal1 rails, a TopMetal1 and TopMetal2
-mesh with the block's supply pins on TopMetal2, and a TopMetal1 macro grid
-over every SRAM's Metal4 supply pins. Signals use Metal1 to Metal5.
+centred on the east edge, ``apb_`` on the north edge over the input column
+(a span of 150 um), ``clk`` and ``rst_n`` on the north edge above the
+channel between stages 2 and 3 at the clock root, and the scan pins on the
+north edge above their own chains. The supply grid has Metal1 rails, Metal5
+straps in the core and over every SRAM's Metal4 supply pins, a TopMetal1
+macro grid over the SRAMs, and a TopMetal1 and TopMetal2 mesh with the
+block's supply pins on TopMetal2. Signals use Metal1 to Metal5.
 
-The clock tree has its root at the north centre and a trunk west to east
-along the middle band, with leaf clusters of at most 8 (the cells' fanout
-limit). SRAM clock pins may be clocked up to 0.3 ns early, since their
-address and data pins have a negative setup time and the read path binds.
+The clock tree has its root at the north centre, a trunk west to east in
+the north band and a spine down each logic column, because the middle band
+is cut by the SRAM walls. Leaf clusters hold at most 8 sinks (the cells'
+fanout limit). SRAM clock pins may be clocked up to 0.3 ns early, since
+their address and data pins have a negative setup time and the read path
+binds.
 
 Test
 ----

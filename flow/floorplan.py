@@ -2,6 +2,7 @@
 """Floorplan geometry"""
 
 import argparse
+import bisect
 import json
 import math
 import re
@@ -28,6 +29,37 @@ def lef_sizes(paths):
                 sizes[macro] = (float(words[1]), float(words[3]))
                 macro = None
     return sizes
+
+
+def supply_spans(paths, macro):
+    """Return the spans along a block's pin edge of its Metal4 supply pins, merged."""
+    spans = []
+    inside = supply = False
+    layer = None
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                inside = words[1] == macro
+            elif not inside:
+                continue
+            elif words[0] in ("PIN", "OBS"):
+                supply, layer = False, None
+            elif words[0] == "USE":
+                supply = words[1] in ("POWER", "GROUND")
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT" and supply and layer == "Metal4":
+                spans.append((float(words[1]), float(words[3])))
+    merged = []
+    for low, high in sorted(spans):
+        if merged and low <= merged[-1][1]:
+            merged[-1][1] = max(merged[-1][1], high)
+        else:
+            merged.append([low, high])
+    return merged
 
 
 def read_netlist(path, top):
@@ -62,22 +94,59 @@ def snap(value, grid):
     return round(round(value / grid) * grid, 4)
 
 
+def gap_places(names, spans, length, start, middle, grid):
+    """Put pins in the gaps between supply straps nearest to a point, in order."""
+    edges = [0.0] + [value for span in spans for value in span] + [length]
+    centres = [start + (low + high) / 2 for low, high in zip(edges[::2], edges[1::2]) if high > low]
+    chosen = sorted(sorted(centres, key=lambda y: abs(y - middle))[:len(names)])
+    if len(chosen) < len(names):
+        raise SystemExit(f"floorplan: {len(names)} side pins but only {len(chosen)} strap gaps")
+    return [(name, snap(y, grid)) for name, y in zip(names, chosen)]
+
+
 def spread(names, centre, pitch):
     """Centre a row of pins on a point, one pitch apart."""
     first = centre - pitch * (len(names) - 1) / 2
     return [(name, first + index * pitch) for index, name in enumerate(names)]
 
 
-def split_groups(units, count):
-    """Split units (lists of pins) into count runs of about equal pin count."""
-    total = sum(len(unit) for unit in units)
-    groups = [[] for _ in range(count)]
-    placed = 0
-    for unit in units:
-        index = min(count - 1, int(placed * count / total))
-        groups[index].extend(unit)
-        placed += len(unit)
-    return groups
+def slice_centres(core, blocked, count, step):
+    """Centres of count slices of equal placeable area, west to east."""
+    height = core[3] - core[1]
+    middles, totals = [], [0.0]
+    x = core[0]
+    while x < core[2]:
+        middle = x + step / 2
+        free = height - sum(box[3] - box[1] for box in blocked if box[0] <= middle < box[2])
+        middles.append(middle)
+        totals.append(totals[-1] + free * step)
+        x += step
+    centres = []
+    for index in range(count):
+        position = bisect.bisect_left(totals, totals[-1] * (index + 0.5) / count)
+        centres.append(middles[max(0, position - 1)])
+    return centres
+
+
+def pack(groups, keepouts, pitch, grid):
+    """Place pin groups by their wanted centres, in order, clear of keep-outs and of each other."""
+    pins = []
+    edge = None
+    for centre, names in sorted(groups):
+        width = pitch * (len(names) - 1)
+        start = snap(centre - width / 2, grid)
+        if edge is not None:
+            start = max(start, round(edge + pitch, 4))
+        for low, high in sorted(keepouts):
+            if start <= high and start + width >= low:
+                west = round(math.floor((low - width) / grid) * grid, 4)
+                if centre - low < high - centre and (edge is None or west >= edge + pitch):
+                    start = west
+                else:
+                    start = round(math.ceil(high / grid) * grid, 4)
+        pins += [(name, round(start + index * pitch, 4)) for index, name in enumerate(names)]
+        edge = start + width
+    return pins
 
 
 def main():
@@ -173,10 +242,12 @@ def main():
     core = [x0, y0, round(x0 + core_width, 4), round(y0 + core_height, 4)]
 
     # Place the SRAMs, every pair facing across its column
+    # The east SRAM of a pair is mirrored (MXR90) rather than turned by 270
+    # degrees, so that its bit i lies level with bit i of the west SRAM.
     placements = []
     input_y = round(y0 + snap((core_height - input_length) / 2, row_height), 4)
     placements.append((buffers[0], "R90", x0, input_y))
-    placements.append((buffers[1], "R270", round(x0 + depth + number("input_column"), 4), input_y))
+    placements.append((buffers[1], "MXR90", round(x0 + depth + number("input_column"), 4), input_y))
     stage_y = round(y0 + snap((core_height - stage_length) / 2, row_height), 4)
     stage_pitch = 2 * depth + column + channel
     columns = []
@@ -185,7 +256,7 @@ def main():
         b_x = round(a_x + depth + column, 4)
         columns.append((a_x, b_x))
         placements.append((stage[(k, "a")], "R90", a_x, stage_y))
-        placements.append((stage[(k, "b")], "R270", b_x, stage_y))
+        placements.append((stage[(k, "b")], "MXR90", b_x, stage_y))
 
     # Block the channels between stage columns
     channels = []
@@ -201,10 +272,18 @@ def main():
     east = [name for name in names if name.startswith("polar_")]
     apb = [name for name in names if name.startswith("apb_")]
     clock = [name for name in ("clk", "rst_n") if name in names]
-    for name, y in spread(west, (die[1] + die[3]) / 2, number("pin_pitch_side")):
+    # Put the side pins in the gaps between the outer SRAMs' Metal5 straps
+    # The supply straps over a turned SRAM lie on its Metal4 supply pins, so
+    # only the gaps between those pins lead a side pin's wire across it. In
+    # both R90 and MXR90 a point on the pin edge lies as far above the SRAM's
+    # lower edge as it lay east of its corner.
+    lefs = flow_settings.words(values, "sram_lefs")
+    middle = (die[1] + die[3]) / 2
+    track = number("track_pitch_y")
+    for name, y in gap_places(west, supply_spans(lefs, input_sram), input_length, input_y, middle, track):
         pins.append((name, values["pin_layer_west"], die[0], y))
         side_of[name] = "west"
-    for name, y in spread(east, (die[1] + die[3]) / 2, number("pin_pitch_side")):
+    for name, y in gap_places(east, supply_spans(lefs, stage_sram), stage_length, stage_y, middle, track):
         pins.append((name, values["pin_layer_east"], die[2], y))
         side_of[name] = "east"
     column_centre = x0 + input_depth + number("input_column") / 2
@@ -212,21 +291,36 @@ def main():
         pins.append((name, values["pin_layer_north"], x, die[3]))
         side_of[name] = "north"
 
-    # Put the clock root in the middle channel, test pins in the others
+    # Put the clock root over the middle channel
     clock_channel = north_channels[int(number("clock_channel_stage")) - 1]
-    for name, x in spread(clock, clock_channel, 4 * number("pin_pitch_channel")):
+    clock_pins = spread(clock, clock_channel, 4 * number("pin_pitch_test"))
+    for name, x in clock_pins:
         pins.append((name, values["pin_layer_north"], x, die[3]))
         side_of[name] = "north"
+
+    # Put each chain's pins over its own slice
+    # The chains are cut into slices of equal flop count only after the first
+    # placement, so the slices are estimated here as equal shares of the
+    # placeable area. The APB chain sits with the APB logic, and scan_en at
+    # the middle, where its buffer tree starts.
+    clearance = number("pin_clearance")
+    apb_places = [x for name, _, x, _ in pins if name in apb]
+    keepouts = [(min(apb_places) - clearance, max(apb_places) + clearance),
+                (min(x for _, x in clock_pins) - clearance, max(x for _, x in clock_pins) + clearance)]
+    blocked = [[x, y, x + depth, y + (input_length if name in buffers.values() else stage_length)]
+               for name, _, x, y in placements] + channels
     clk_chains = int(number("scan_chains_clk"))
     apb_chains = int(number("scan_chains_apb"))
-    units = [[f"scan_in[{i}]", f"scan_out[{i}]"] for i in range(clk_chains, clk_chains + apb_chains)]
-    units += [[f"scan_in[{i}]", f"scan_out[{i}]"] for i in range(clk_chains)]
-    units.insert(len(units) // 2, [values["scan_enable_port"], "test_mode"])
-    test_channels = [x for x in north_channels if x != clock_channel]
-    for centre, group in zip(test_channels, split_groups(units, len(test_channels))):
-        for name, x in spread(group, centre, number("pin_pitch_channel")):
-            pins.append((name, values["pin_layer_north"], x, die[3]))
-            side_of[name] = "north"
+    centres = slice_centres(core, blocked, clk_chains, site_width)
+    groups = [(centres[i], [f"scan_in[{i}]", f"scan_out[{i}]"]) for i in range(clk_chains)]
+    groups += [(column_centre, [f"scan_in[{i}]", f"scan_out[{i}]"])
+               for i in range(clk_chains, clk_chains + apb_chains)]
+    groups.append(((die[0] + die[2]) / 2, [values["scan_enable_port"], "test_mode"]))
+    for name, x in pack(groups, keepouts, number("pin_pitch_test"), site_width):
+        pins.append((name, values["pin_layer_north"], x, die[3]))
+        side_of[name] = "north"
+    print("floorplan: scan pins at " + ", ".join(
+        f"{name} {x:.1f}" for name, _, x, _ in pins if name.startswith("scan_in") or name == "scan_en"))
     missing = [name for name in names if name not in side_of]
     if missing:
         raise SystemExit(f"floorplan: no side for ports {missing}")

@@ -17,7 +17,7 @@ initialize_floorplan -die_area $floorplan_die -core_area $floorplan_core -site $
 # The platform's own tracks miss the cells' pin grid (0.48 um across, 0.42 um
 # up), which slows the router, so Metal1 to Metal5 all take that grid.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+    make_tracks $layer -x_offset 0 -x_pitch $site_width -y_offset 0 -y_pitch $track_pitch_y
 }
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0

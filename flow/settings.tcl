@@ -31,6 +31,7 @@ set layer_rc_script $kit_dir/setRC.tcl
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
+set track_pitch_y 0.42
 
 # Every run
 # Repair must not add clock gates, latches or delay cells, nor flops that
@@ -64,18 +65,29 @@ set pin_layer_west Metal5
 set pin_layer_east Metal5
 set pin_layer_north Metal4
 set clock_channel_stage 2
-set pin_pitch_side 2.52
 set pin_pitch_north 1.92
-set pin_pitch_channel 1.44
+set pin_pitch_test 1.44
+set pin_clearance 10.0
+set scan_slice_margin 25.0
 
 # Power grid
 set rail_width 0.44
 set mesh_width 2.2
 set mesh_pitch 75.6
 set mesh_offset 13.6
+# Every Metal5 strap lies midway between two rails, clear of the rail vias,
+# so the offset is half a row plus whole rows and VDD lies nine rows above VSS.
+set metal5_width 2.2
+set metal5_offset 32.13
+set metal5_spacing 31.82
 set sram_strap_width 2.2
 set sram_strap_pitch 12.0
 set sram_strap_offset 5.0
+# A Metal5 track is free where no supply metal lies within half a wire and
+# the wide-metal spacing (0.1 + 0.24 um) of it, and each SRAM must keep
+# twice as many free tracks as nets that cross it.
+set metal5_clearance 0.34
+set sram_track_headroom 2.0
 
 # Scan
 set scan_flop_map {

@@ -6,3 +6,4 @@ place-3,placement,0.218,0.000,,,,1998806
 place-4,placement,0.206,0.000,,,,1999532
 place-5,placement,0.216,0.000,,,,1998785
 place-6,placement,0.243,0.000,,,,1994983
+place-7,placement,-4.846,-4.846,,,,2003631

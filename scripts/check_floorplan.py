@@ -2,6 +2,7 @@
 """Floorplan and scan check"""
 
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
@@ -16,6 +17,10 @@ INPUT_SRAM = re.compile(r"(?:^|[./])u_input[./]u_sram_([01])[./]u_macro$")
 # Direction of an SRAM's pin edge (south in R0) after each DEF orientation
 PIN_EDGE = {"N": "south", "FN": "south", "S": "north", "FS": "north",
             "W": "east", "FE": "east", "E": "west", "FW": "west"}
+
+# LEF symmetries that each DEF orientation needs
+NEEDS = {"N": set(), "S": {"X", "Y"}, "FN": {"Y"}, "FS": {"X"},
+         "W": {"R90"}, "E": {"R90", "X", "Y"}, "FW": {"R90", "X"}, "FE": {"R90", "Y"}}
 
 
 def plain(name):
@@ -49,6 +54,32 @@ def read_lef(paths):
             elif macro and words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
     return sizes, directions, layers
+
+
+def read_block_pins(paths):
+    """Return {macro: ({pin: centre}, symmetry)} for the signal pins of block LEFs."""
+    blocks = {}
+    for path in paths:
+        macro = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro, pin = words[1], None
+                blocks[macro] = ({}, set())
+            elif macro and words[0] == "SYMMETRY":
+                blocks[macro][1].update(words[1:])
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+            elif macro and words[0] == "OBS":
+                pin = None
+            elif pin and words[0] == "RECT" and pin not in blocks[macro][0]:
+                low_x, low_y, high_x, high_y = (float(value) for value in words[1:5])
+                blocks[macro][0][pin] = ((low_x + high_x) / 2, (low_y + high_y) / 2)
+            elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    return blocks
 
 
 def read_supply_pins(paths):
@@ -97,11 +128,16 @@ def place_rect(rect, component, size):
             max(p[0] for p in points), max(p[1] for p in points)]
 
 
+def place_point(point, component, size):
+    box = place_rect([point[0], point[1], point[0], point[1]], component, size)
+    return box[0], box[1]
+
+
 def read_def(path):
     """Read the parts of a DEF that the checks need."""
     text = Path(path).read_text()
     design = {"units": 1000, "rows": [], "pins": {}, "components": {}, "blockages": [],
-              "nets": {}, "wire_layers": set(), "vias": {}, "supply_vias": {}}
+              "nets": {}, "wire_layers": set(), "vias": {}, "supply_vias": {}, "supply_wires": []}
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
     if units:
         design["units"] = int(units.group(1))
@@ -156,6 +192,20 @@ def read_def(path):
         name = plain(statement.split()[1])
         points = re.findall(r"\( (-?\d+) (-?\d+) \) (\S+)\s*(?:NEW|$)", statement + " NEW")
         design["supply_vias"][name] = [(int(x) * scale, int(y) * scale, via) for x, y, via in points]
+        for layer, width, shape, x0, y0, x1, y1 in re.findall(
+                r"(?:ROUTED|NEW) (\S+) (\d+) \+ SHAPE (\S+) \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", statement):
+            if width == "0":
+                continue
+            x1, y1 = (x0 if x1 == "*" else x1), (y0 if y1 == "*" else y1)
+            half = int(width) / 2
+            low_x, high_x = sorted((int(x0), int(x1)))
+            low_y, high_y = sorted((int(y0), int(y1)))
+            if low_y == high_y:
+                low_y, high_y = low_y - half, high_y + half
+            else:
+                low_x, high_x = low_x - half, high_x + half
+            design["supply_wires"].append({"net": name, "layer": layer, "shape": shape,
+                                           "box": [low_x * scale, low_y * scale, high_x * scale, high_y * scale]})
     for statement in section("NETS"):
         if not statement.startswith("-"):
             continue
@@ -198,6 +248,49 @@ def core_box(design, row_height):
     rows = design["rows"]
     return [min(row[0] for row in rows), min(row[1] for row in rows),
             max(row[2] for row in rows), max(row[1] for row in rows) + row_height]
+
+
+def pin_places(design, macros, blocks, sizes):
+    """Return a function that places an (instance, pin) of a net."""
+    components = design["components"]
+
+    def place(inst, pin):
+        if inst == "PIN":
+            found = design["pins"].get(pin)
+            return (found["x"], found["y"]) if found and found["x"] is not None else None
+        item = components.get(inst)
+        if item is None or item["x"] is None or item["master"] not in sizes:
+            return None
+        if inst in macros and pin in blocks[item["master"]][0]:
+            return place_point(blocks[item["master"]][0][pin], item, sizes[item["master"]])
+        box = box_of(item, sizes)
+        return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+    return place
+
+
+def count_nets(design, place, macros, sizes):
+    """Count the nets that must cross each SRAM, and sum the placed wire length."""
+    boxes = {name: box_of(item, sizes) for name, item in macros.items()}
+    crossing = {name: 0 for name in macros}
+    total = sram_total = 0.0
+    sram_nets = 0
+    for name, members in design["nets"].items():
+        points = [place(inst, pin) for inst, pin in members]
+        points = [point for point in points if point is not None]
+        if len(points) < 2:
+            continue
+        low_x, high_x = min(p[0] for p in points), max(p[0] for p in points)
+        low_y, high_y = min(p[1] for p in points), max(p[1] for p in points)
+        length = high_x - low_x + high_y - low_y
+        total += length
+        if any(inst in macros for inst, _ in members):
+            sram_total += length
+            sram_nets += 1
+        for macro, box in boxes.items():
+            if low_x <= box[0] and high_x >= box[2] and low_y >= box[1] and high_y <= box[3]:
+                crossing[macro] += 1
+    return crossing, total, sram_total, sram_nets
 
 
 def main():
@@ -262,9 +355,15 @@ def main():
     report.check("SRAMs fixed", not unplaced, f"{len(unplaced)} not fixed {unplaced[:3]}")
     boxes = {key: box_of(item, sizes) for key, item in stage.items()}
     wrong = [f"stage {k}{half} {stage[(k, half)]['orient']}" for (k, half) in sorted(stage)
-             if stage[(k, half)]["orient"] != ("W" if half == "a" else "E")]
-    report.check("stage SRAM orientation", not wrong, "A in W (R90), B in E (R270)"
+             if stage[(k, half)]["orient"] != ("W" if half == "a" else "FW")]
+    report.check("stage SRAM orientation", not wrong, "A in W (R90), B in FW (MXR90)"
                  + (f", wrong: {wrong}" if wrong else ""))
+    blocks = read_block_pins(values["sram_lefs"].split())
+    illegal = [f"{name} {item['orient']}" for name, item in sorted(macros.items())
+               if not NEEDS.get(item["orient"], {"?"}) <= blocks[item["master"]][1]]
+    report.check("SRAM orientations legal", not illegal, "every orientation allowed by the LEF's SYMMETRY "
+                 + " ".join(sorted(set().union(*(blocks[item["master"]][1] for item in macros.values()))))
+                 + (f", illegal: {illegal[:4]}" if illegal else ""))
     unfaced = [k for k in range(1, stage_count + 1)
                if PIN_EDGE.get(stage[(k, "a")]["orient"]) != "east"
                or PIN_EDGE.get(stage[(k, "b")]["orient"]) != "west"
@@ -297,7 +396,7 @@ def main():
                  f"{core[2] - boxes[(stage_count, 'b')][2]:.2f} um from the east core edge")
     input_boxes = sorted((box_of(item, sizes), item["orient"]) for item in buffers.values())
     (west_box, west_orient), (east_box, east_orient) = input_boxes
-    turned = buffers[0]["orient"] == "W" and buffers[1]["orient"] == "E"
+    turned = buffers[0]["orient"] == "W" and buffers[1]["orient"] == "FW"
     facing = PIN_EDGE.get(west_orient) == "east" and PIN_EDGE.get(east_orient) == "west"
     column = east_box[0] - west_box[2]
     report.check("input SRAMs face each other", turned and facing and abs(column - number("input_column")) < 0.01,
@@ -310,6 +409,33 @@ def main():
     lowest = (west_box[3] - west_box[1]) + number("sram_margin_rows") * row_height
     report.check("core height over the input SRAMs", height >= lowest,
                  f"{height:.2f} um, at least {lowest:.2f} um")
+
+    # Bit i of both SRAMs of a pair at one height
+    def pin_y(item, pin):
+        centres = blocks[item["master"]][0]
+        return place_point(centres[pin], item, sizes[item["master"]])[1] if pin in centres else None
+
+    pairs = [(f"stage {k}", stage[(k, "a")], stage[(k, "b")], ["A_DOUT"]) for k in range(1, stage_count + 1)]
+    pairs.append(("input", buffers[0], buffers[1], ["A_DOUT", "A_DIN"]))
+    spread_pins = []
+    worst = 0.0
+    compared = 0
+    for label, west_item, east_item, buses in pairs:
+        for bus in buses:
+            bits = sorted(int(pin[len(bus) + 1:-1]) for pin in blocks[west_item["master"]][0]
+                          if pin.startswith(bus + "["))
+            for bit in bits:
+                west_y, east_y = pin_y(west_item, f"{bus}[{bit}]"), pin_y(east_item, f"{bus}[{bit}]")
+                if west_y is None or east_y is None:
+                    spread_pins.append(f"{label} {bus}[{bit}] missing")
+                    continue
+                compared += 1
+                worst = max(worst, abs(west_y - east_y))
+                if abs(west_y - east_y) > row_height:
+                    spread_pins.append(f"{label} {bus}[{bit}] {abs(west_y - east_y):.2f} um")
+    report.check("bit pairs level", compared > 0 and not spread_pins,
+                 f"{compared} bit pairs, worst {worst:.2f} um apart, allowed {row_height:g}"
+                 + (f", {len(spread_pins)} apart: {spread_pins[:3]}" if spread_pins else ""))
 
     # SRAM supply pins on the grid
     supply_pins = read_supply_pins(values["sram_lefs"].split())
@@ -331,6 +457,60 @@ def main():
                     missed += 1
         report.check("SRAM supply pins reach the grid", missed == 0,
                      f"{total - missed} of {total} Metal4 supply pin shapes carry a grid via")
+
+    # Grid layers
+    straps = {}
+    for wire in design["supply_wires"]:
+        if wire["shape"] == "STRIPE":
+            straps.setdefault((wire["net"], wire["layer"]), []).append(wire["box"])
+    grid_layers = ["Metal5", "TopMetal1", "TopMetal2"]
+    absent = [f"{net} {layer}" for net in ("VDD", "VSS") for layer in grid_layers if not straps.get((net, layer))]
+    report.check("grid layers", not absent, ", ".join(
+        f"{layer} {sum(len(straps.get((net, layer), [])) for net in ('VDD', 'VSS'))}" for layer in grid_layers)
+        + " straps" + (f", none for {absent}" if absent else ""))
+
+    # Metal5 straps on the SRAM supply pins
+    bare = []
+    total = 0
+    for name, item in macros.items():
+        for pin, layer, rect in supply_pins[item["master"]]:
+            placed = place_rect(rect, item, sizes[item["master"]])
+            total += 1
+            if not any(box[0] <= placed[0] + 0.005 and box[1] <= placed[1] + 0.005 and box[2] >= placed[2] - 0.005
+                       and box[3] >= placed[3] - 0.005 for box in straps.get((net_of_pin.get(pin, pin), "Metal5"), [])):
+                bare.append(f"{name} {pin}")
+    report.check("Metal5 straps on SRAM supply pins", total > 0 and not bare,
+                 f"{total - len(bare)} of {total} supply pin shapes lie under a Metal5 strap of their net"
+                 + (f", bare: {bare[:2]}" if bare else ""))
+
+    # Free Metal5 tracks across each SRAM
+    # A track is free over an SRAM when no supply metal on Metal5 comes
+    # within the clearance of its centre line anywhere along the SRAM.
+    pitch, track_clearance = number("track_pitch_y"), number("metal5_clearance")
+    metal5 = [wire["box"] for wire in design["supply_wires"] if wire["layer"] == "Metal5"]
+
+    def free_tracks(box):
+        blocked = sorted((wire[1] - track_clearance, wire[3] + track_clearance) for wire in metal5
+                         if wire[0] < box[2] and wire[2] > box[0] and wire[1] < box[3] and wire[3] > box[1])
+        tracks = [index * pitch for index in range(math.ceil(box[1] / pitch), math.floor(box[3] / pitch) + 1)]
+        return [y for y in tracks if not any(low < y < high for low, high in blocked)]
+
+    place = pin_places(design, macros, blocks, sizes)
+    crossing, wire_length, sram_length, sram_nets = count_nets(design, place, macros, sizes)
+    macro_boxes = {name: box_of(item, sizes) for name, item in macros.items()}
+    short = []
+    free_counts = {}
+    headroom = number("sram_track_headroom")
+    for name, box in macro_boxes.items():
+        free_counts[name] = len(free_tracks(box))
+        if free_counts[name] < headroom * crossing[name]:
+            short.append(f"{name} {free_counts[name]} for {crossing[name]}")
+    report.check("free Metal5 tracks across SRAMs", not short,
+                 f"{min(free_counts.values())} to {max(free_counts.values())} free tracks an SRAM, "
+                 f"at least {headroom:g} times its {min(crossing.values())} to {max(crossing.values())} "
+                 f"crossing nets" + (f", short: {short[:3]}" if short else ""))
+    print(f"info  placed HPWL {wire_length / 1e6:.3f} m, of which {sram_length / 1e3:.1f} mm on "
+          f"{sram_nets} nets at SRAM pins")
 
     # Channel blockages
     channels = [[boxes[(k, "b")][2], boxes[(k, "b")][1], boxes[(k + 1, "a")][0], boxes[(k, "b")][3]]
@@ -370,9 +550,8 @@ def main():
     north_channels = [[boxes[(k, "b")][2], boxes[(k + 1, "a")][0]] for k in range(1, stage_count)]
     clock_stage = int(number("clock_channel_stage"))
     clock_channel = north_channels[clock_stage - 1]
-    test_channels = [span for span in north_channels if span != clock_channel]
-    column_span = [west_box[0], east_box[2]]
     height_mid = (die[1] + die[3]) / 2
+    signal_pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
 
     def on_edge(pin, side):
         return {"west": abs(pin["x"] - die[0]) < 1, "east": abs(pin["x"] - die[2]) < 1,
@@ -381,15 +560,35 @@ def main():
     def within(pin, span):
         return span[0] <= pin["x"] <= span[1]
 
+    apb_xs = sorted(pin["x"] for name, pin in signal_pins.items() if name.startswith("apb_") and pin["x"] is not None)
+    apb_span = [apb_xs[0], apb_xs[-1]] if apb_xs else [0.0, 0.0]
+    clock_xs = [signal_pins[name]["x"] for name in ("clk", "rst_n") if name in signal_pins] or [0.0]
+    pin_clearance = number("pin_clearance")
+    keepouts = [(apb_span[0] - pin_clearance, apb_span[1] + pin_clearance),
+                (min(clock_xs) - pin_clearance, max(clock_xs) + pin_clearance)]
+
+    def clear(pin):
+        return not any(low + 0.005 < pin["x"] < high - 0.005 for low, high in keepouts)
+
+    # The outer SRAMs' Metal5 straps must leave each side pin's track free
+    west_outer = min(macro_boxes.values(), key=lambda box: box[0])
+    east_outer = max(macro_boxes.values(), key=lambda box: box[2])
+
+    def free_across(pin, box):
+        if not box[1] <= pin["y"] <= box[3]:
+            return True
+        return not any(wire[0] < box[2] and wire[2] > box[0]
+                       and wire[1] - track_clearance < pin["y"] < wire[3] + track_clearance for wire in metal5)
+
     clock_label = f"north channel of stages {clock_stage} and {clock_stage + 1}"
-    rules = [("comp_", "west", lambda pin: True, "west edge"),
-             ("polar_", "east", lambda pin: True, "east edge"),
-             ("apb_", "north", lambda pin: within(pin, column_span), "north edge over the input column"),
+    test_label = "north edge, clear of the APB and clock pins"
+    rules = [("comp_", "west", lambda pin: free_across(pin, west_outer), "west edge, on free Metal5 tracks"),
+             ("polar_", "east", lambda pin: free_across(pin, east_outer), "east edge, on free Metal5 tracks"),
+             ("apb_", "north", lambda pin: True, "north edge"),
              ("clk", "north", lambda pin: within(pin, clock_channel), clock_label),
              ("rst_n", "north", lambda pin: within(pin, clock_channel), clock_label),
-             ("scan_", "north", lambda pin: any(within(pin, span) for span in test_channels), "other north channels"),
-             ("test_mode", "north", lambda pin: any(within(pin, span) for span in test_channels), "other north channels")]
-    signal_pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+             ("scan_", "north", clear, test_label),
+             ("test_mode", "north", clear, test_label)]
     for prefix, side, where, label in rules:
         group = {name: pin for name, pin in signal_pins.items()
                  if (name.startswith(prefix) if prefix.endswith("_") else name == prefix)}
@@ -404,6 +603,34 @@ def main():
         name.startswith(prefix) if prefix.endswith("_") else name == prefix for prefix, *_ in rules)]
     report.check("every pin has a side", len(known) == len(signal_pins),
                  f"{len(signal_pins) - len(known)} pins without a rule")
+
+    # APB pins over the input column
+    planned_span = (len(apb_xs) - 1) * number("pin_pitch_north")
+    column_centre = (west_box[2] + east_box[0]) / 2
+    offset = (apb_span[0] + apb_span[1]) / 2 - column_centre
+    report.check("pins apb_* centred over the input column",
+                 apb_xs and abs(offset) <= number("site_width")
+                 and abs(apb_span[1] - apb_span[0] - planned_span) <= number("site_width"),
+                 f"{apb_span[1] - apb_span[0]:.2f} um span ({planned_span:.2f} planned), "
+                 f"centre {offset:+.2f} um from the column's")
+
+    # Scan pins in chain order
+    clk_chains, apb_chains = int(values["scan_chains_clk"]), int(values["scan_chains_apb"])
+    chain_x = {}
+    apart = []
+    for index in range(clk_chains + apb_chains):
+        ends = [signal_pins.get(f"{kind}[{index}]") for kind in ("scan_in", "scan_out")]
+        if None in ends or None in (end["x"] for end in ends):
+            apart.append(f"chain {index} unplaced")
+            continue
+        chain_x[index] = (ends[0]["x"] + ends[1]["x"]) / 2
+        if abs(ends[0]["x"] - ends[1]["x"]) > number("pin_pitch_test") + 0.01:
+            apart.append(f"chain {index} {abs(ends[0]['x'] - ends[1]['x']):.2f} um")
+    order = [chain_x.get(index) for index in range(clk_chains)]
+    ordered = None not in order and all(a < b for a, b in zip(order, order[1:]))
+    report.check("scan pins in chain order", ordered and not apart,
+                 f"scan_in[i] beside scan_out[i], chains 0 to {clk_chains - 1} west to east"
+                 + (f", apart: {apart[:3]}" if apart else "") + ("" if ordered else ", out of order"))
 
     # Routing layers
     order = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -422,7 +649,21 @@ def main():
     report.check("signal wires", not high_wires,
                  f"{len(design['wire_layers'])} layers routed" + (f", above Metal5: {high_wires}" if high_wires else ""))
 
-    check_scan(report, values, design, directions)
+    chains = check_scan(report, values, design, directions)
+
+    # Scan pins over their own slices
+    # The slices are cut after the first placement, so the floorplan can
+    # only estimate them, and a pin pair may lie a little beyond its flops.
+    margin = number("scan_slice_margin")
+    distances = {}
+    for index, chain in enumerate(chains[:clk_chains]):
+        xs = [components[flop]["x"] for flop in chain]
+        if xs and index in chain_x:
+            distances[index] = max(min(xs) - chain_x[index], chain_x[index] - max(xs), 0.0)
+    far = [f"chain {index} {distance:.1f} um" for index, distance in distances.items() if distance > margin]
+    report.check("scan pins over their slices", len(distances) == clk_chains and not far,
+                 f"pins of {len(distances)} chains at most {max(distances.values(), default=0):.1f} um "
+                 f"outside their flops' span, allowed {margin:g}" + (f", far: {far[:3]}" if far else ""))
     return finish(report)
 
 
@@ -519,6 +760,7 @@ def check_scan(report, values, design, directions):
         return inst in domain and domain[inst] != domain[name]
 
     clk_chains, apb_chains = int(values["scan_chains_clk"]), int(values["scan_chains_apb"])
+    chains = []
     seen = {}
     problems = []
     lengths = []
@@ -545,6 +787,7 @@ def check_scan(report, values, design, directions):
             chain.append(flop)
             net = net_of.get((flop, "Q"))
         lengths.append(len(chain))
+        chains.append(chain)
         domains = {domain[flop] for flop in chain}
         if chain and domains != {want}:
             problems.append(f"chain {index} holds clocks {sorted(domains)}, wants {want}")
@@ -559,6 +802,7 @@ def check_scan(report, values, design, directions):
     plain_flops = [name for name, item in components.items()
                    if re.match(r"sg13g2_df", item["master"])]
     report.check("flops replaced by scan flops", not plain_flops, f"{len(plain_flops)} plain flops left")
+    return chains
 
 
 def finish(report):
