@@ -111,8 +111,12 @@ The worst slack and all of the total negative slack come from one path,
 ``scan_en`` through ``scan_out_gate_15`` to ``scan_out[15]``, with or
 without this change. That output is timed against ``apb_pclk`` with an
 8 ns output delay under the 6.45 ns maximum delay from ``clk`` to
-``apb_pclk``, which no placement can meet. The constraints must be
-revisited.
+``apb_pclk``, which no placement can meet. It exists only in the flow, which leaves
+``scan_en`` free, and the next run (place-8) excludes it there with a
+false path in the functional SDC's flow-only branch. Sign-off holds
+``scan_en`` constant in both modes and never sees the exception. Place-8
+then reads a worst slack of +0.247 ns on ``clk`` and a TNS of 0, on a
+netlist of 65,241 cells.
 
 The slices of the scan chains are estimated before placement, so the pins
 can drift from their flops as the netlist changes. The check allows 25 um.
@@ -120,5 +124,4 @@ can drift from their flops as the netlist changes. The check allows 25 um.
 Routing was not tried. Whether the side pins and the five tracks of each
 strap gap carry the nets that cross the SRAMs, and whether the via arrays
 along the full length of the supply pins pass DRC, is not yet known.
-*Calamine-PEX specification*, section *Size and floorplan*, still places
-the clock trunk along the middle band.
+

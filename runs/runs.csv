@@ -7,3 +7,4 @@ place-4,placement,0.206,0.000,,,,1999532
 place-5,placement,0.216,0.000,,,,1998785
 place-6,placement,0.243,0.000,,,,1994983
 place-7,placement,-4.846,-4.846,,,,2003631
+place-8,placement,0.247,0.000,,,,2008782
