@@ -58,7 +58,12 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=restarts",
+      "+test=offsets",
+      "+test=reset_compute",
+      "+test=reset_register",
+      "+test=errors"
     ]
   },
   "spec": "doc/specification.rst",
