@@ -1,8 +1,7 @@
 # Testbench runs in Poppy and Verilator
-#
-# make -f tools/sim.mk sim-verilator    every run of the bench in Verilator
-# make -f tools/sim.mk sim-poppy        every run of the bench in Poppy
-# Add RUNS="0 3" to pick runs by their place in design.json's bench.plusargs.
+
+# keep the including makefile's default goal
+sim_default_goal := $(.DEFAULT_GOAL)
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -12,13 +11,13 @@ SIM_JOBS ?= 4
 SIM_SEED ?= 1
 KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-design = $(shell python3 -c "import json; d = json.load(open('design.json')); print($(1))")
-SIM_RTL := $(call design,' '.join(d['files']))
-BENCH_TOP := $(call design,d['bench']['top'])
-BENCH_FILES := $(call design,' '.join(d['bench']['files']))
-BENCH_DATA := $(call design,' '.join(d['bench']['data']))
-RUN_COUNT := $(call design,len(d['bench']['plusargs']))
-CLK_PERIOD_NS := $(call design,d['clocks'][0]['period_ns'])
+sim_design = $(shell python3 -c "import json; d = json.load(open('design.json')); print($(1))")
+SIM_RTL := $(call sim_design,' '.join(d['files']))
+BENCH_TOP := $(call sim_design,d['bench']['top'])
+BENCH_FILES := $(call sim_design,' '.join(d['bench']['files']))
+RUN_COUNT := $(call sim_design,len(d['bench']['plusargs']))
+CLK_PERIOD_NS := $(call sim_design,d['clocks'][0]['period_ns'])
+# runs by their place in bench.plusargs, all by default
 RUNS ?= $(shell seq 0 $$(( $(RUN_COUNT) - 1 )))
 run_args = $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['plusargs'][$(1)])") +period_ns=$(CLK_PERIOD_NS)
 
@@ -32,7 +31,7 @@ SIM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bi
 .PHONY: sim-verilator sim-poppy sim-build-verilator verilator-run poppy-run
 
 # per-run verdict and seconds, from the last lines of each log
-define summary
+define sim_summary
 total=0; failed=0; \
 for run in $(RUNS); do \
   log=$(1)/run.$$run.log; \
@@ -48,8 +47,7 @@ printf '%-40s %8.1f s  %s failed\n' total $$total $$failed; \
 [ $$failed -eq 0 ]
 endef
 
-# ---------------------------------------------------------------------------
-# Verilator, built as the sign-off bench check builds it
+# Verilator, built with the options of the sign-off bench check
 
 VERILATOR_DIR := $(SIM_OUT)/verilator
 VERILATOR_BIN := $(VERILATOR_DIR)/obj/$(BENCH_TOP)
@@ -72,12 +70,11 @@ sim-verilator: $(VERILATOR_BIN)
 	@echo "sim: $(words $(RUNS)) runs, at most $(SIM_JOBS) at a time"
 	@for run in $(RUNS); do echo $$run; done \
 	  | xargs -P $(SIM_JOBS) -I{} $(MAKE) -s -f tools/sim.mk verilator-run RUN={}
-	@$(call summary,$(VERILATOR_DIR))
+	@$(call sim_summary,$(VERILATOR_DIR))
 
 verilator-run:
 	@$(VERILATOR_BIN) +verilator+seed+$(SIM_SEED) $(call run_args,$(RUN)) > $(VERILATOR_DIR)/run.$(RUN).log 2>&1 || true
 
-# ---------------------------------------------------------------------------
 # Poppy, four-state, one compile and run per entry
 
 POPPY_DIR := $(SIM_OUT)/poppy
@@ -93,10 +90,12 @@ sim-poppy: $(POPPY_FILES)
 	@echo "sim: $(words $(RUNS)) runs in Poppy, at most $(SIM_JOBS) at a time"
 	@for run in $(RUNS); do echo $$run; done \
 	  | xargs -P $(SIM_JOBS) -I{} $(MAKE) -s -f tools/sim.mk poppy-run RUN={}
-	@$(call summary,$(POPPY_DIR))
+	@$(call sim_summary,$(POPPY_DIR))
 
 poppy-run:
 	@/usr/bin/time -f "- wall %e s, cpu %U s" -a -o $(POPPY_DIR)/run.$(RUN).time \
 	  poppy sim -f $(POPPY_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) --threads 1 \
 	  --cache $(POPPY_DIR)/cache $(call run_args,$(RUN)) > $(POPPY_DIR)/run.$(RUN).log 2>&1 || true
 	@cat $(POPPY_DIR)/run.$(RUN).time >> $(POPPY_DIR)/run.$(RUN).log; rm -f $(POPPY_DIR)/run.$(RUN).time
+
+.DEFAULT_GOAL := $(sim_default_goal)
