@@ -24,7 +24,10 @@ SYNTH_THREADS := 8
 THREADS := 4
 
 include tools/tools.mk
--include flow/flow.mk
+include flow/flow.mk
+-include flow/route.mk
+include scripts/checks.mk
+include tools/netlist_sim.mk
 
 FLOW_DIR ?= $(BUILD)/flow
 PLACED_DEF ?= $(FLOW_DIR)/placed.def
@@ -74,6 +77,22 @@ EARLY_INPUT = $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(NETLIST))
 
 early: $(STAMPS)/constraints.sha $(if $(wildcard $(PLACED_DEF)),,$(NETLIST_STAMP))
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(SYNTH_WORK)/early -j $(THREADS)
+
+# Continuous integration
+# The testbench and its mutants through sign-off, then synthesis with its
+# equivalence proof, the layout as far as the flow goes, early sign-off on
+# the placed layout, and the project's own netlist and floorplan checks.
+.PHONY: ci
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
+	$(MAKE) synth equiv
+	$(MAKE) place place-reports check-floorplan
+	$(MAKE) early
+	$(MAKE) placed-netlist
+	$(MAKE) check-fanout NETLIST=$(NETLIST)
+	$(MAKE) check-fanout NETLIST=build/checks/placed.v
+	$(MAKE) scan-shift NETLIST=build/checks/placed.v
+	$(MAKE) xcheck NETLIST=build/checks/placed.v
 
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(NETLIST_STAMP) $(STAMPS)/synth-setup.sha
