@@ -76,14 +76,15 @@ set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[15]}]
 set_output_delay {*}$apb_outside -max $apb_test [get_ports {scan_out[15]}]
 set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[15]}]
 
-# Gate on the APB chain's output
-# scan_en (timed against clk) reaches scan_out[15] (timed against apb_pclk)
-# through the gate that holds scan_out low outside shift. With scan_en free
-# in the flow, this test-only path would be bounded as a crossing and can
-# never meet it. Sign-off holds scan_en constant in both modes, so the
-# exception is for the flow alone.
+# Gates on the chain outputs
+# scan_en reaches every scan_out through the gate that holds it low outside
+# shift. With scan_en free in the flow, this test-only path is timed against
+# the port budgets (and as a crossing for scan_out[15]) and can never meet
+# them through the scan_en buffer tree. Sign-off holds scan_en constant in
+# both modes, so the path exists in no sign-off mode and the exception is
+# for the flow alone.
 if {![info exists ::env(SIGNOFF_MODE)]} {
-    set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[15]}]
+    set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 }
 
 # Asynchronous resets

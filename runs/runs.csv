@@ -8,3 +8,21 @@ place-5,placement,0.216,0.000,,,,1998785
 place-6,placement,0.243,0.000,,,,1994983
 place-7,placement,-4.846,-4.846,,,,2003631
 place-8,placement,0.247,0.000,,,,2008782
+route-1,cts,-1.834,,0.100,,,
+route-2,cts,0.057,0.000,0.100,,,2057649
+route-2,global_route,0.308,0.000,0.028,0,,2057845
+route-2,detail_route,,,,,0,
+route-2,final,0.318,0.000,-0.007,,0,2057845
+route-3,cts,0.057,0.000,0.100,,,2057649
+route-3,global_route,0.309,0.000,0.180,0,,2075252
+route-3,detail_route,,,,,0,
+route-3,final,0.319,0.000,0.059,,0,2075252
+route-4,cts,-6.604,-6.600,0.100,,,2056189
+route-4,global_route,-6.314,-6.310,0.180,0,,2075296
+route-4,detail_route,,,,,0,
+route-4,final,-6.300,-6.300,0.092,,0,2075361
+route-5,cts,0.011,0.000,0.100,,,2073899
+route-5,global_route,0.011,0.000,0.165,0,,2092729
+route-5,detail_route,,,,,0,
+route-5,final,-0.034,-0.030,0.108,,0,2092772
+route-6,final,0.260,0.000,0.131,0,0,2086489
