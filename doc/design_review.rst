@@ -214,6 +214,7 @@ the same way, against the requirements and the plan only.
      - A clock trunk along the middle band crosses four SRAM walls with no
        buffer sites.
      - low
-     - The trunk runs in the north band with a spine down each logic
-       column.
-     - clock tree report: insertion delay spread and SRAM clock skew
+     - The trunk keeps to the middle line, but its buffers stand in the
+       logic columns and only its wires cross the SRAM walls.
+     - clock tree report: registers within 0.060 ns of the mean, SRAMs
+       0.16 to 0.22 ns early (first routed layout)

@@ -180,11 +180,16 @@ pins, and ``scan_en``, whose buffer tree spans the die, sits at the middle.
 Clock plan
 ~~~~~~~~~~
 
-The SRAM walls cut the middle band of the die into columns, so a trunk
-cannot run west to east there. The clock trunk runs along the north band
-from the root, and one spine goes down each logic column (the input
-column and the five stage columns) to the leaf clusters. The bands south
-of the SRAMs are reached from the bottoms of the spines.
+The root buffer sits under the ``clk`` pin at the north centre. A buffered
+trunk runs west to east along the middle line of the core with its buffers
+in the logic columns, where there are cell sites, and its wires crossing
+the SRAM walls above the SRAMs' own layers. Its 16 taps feed the leaf
+clusters, at most 8 sinks each, and the SRAM clock pins hang from the
+third trunk level, so that they are clocked about 0.2 ns before the
+registers (the read path binds, and the SRAMs' address and data pins have
+a negative setup time). The clock gates hang from the root. ``apb_pclk``
+has a small tree of its own. The run record of the first routed layout
+gives the arrivals.
 
 Power grid
 ----------

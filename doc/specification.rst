@@ -546,12 +546,12 @@ straps in the core and over every SRAM's Metal4 supply pins, a TopMetal1
 macro grid over the SRAMs, and a TopMetal1 and TopMetal2 mesh with the
 block's supply pins on TopMetal2. Signals use Metal1 to Metal5.
 
-The clock tree has its root at the north centre, a trunk west to east in
-the north band and a spine down each logic column, because the middle band
-is cut by the SRAM walls. Leaf clusters hold at most 8 sinks (the cells'
-fanout limit). SRAM clock pins may be clocked up to 0.3 ns early, since
-their address and data pins have a negative setup time and the read path
-binds.
+The clock tree has its root at the north centre and a buffered trunk west
+to east along the middle of the core, with its buffers in the logic
+columns and its wires crossing the SRAM walls. Leaf clusters hold at most
+8 sinks (the cells' fanout limit). The SRAM clock pins are clocked about
+0.2 ns early, within the 0.3 ns allowed, since their address and data pins
+have a negative setup time and the read path binds.
 
 Test
 ----
