@@ -23,27 +23,34 @@ endef
 # Equivalence
 # The checker refuses paths through links and inputs beside its job, so it
 # runs in the real folder behind build/, with its inputs in in/ below it.
+# $(1) is the netlist, $(2) the work folder and $(3) the inputs held
+# constant, as NAME=VALUE words.
 EQUIV_SETUP_FILES := tools/eqcheck/job.yaml.in
 EQUIV_WALL_S := 3600
 EQUIV_DROPPED_PORTS := scan_out
 EQUIV_LIBERTY := $(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
+EQUIV_CLOCKS := clk apb_pclk
 comma := ,
 empty :=
 space := $(empty) $(empty)
-EQUIV_LIBERTY_LIST := $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(EQUIV_LIBERTY)))
+equiv_list = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(1)))
+equiv_map = $(subst =,: ,$(subst $(space),$(comma)$(space),$(1)))
 
 define EQUIV_RUN
-rm -rf $(EQUIV_DIR)
-mkdir -p $(EQUIV_DIR)/in
+rm -rf $(2)
+mkdir -p $(2)/in
 $(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(EQUIV_LIBERTY),--lib $(lib)) \
     $(foreach port,$(EQUIV_DROPPED_PORTS),--remove-port $(port)) --threads $(THREADS) \
-    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL) 2>&1 | tee $(EQUIV_DIR)/ref.log
-python3 scripts/drop_ports.py $(NETLIST) $(EQUIV_DIR)/in/$(TOP).v $(EQUIV_DROPPED_PORTS)
-cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+    --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(RTL) 2>&1 | tee $(2)/ref.log
+python3 scripts/drop_ports.py $(1) $(2)/in/$(TOP).v $(EQUIV_DROPPED_PORTS)
+cp -r $(SYNTH_DIR)/stages $(2)/in/stages
 sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
-    -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" \
-    tools/eqcheck/job.yaml.in > $(EQUIV_DIR)/job.yaml
-real=$$(cd $(EQUIV_DIR) && pwd -P) && cd $$real && $(EQUIV_TOOL) --config job.yaml 2>&1 | tee run.log
+    -e "s|@LIBERTY@|$(call equiv_list,$(EQUIV_LIBERTY))|" \
+    -e "s|@CLOCKS@|$(call equiv_list,$(EQUIV_CLOCKS))|" \
+    $(if $(3),-e 's|@CONSTANTS@|$(call equiv_map,$(3))|',-e '/@CONSTANTS@/d') \
+    tools/eqcheck/job.yaml.in > $(2)/job.yaml
+real=$$(cd $(2) && pwd -P) && cd $$real && /usr/bin/time -f "equiv: wall %e s" \
+    $(EQUIV_TOOL) --config job.yaml 2>&1 | tee run.log
 endef
 
 # Place and route
