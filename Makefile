@@ -33,7 +33,7 @@ FLOW_DIR ?= $(BUILD)/flow
 PLACED_DEF ?= $(FLOW_DIR)/placed.def
 
 .DEFAULT_GOAL := all
-.PHONY: all synth equiv bench early clean-synth FORCE
+.PHONY: all synth equiv equiv-final bench early clean-synth FORCE
 all: synth
 
 # Content stamps
@@ -65,7 +65,23 @@ $(NETLIST): $(STAMPS)/rtl.sha $(STAMPS)/synth-setup.sha
 equiv: $(EQUIV_DIR)/passed
 
 $(EQUIV_DIR)/passed: $(NETLIST_STAMP) $(STAMPS)/rtl.sha $(STAMPS)/equiv-setup.sha
-	$(EQUIV_RUN)
+	$(call EQUIV_RUN,$(NETLIST),$(EQUIV_DIR),)
+	@touch $@
+
+# Equivalence of the routed netlist with the RTL
+# Shift is left to the scan shift simulation, so scan_en and test_mode are
+# held at 0 here and scan_out is taken off both sides.
+FINAL_NETLIST ?= $(FLOW_DIR)/final.v
+FINAL_EQUIV_DIR ?= $(BUILD)/flowwork/equiv
+FINAL_HELD_INPUTS := scan_en=0 test_mode=0
+
+$(STAMPS)/final-netlist.sha: FORCE
+	@$(STAMP) $@ $(FINAL_NETLIST)
+
+equiv-final: $(FINAL_EQUIV_DIR)/passed
+
+$(FINAL_EQUIV_DIR)/passed: $(STAMPS)/final-netlist.sha $(STAMPS)/rtl.sha $(STAMPS)/equiv-setup.sha
+	$(call EQUIV_RUN,$(FINAL_NETLIST),$(FINAL_EQUIV_DIR),$(FINAL_HELD_INPUTS))
 	@touch $@
 
 # Testbench through sign-off
@@ -79,20 +95,62 @@ early: $(STAMPS)/constraints.sha $(if $(wildcard $(PLACED_DEF)),,$(NETLIST_STAMP
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(SYNTH_WORK)/early -j $(THREADS)
 
 # Continuous integration
-# The testbench and its mutants through sign-off, then synthesis with its
-# equivalence proof, the layout as far as the flow goes, early sign-off on
-# the placed layout, and the project's own netlist and floorplan checks.
-.PHONY: ci
+# Each step is a target of its own, so that a failed one can be run again
+# alone. Sign-off runs one at a time, each with its own output folder.
+CI_JOBS := 8
+CI_STEPS := ci-bench ci-synth ci-layout ci-floorplan ci-early ci-layout-signoff \
+    ci-fanout ci-netsim ci-equiv
+CI_BENCH_CHECKS := lock,design,bench,mutants,coverage
+CI_LAYOUT_CHECKS := placement,macros,grid,routing,antenna,slack,sdc,constrained,exceptions
+FINAL_DEF := $(FLOW_DIR)/final.def
+
+.PHONY: ci $(CI_STEPS)
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
-	$(MAKE) synth equiv
-	$(MAKE) place place-reports check-floorplan
-	$(MAKE) early
-	$(MAKE) placed-netlist
-	$(MAKE) check-fanout NETLIST=$(NETLIST)
-	$(MAKE) check-fanout NETLIST=build/checks/placed.v
-	$(MAKE) scan-shift NETLIST=build/checks/placed.v
-	$(MAKE) xcheck NETLIST=build/checks/placed.v
+	@for step in $(CI_STEPS); do \
+	    echo "ci: $$step started $$(date +%T)"; \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$step || { echo "ci: $$step FAILED"; exit 1; }; \
+	    echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	done
+	@echo "ci: all steps passed"
+
+# Testbench, lock, mutants and coverage
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_BENCH_CHECKS) --out $(BUILD)/signoff-ci -j $(CI_JOBS)
+
+# Synthesis and its equivalence
+ci-synth: equiv
+
+# Layout through detailed routing, with its final views and GDS
+ci-layout: place route gds
+	test -s $(FINAL_DEF) && test -s $(FINAL_NETLIST) && test -s $(FLOW_DIR)/final.gds
+
+# Floorplan and scan rules on the placed layout
+ci-floorplan: check-floorplan
+
+# Constraints on the placed DEF
+ci-early:
+	test -s $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early -j $(CI_JOBS)
+
+# Sign-off checks of the routed layout
+# Misses listed in signoff/pending leave the verdict OPEN, which exits 0.
+ci-layout-signoff:
+	test -s $(FINAL_DEF)
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT_CHECKS) --out $(BUILD)/signoff-layout -j $(CI_JOBS)
+
+# Schedule fanout before and after layout
+ci-fanout:
+	$(MAKE) --no-print-directory check-fanout NETLIST=$(NETLIST)
+	$(MAKE) --no-print-directory check-fanout NETLIST=$(FINAL_NETLIST)
+
+# Scan shift and reset from X on the routed netlist
+ci-netsim:
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory xcheck NETLIST=$(FINAL_NETLIST)
+
+# Equivalence of the routed netlist
+ci-equiv: equiv-final
 
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(NETLIST_STAMP) $(STAMPS)/synth-setup.sha

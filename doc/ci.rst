@@ -1,0 +1,97 @@
+Calamine-PEX continuous integration
+===================================
+
+Every landing on ``main`` is built and judged from a clean checkout at full
+size: the testbench and its mutants, synthesis, the layout through detailed
+routing and GDS, and the checks that hold the routed block to its
+constraints, its floorplan and its RTL. A run should take about 30 minutes
+and may take at most 180.
+
+CI calls ``.ci/run`` with an empty home folder and the system's default
+``PATH``. The script sets ``PDK_ROOT`` to ``/opt/pdk`` and ``FLOW_HOME`` to
+``/opt/orfs/flow`` where they are not set, installs the Debian packages it
+needs (``make``, ``python3``, ``python3-numpy`` and ``time``), makes sure that
+``python3`` can import KLayout's module for the GDS merge, empties
+``build/`` and runs ``make ci``.
+
+Steps
+-----
+
+``make ci`` runs the steps below in this order and stops at the first one
+that fails. Each step is a make target of its own, so you can run a failed
+step again alone, for example ``make ci-layout-signoff``. The times were
+measured on one clean run of ``.ci/run`` on the 15-core machine.
+
+=====================  ==========================================================  ========
+Target                 Runs                                                        Time
+=====================  ==========================================================  ========
+``ci-bench``           sign-off's lock, design, bench, mutants and coverage          384 s
+                       checks (``build/signoff-ci``)
+``ci-synth``           synthesis and its equivalence with the RTL                     19 s
+``ci-layout``          ``make place route gds``: floorplan, scan, placement,          90 s
+                       clock tree, routing, fill, final views and GDS
+``ci-floorplan``       ``make check-floorplan`` on the placed DEF                      8 s
+``ci-early``           ``signoff run --early`` on the placed DEF                      66 s
+                       (``build/signoff-early``)
+``ci-layout-signoff``  sign-off's placement, macros, grid, routing, antenna,         431 s
+                       slack, sdc, constrained and exceptions checks on the
+                       routed DEF (``build/signoff-layout``)
+``ci-fanout``          schedule fanout on the synthesized and the routed netlist       8 s
+``ci-netsim``          scan shift and reset from X on the routed netlist               8 s
+``ci-equiv``           equivalence of the routed netlist with the RTL                 50 s
+                       (``make equiv-final``)
+Total                                                                               1,065 s
+=====================  ==========================================================  ========
+
+The whole run took 17 minutes 45 seconds. The mutants and the sign-off run
+on the routed layout take three quarters of it.
+
+Every sign-off run in CI uses 8 jobs, and only one runs at a time. Its
+verdict decides the step. SIGNOFF FAIL exits with 1 and stops CI, while
+SIGNOFF PARTIAL (checks left out by ``--only`` or ``--early``) and SIGNOFF
+OPEN (every miss listed in ``signoff/pending``) exit with 0. A router
+violation, negative slack, an unconstrained endpoint, a constraint that
+matches nothing, an illegal macro, an unconnected supply pin or an open net
+therefore fails CI unless ``signoff/pending`` lists it.
+
+Equivalence of the routed netlist
+---------------------------------
+
+``make equiv-final`` proves ``build/flow/final.v`` equal to the RTL. The
+netlist holds the stitched scan chains, the AND gates that drive
+``scan_out`` from ``scan_en``, and no fill cells. To check another netlist,
+set ``FINAL_NETLIST``. The job differs from the one of ``make equiv`` in
+these points:
+
+- ``scan_en`` and ``test_mode`` are held at 0, because the shift path is
+  covered by the scan shift simulation.
+- ``scan_out`` is removed from the reference and from a copy of the netlist.
+
+Both jobs list ``clk`` and ``apb_pclk`` as clocks, leave the glitch and
+crossing rule off, and stop the search after 3600 s. Only exit status 0
+passes. The routed netlist was proved equivalent in 50 s.
+
+Note that a real fault does not always end as "not equivalent". In a
+copy of the routed netlist with one XOR gate replaced by an OR gate, the
+checker named that gate as the suspect and ended with status 2 (no answer)
+after 556 s. The step failed, as it must.
+
+Running CI on your machine
+--------------------------
+
+You can repeat a CI run in a clone of your own, with the same environment
+that CI gives:
+
+.. code-block:: sh
+
+   git clone /work/main /var/cache/ci-trial
+   cd /var/cache/ci-trial
+   env -i HOME=$(mktemp -d) \
+       PATH=/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin \
+       sh .ci/run
+
+Each step prints ``ci: STEP started`` with the time of day and then
+``ci: STEP passed in N s`` or ``ci: STEP FAILED``. The reports of the
+sign-off runs lie in ``build/signoff-*/report.json``, those of the
+equivalence proofs in ``build/synthwork/equiv`` and ``build/flowwork/equiv``,
+and those of the netlist checks in ``build/checks``.
