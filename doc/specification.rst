@@ -553,6 +553,24 @@ columns and its wires crossing the SRAM walls. Leaf clusters hold at most
 0.2 ns early, within the 0.3 ns allowed, since their address and data pins
 have a negative setup time and the read path binds.
 
+RTL freeze
+----------
+
+The RTL and the outline are frozen. The frozen RTL is that of commit
+``5eaa22e`` (every file under ``rtl/``), and the outline below is fixed in
+the flow's settings, so that a later netlist changes the utilization at
+placement start, not the outline. A later RTL change needs a reason from a
+report, a review finding or a failing test, and is recorded in ``runs/``.
+
+=========================  ======================
+Outline                    Size
+=========================  ======================
+Die                        2,831.04 x 1,145.34 um
+Core                       2,811.84 x 1,122.66 um
+Stage logic column         233.28 um
+Utilization at the freeze  62.10%
+=========================  ======================
+
 Test
 ----
 

@@ -219,6 +219,15 @@ def main():
     width = input_band + stage_count * (2 * depth + column) + (stage_count - 1) * channel
     core_width = round(math.ceil(width / site_width - 1e-6) * site_width, 4)
     core_height = round(round(area / core_width / row_height) * row_height, 4)
+
+    # Keep the outline fixed at RTL freeze
+    # The frozen core replaces the one sized from the area, and the
+    # utilization check then shows how far the netlist has moved since.
+    if values.get("frozen_core"):
+        core_width, core_height = (float(word) for word in values["frozen_core"].split())
+        column = snap((core_width - input_band - (stage_count - 1) * channel) / stage_count - 2 * depth,
+                      site_width)
+        print(f"floorplan: outline frozen at {core_width:.2f} x {core_height:.2f} um")
     utilization = (cell_area + sram_area) / (core_width * core_height)
     aspect = core_width / core_height
     print(f"floorplan: core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.2f}, "

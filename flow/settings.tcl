@@ -57,6 +57,9 @@ set input_column 100.0
 set input_gap 40.0
 set die_margin_x 9.60
 set die_margin_y 11.34
+
+# Outline fixed at RTL freeze, core width and height in um
+set frozen_core {2811.84 1122.66}
 set macro_halo 2.0
 
 # Pins

@@ -36,6 +36,14 @@ otherwise; `runs/runs.csv` names the run behind each.
 | Static IR drop | 3% a rail | not yet measured | |
 | DRC and LVS | clean | not yet run | |
 
+## RTL freeze
+
+The RTL is frozen at commit `5eaa22e`, and the outline with it: a die of
+2,831.04 x 1,145.34 um and a core of 2,811.84 x 1,122.66 um, fixed in
+`flow/settings.tcl` (*Calamine-PEX specification*, section *RTL freeze*).
+A later RTL change needs a reason from a report, a review or a failing
+test.
+
 ## Running it
 
 The test command, which CI runs through `.ci/run`, is:
