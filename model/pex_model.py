@@ -174,6 +174,8 @@ def _delayed(x, d):
     """x[m - d] for m in range(len(x)), zero before the stream."""
     if d == 0:
         return x.copy()
+    if d >= len(x):
+        return np.zeros(len(x), dtype=np.int64)
     return np.concatenate([np.zeros(d, dtype=np.int64), x[:-d]])
 
 
