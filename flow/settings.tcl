@@ -60,7 +60,7 @@ set die_margin_y 11.34
 
 # Outline fixed at RTL freeze, core width and height in um
 set frozen_core {2811.84 1122.66}
-set macro_halo 2.0
+set macro_halo 3.0
 
 # Pins
 # The side pins lie behind the outer SRAMs, which block Metal1 to Metal4.

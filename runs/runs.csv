@@ -26,3 +26,5 @@ route-5,global_route,0.011,0.000,0.165,0,,2092729
 route-5,detail_route,,,,,0,
 route-5,final,-0.034,-0.030,0.108,,0,2092772
 route-6,final,0.260,0.000,0.131,0,0,2086489
+signoff-1,signoff,0.277,0.000,0.113,0,579,3156700
+route-7,final,0.305,0.000,0.080,0,0,2087957
