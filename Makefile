@@ -25,7 +25,8 @@ THREADS := 4
 
 include tools/tools.mk
 include flow/flow.mk
--include flow/route.mk
+include flow/route.mk
+include flow/handoff.mk
 include scripts/checks.mk
 include tools/netlist_sim.mk
 

@@ -1,0 +1,93 @@
+# Hand-off views of the routed block
+
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODEL_SDC := $(HANDOFF_WORK)/$(TOP)_func_model.sdc
+HANDOFF_SDC := $(addprefix $(HANDOFF_DIR)/,$(notdir $(FUNC_SDC) $(SHIFT_SDC)))
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .spef) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) $(HANDOFF_SDC)
+HANDOFF_ENV = FLOW_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_MODEL_SDC)
+PIN_ORDER_DOC ?= doc/pin_order.rst
+
+# Run one view's session and keep its log
+# $(1) is the view, $(2) the corner, if any.
+define HANDOFF_SESSION
+@mkdir -p $(HANDOFF_WORK)
+$(HANDOFF_ENV) HANDOFF_VIEW=$(1) HANDOFF_CORNER=$(2) $(PNR_BATCH) flow/handoff.tcl 2>&1 \
+    | tee $(HANDOFF_WORK)/$(1)$(if $(2),_$(2)).log
+@test -s $@
+endef
+
+.PHONY: handoff pin-order
+
+# One layout session at a time
+.NOTPARALLEL: $(HANDOFF_DIR)/checked
+
+handoff: $(HANDOFF_DIR)/checked
+
+# Content stamps of the routed layout, the scripts and the constraints
+$(STAMPS)/handoff-odb.sha: FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/final.odb
+
+$(STAMPS)/handoff-def.sha: FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/final.def
+
+$(STAMPS)/handoff-gds.sha: FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/final.gds
+
+$(STAMPS)/handoff-netlist.sha: FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/final.v
+
+$(STAMPS)/handoff-script.sha: FORCE
+	@$(STAMP) $@ flow/handoff.tcl $(FLOW_COMMON) flow/settings_route.tcl
+
+$(STAMPS)/handoff-sdc.sha: FORCE
+	@$(STAMP) $@ $(FUNC_SDC) $(SHIFT_SDC)
+
+$(STAMPS)/handoff-check.sha: FORCE
+	@$(STAMP) $@ scripts/check_views.py flow/settings.py flow/settings.tcl
+
+# Merged GDS and routed netlist as the flow wrote them
+$(HANDOFF_DIR)/$(TOP).gds: $(STAMPS)/handoff-gds.sha
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/final.gds $@
+
+$(HANDOFF_DIR)/$(TOP).v: $(STAMPS)/handoff-netlist.sha
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/final.v $@
+
+# Constraints of both modes
+$(HANDOFF_SDC): $(HANDOFF_DIR)/%.sdc: $(STAMPS)/handoff-sdc.sha
+	@mkdir -p $(@D)
+	cp constraints/$*.sdc $@
+
+# Functional constraints for the timing models, without input drivers
+$(HANDOFF_MODEL_SDC): $(STAMPS)/handoff-sdc.sha
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $(FUNC_SDC) > $@
+
+# Abstract with pins, blockages and supply straps
+$(HANDOFF_DIR)/$(TOP).lef: $(STAMPS)/handoff-odb.sha $(STAMPS)/handoff-script.sha
+	$(call HANDOFF_SESSION,abstract,)
+
+# Extracted wires
+$(HANDOFF_DIR)/$(TOP).spef: $(STAMPS)/handoff-odb.sha $(STAMPS)/handoff-script.sha
+	$(call HANDOFF_SESSION,parasitics,)
+
+# Timing model of each corner, one session a corner
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_MODEL_SDC) \
+        $(STAMPS)/handoff-odb.sha $(STAMPS)/handoff-script.sha
+	$(call HANDOFF_SESSION,timing,$*)
+
+# Read every view back against the routed layout
+$(HANDOFF_DIR)/checked: $(HANDOFF_VIEWS) $(HANDOFF_MODEL_SDC) $(STAMPS)/handoff-def.sha \
+        $(STAMPS)/handoff-check.sha
+	python3 scripts/check_views.py --dir $(HANDOFF_DIR) --def $(FLOW_DIR)/final.def \
+	    --model-sdc $(HANDOFF_MODEL_SDC) --sdc-source $(FUNC_SDC) --sdc-source $(SHIFT_SDC) \
+	    --work $(HANDOFF_WORK) 2>&1 | tee $(HANDOFF_WORK)/check_views.log
+	@touch $@
+
+# Pin order of the routed block
+pin-order: $(STAMPS)/handoff-def.sha
+	python3 scripts/pin_order.py --def $(FLOW_DIR)/final.def --out $(PIN_ORDER_DOC)
