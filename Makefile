@@ -127,7 +127,7 @@ ci-layout: place route gds
 	test -s $(FINAL_DEF) && test -s $(FINAL_NETLIST) && test -s $(FLOW_DIR)/final.gds
 
 # Floorplan and scan rules on the placed layout
-ci-floorplan: check-floorplan
+ci-floorplan: check-floorplan check-floorplan-final
 
 # Constraints on the placed DEF
 ci-early:

@@ -18,7 +18,7 @@ define FLOW_STAGE
 $(FLOW_ENV) $(PNR_BATCH) $(1) 2>&1 | tee $(FLOW_DIR)/logs/$(2).log
 endef
 
-.PHONY: floorplan place place-reports place-picture check-floorplan
+.PHONY: floorplan place place-reports place-picture check-floorplan check-floorplan-final
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/placed.odb
@@ -75,3 +75,7 @@ $(FLOW_PICTURE): flow/picture.tcl flow/png_palette.py $(FLOW_DIR)/placed.def
 # Floorplan and scan rules on the placed DEF
 check-floorplan: $(FLOW_DIR)/placed.def
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def
+
+# The same rules on the routed DEF, against the placement start
+check-floorplan-final: $(FLOW_DIR)/final.def
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/final.def --start-def $(FLOW_DIR)/2_scan.def
