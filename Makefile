@@ -153,6 +153,15 @@ ci-netsim:
 # Equivalence of the routed netlist
 ci-equiv: equiv-final
 
+# Sign-off from a clean checkout
+# Every stage is rebuilt to GDS, the whole sign-off run judges the result,
+# and the project's own scripts cover what the run does not measure.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory synth place route gds
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS)
+	$(MAKE) --no-print-directory ci-floorplan ci-fanout ci-netsim ci-equiv handoff
+
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(NETLIST_STAMP) $(STAMPS)/synth-setup.sha
 
