@@ -1,0 +1,16 @@
+name,figure,value
+calamine_pex,bench_cycles_per_sample,100
+calamine_pex,bench_latency_samples,9359
+calamine_pex,cell_area_um2,1.1931e+06
+calamine_pex,core_area_um2,3.15674e+06
+calamine_pex,die_area_um2,3.2425e+06
+calamine_pex,excepted_endpoints,9018
+calamine_pex,exceptions,16
+calamine_pex,hold_slack_ns,0.070462
+calamine_pex,max_delays_ns,6.45
+calamine_pex,period_ns,6.45
+calamine_pex,power_mw,136.781
+calamine_pex,setup_slack_ns,0.319794
+calamine_pex,synth_cells,65241
+calamine_pex,timed_endpoints,43630
+calamine_pex,wire_length_um,2.75344e+06
