@@ -25,25 +25,26 @@ measured on one clean run of ``.ci/run`` on the 15-core machine.
 =====================  ==========================================================  ========
 Target                 Runs                                                        Time
 =====================  ==========================================================  ========
-``ci-bench``           sign-off's lock, design, bench, mutants and coverage          384 s
+``ci-bench``           sign-off's lock, design, bench, mutants and coverage          409 s
                        checks (``build/signoff-ci``)
-``ci-synth``           synthesis and its equivalence with the RTL                     19 s
-``ci-layout``          ``make place route gds``: floorplan, scan, placement,          90 s
+``ci-synth``           synthesis and its equivalence with the RTL                     24 s
+``ci-layout``          ``make place route gds``: floorplan, scan, placement,          94 s
                        clock tree, routing, fill, final views and GDS
-``ci-floorplan``       ``make check-floorplan`` on the placed DEF                      8 s
-``ci-early``           ``signoff run --early`` on the placed DEF                      66 s
+``ci-floorplan``       ``make check-floorplan`` on the placed and the routed DEF      22 s
+``ci-early``           ``signoff run --early`` on the placed DEF                      69 s
                        (``build/signoff-early``)
-``ci-layout-signoff``  sign-off's placement, macros, grid, routing, antenna,         431 s
+``ci-layout-signoff``  sign-off's placement, macros, grid, routing, antenna,         383 s
                        slack, sdc, constrained and exceptions checks on the
                        routed DEF (``build/signoff-layout``)
-``ci-fanout``          schedule fanout on the synthesized and the routed netlist       8 s
-``ci-netsim``          scan shift and reset from X on the routed netlist               8 s
+``ci-fanout``          schedule fanout on the synthesized and the routed netlist       7 s
+``ci-netsim``          scan shift and reset from X on the routed netlist               6 s
 ``ci-equiv``           equivalence of the routed netlist with the RTL                 50 s
                        (``make equiv-final``)
-Total                                                                               1,065 s
+Total                                                                               1,064 s
 =====================  ==========================================================  ========
 
-The whole run took 17 minutes 45 seconds. The mutants and the sign-off run
+The whole run took 17 minutes 45 seconds on commit ``d05347c``, under the
+load of a whole sign-off run taken at the same time. The mutants and the sign-off run
 on the routed layout take three quarters of it.
 
 Every sign-off run in CI uses 8 jobs, and only one runs at a time. Its
