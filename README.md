@@ -13,28 +13,35 @@ an APB register file on its own clock.
 
 ## Status
 
-The block is **not signed off**. It is routed with clean router checks and
-met timing in the flow; the whole sign-off run has not yet been taken on it.
-The figures below come from commit `cef45ce` unless a row says
-otherwise; `runs/runs.csv` names the run behind each.
+The block is **signed off**: `make signoff` on a clean checkout of commit
+`c3901ee` rebuilt it to GDS, the whole sign-off run gave SIGNOFF PASS (30
+checks passed, none pending), and the project's own scripts passed. The
+figures below come from that run (`runs/signoff-3.rst`) unless a row says
+otherwise; `runs/runs.csv` lists every run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Compute clock, slow corner (1.08 V, 125 C) | 6.45 ns, setup uncertainty 0.19 ns | +0.260 ns setup slack on extracted wires | flow, route-6 |
-| Hold, fast corner | met, uncertainty 0.05 ns | +0.131 ns | flow, route-6 |
-| APB clock | 20 ns, asynchronous | met (about +10 ns at placement) | flow, place-8 |
-| Throughput | at most 100 cycles a polar sample | 100 (strobes every 100 cycles) | testbench workload |
-| Latency L | constant over three resets, at most 9,500 | 9,359 after power-on and three resets | testbench workload |
-| Size | planned 103,000 cells (ceiling 206,000) | 65,253 cells after synthesis | synthesis |
-| Outline | about 5:2 at 62% starting utilization | 2,811.84 x 1,122.66 um core, 2.50:1, 62.1% | floorplan check |
-| Router DRC, unrouted nets, antennas | none | 0, 0, 0 | flow, route-6 |
-| Per-stage schedule fanout | one stage a register | 954 schedule bits, each within one stage | fanout check |
-| Scan | 16 chains, 15 on `clk`, 1 on `apb_pclk` | 16 chains (525 to 526 and 247 flops) shift correctly | scan shift check |
-| Equivalence | netlist equal to RTL | synthesized netlist proved | equivalence |
+| Compute clock, setup at the slow corner (1.08 V, 125 C) | 6.45 ns with 0.19 ns uncertainty and 5% OCV | +0.320 ns worst slack, both modes, three corners | sign-off slack |
+| Hold, all corners including fast | met with 0.05 ns uncertainty | +0.070 ns worst slack (fast, shift mode) | sign-off slack |
+| APB clock | 20 ns, asynchronous | met; crossings bounded at 6.45 ns | sign-off slack, crossings |
+| Port budgets and port register skew | as locked | met; port skew 0.106 ns | sign-off clocks |
+| Throughput | at most 100 cycles a polar sample | 100 | testbench workload |
+| Latency L | constant over three resets, at most 9,500 | 9,359 at every start and reset | testbench workload |
+| Static IR drop | 3% a rail | 0.33% (VSS), 0.32% (VDD) at 136.8 mW | sign-off ir |
+| DRC, LVS | clean | 0 markers, LVS clean | sign-off drc, lvs |
+| Router DRC, antennas | none | 0, 0 | sign-off routing, antenna |
+| Size | planned 103,000 cells (ceiling 206,000) | 65,241 cells, 63,339 without buffers and ties | sign-off size |
+| Outline | about 5:2 at 62% starting utilization | core 2,811.84 x 1,122.66 um, 2.50:1, 62.1% | floorplan check |
+| Per-stage schedule fanout | one stage a register | 619 schedule registers, each within one stage | fanout check on the final netlist |
+| Scan | 16 chains, 15 on `clk`, 1 on `apb_pclk` | 16 chains (15 of 536 to 537 flops, 1 of 247) shift correctly | scan shift on the final netlist |
+| Equivalence | final netlist equal to the RTL | proved | equivalence, sign-off equiv and rtl |
+| Coverage | 90% of lines and branches | 99.3% and 98.5% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants |
-| Coverage | 90% of lines and branches | passed | sign-off coverage |
-| Static IR drop | 3% a rail | not yet measured | |
-| DRC and LVS | clean | not yet run | |
+
+Three mutants survive and are listed with their reasons in the
+verification guide, as are the checks that the testbench prints as `MISS`.
+The pin order (`doc/pin_order.rst`) is written for the two neighbours and
+is not yet agreed with them.
 
 ## RTL freeze
 
@@ -52,8 +59,10 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the testbench, its mutants and coverage through the sign-off
 command, synthesis and its equivalence proof, the layout at full size
-through detailed routing, early sign-off on the placed layout, and the
-project's own floorplan, scan, reset and fanout checks. Other targets:
+through detailed routing and GDS, early sign-off on the placed layout,
+sign-off's layout and timing checks on the routed layout, the routed
+netlist's equivalence proof, and the project's own floorplan, scan, reset
+and fanout checks, in about 18 minutes (`doc/ci.rst`). Other targets:
 
 | Target | Does |
 |---|---|
@@ -64,6 +73,8 @@ project's own floorplan, scan, reset and fanout checks. Other targets:
 | `make bench` | the testbench through the sign-off command |
 | `make check-floorplan` | floorplan and scan rules on the placed layout |
 | `make early` | early sign-off on the placed layout |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC in `build/handoff/`, checked |
+| `make signoff` | every stage to GDS, the whole sign-off run, then the project's own scripts (about an hour) |
 
 Make `build/` a link to a folder outside the checkout before you start.
 Every stage is redone when the content of its inputs changes.
@@ -86,4 +97,8 @@ KLayout, with the IHP SG13G2 PDK from `$PDK_ROOT`.
 | `doc/interface.rst` | ports, protocols, register map, resets, where requests meet |
 | `doc/floorplan.rst` | the floorplan and every size and margin derived |
 | `doc/design_review.rst` | the review findings and what covers each |
+| `doc/verification.rst` | testbench runs, listed misses, mutant survivors, project checks |
+| `doc/integration.rst` | hand-off views and what the chip must provide |
+| `doc/pin_order.rst` | pin order on each edge, generated from the routed DEF |
+| `doc/ci.rst` | what CI runs and how long it takes |
 | `runs/` | the run table and a record of each run that decided something |
