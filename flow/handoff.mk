@@ -88,6 +88,22 @@ $(HANDOFF_DIR)/checked: $(HANDOFF_VIEWS) $(HANDOFF_MODEL_SDC) $(STAMPS)/handoff-
 	    --work $(HANDOFF_WORK) 2>&1 | tee $(HANDOFF_WORK)/check_views.log
 	@touch $@
 
-# Pin order of the routed block
-pin-order: $(STAMPS)/handoff-def.sha
-	python3 scripts/pin_order.py --def $(FLOW_DIR)/final.def --out $(PIN_ORDER_DOC)
+# Pin order and scan chain table of the routed block
+# Both documents are written from whatever build FLOW_DIR names, for example
+# make pin-order scan-table FLOW_DIR=/path/to/release/flow
+ROUTED_DEF ?= $(FLOW_DIR)/final.def
+ROUTED_NETLIST ?= $(FLOW_DIR)/final.v
+SCAN_CHAINS_CSV ?= $(FLOW_DIR)/scan_chains.csv
+SCAN_FLOPS_CSV ?= $(FLOW_DIR)/4_scan_flops.csv
+SCAN_TABLE_DOC ?= doc/scan_chains.rst
+
+.PHONY: scan-table
+
+pin-order:
+	python3 scripts/pin_order.py --def $(ROUTED_DEF) --netlist $(ROUTED_NETLIST) \
+	    --sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) --out $(PIN_ORDER_DOC)
+
+scan-table:
+	python3 scripts/scan_table.py --chains $(SCAN_CHAINS_CSV) --flops $(SCAN_FLOPS_CSV) \
+	    --netlist $(ROUTED_NETLIST) --def $(ROUTED_DEF) \
+	    --sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) --out $(SCAN_TABLE_DOC)
