@@ -29,6 +29,7 @@ include flow/route.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include tools/netlist_sim.mk
+include tools/mutant_proofs.mk
 
 FLOW_DIR ?= $(BUILD)/flow
 PLACED_DEF ?= $(FLOW_DIR)/placed.def
