@@ -9,6 +9,8 @@ SHELL := /bin/bash
 SIM_OUT ?= build/bench
 SIM_JOBS ?= 4
 SIM_SEED ?= 1
+# macros for the bench, NAME or NAME=VALUE, none in the sign-off runs
+SIM_DEFINES ?=
 KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 sim_design = $(shell python3 -c "import json; d = json.load(open('design.json')); print($(1))")
@@ -56,7 +58,7 @@ $(VERILATOR_BIN): $(SIM_RTL) $(BENCH_FILES) tools/sim.mk
 	@mkdir -p $(VERILATOR_DIR)
 	@echo "sim: building $(BENCH_TOP) in Verilator"
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -D,$(SIM_DEFINES)) \
 	    --x-initial unique --x-assign unique --top-module $(BENCH_TOP) \
 	    --Mdir $(VERILATOR_DIR)/obj -o $(BENCH_TOP) -j $(SIM_JOBS) \
 	    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=" \
@@ -83,6 +85,7 @@ POPPY_FILES := $(POPPY_DIR)/files.f
 $(POPPY_FILES): $(SIM_RTL) $(BENCH_FILES) tools/sim.mk
 	@mkdir -p $(POPPY_DIR)
 	@{ echo "+define+FUNCTIONAL"; echo "+define+UNIT_DELAY="; echo "--timescale 1ns/1ps"; \
+	   for define in $(SIM_DEFINES); do echo "+define+$$define"; done; \
 	   for file in $(SIM_MODELS) $(SIM_RTL) $(BENCH_FILES); do echo $$file; done; } > $@
 
 sim-poppy: $(POPPY_FILES)
@@ -97,5 +100,90 @@ poppy-run:
 	  poppy sim -f $(POPPY_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) --threads 1 \
 	  --cache $(POPPY_DIR)/cache $(call run_args,$(RUN)) > $(POPPY_DIR)/run.$(RUN).log 2>&1 || true
 	@cat $(POPPY_DIR)/run.$(RUN).time >> $(POPPY_DIR)/run.$(RUN).log; rm -f $(POPPY_DIR)/run.$(RUN).time
+
+# The same runs with the dut at N_STAGES = 3, in their own folder. The bench
+# takes the stage count from PEX_N_STAGES and reads tests/cases/stages3.
+
+.PHONY: sim-stages3 sim-stages3-verilator
+
+sim-stages3:
+	@echo "sim: dut at N_STAGES = 3"
+	@$(MAKE) -s -f tools/sim.mk sim-poppy SIM_OUT=$(SIM_OUT)/stages3 SIM_DEFINES=PEX_N_STAGES=3
+
+sim-stages3-verilator:
+	@echo "sim: dut at N_STAGES = 3"
+	@$(MAKE) -s -f tools/sim.mk sim-verilator SIM_OUT=$(SIM_OUT)/stages3 SIM_DEFINES=PEX_N_STAGES=3
+
+# Crossing probes bound into the RTL
+# The probes read signals inside the design, so they are built with the RTL
+# alone and stay out of design.json and the sign-off runs. PROBE_RTL takes a
+# copy of the RTL instead. Each run names the coincidences it must reach.
+
+PROBE_DIR := $(SIM_OUT)/crossing-probe
+PROBE_RTL ?= $(SIM_RTL)
+PROBE_FILES := tb/pex_crossing_probe.sv
+PROBE_TESTS := restarts crossings
+probe_hits_restarts := +probe_clip
+probe_hits_crossings := +probe_status +probe_levels
+PROBE_BIN := $(PROBE_DIR)/verilator/obj/$(BENCH_TOP)
+PROBE_POPPY_FILES := $(PROBE_DIR)/poppy/files.f
+
+.PHONY: crossing-probe crossing-probe-poppy probe-verilator-run probe-poppy-run
+
+# pass only on the bench's verdict and the probes' own line in every run
+define probe_verdict
+failed=0; \
+for test in $(PROBE_TESTS); do \
+  log=$(1)/$$test.log; \
+  grep -E '^PROBE|^- wall' $$log | sed "s/^/$$test: /" || true; \
+  if grep -q -x 'BENCH PASS' $$log && grep -q -x 'CROSSING PROBE PASS' $$log; then \
+    echo "$$test: PASS"; \
+  else \
+    echo "$$test: FAIL, see $$log"; grep -E 'BENCH FAIL|CROSSING PROBE FAIL' $$log || true; failed=1; \
+  fi; \
+done; \
+[ $$failed -eq 0 ]
+endef
+
+$(PROBE_BIN): $(PROBE_RTL) $(PROBE_FILES) $(BENCH_FILES) tools/sim.mk
+	@mkdir -p $(PROBE_DIR)/verilator
+	@echo "sim: building $(BENCH_TOP) with the crossing probes in Verilator"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DPEX_PROBE \
+	    --x-initial unique --x-assign unique --top-module $(BENCH_TOP) \
+	    --Mdir $(PROBE_DIR)/verilator/obj -o $(BENCH_TOP) -j $(SIM_JOBS) \
+	    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=" \
+	    $(SIM_MODELS) $(PROBE_RTL) $(PROBE_FILES) $(BENCH_FILES) > $(PROBE_DIR)/verilator/build.log 2>&1 \
+	    || { grep -m 5 '%Error' $(PROBE_DIR)/verilator/build.log; exit 1; }
+
+crossing-probe: $(PROBE_BIN)
+	@echo "sim: crossing probes, $(words $(PROBE_TESTS)) runs in Verilator"
+	@for test in $(PROBE_TESTS); do echo $$test; done \
+	  | xargs -P $(SIM_JOBS) -I{} $(MAKE) -s -f tools/sim.mk probe-verilator-run TEST={}
+	@$(call probe_verdict,$(PROBE_DIR)/verilator)
+
+probe-verilator-run:
+	@/usr/bin/time -f "- wall %e s, cpu %U s" -o $(PROBE_DIR)/verilator/$(TEST).time \
+	  $(PROBE_BIN) +verilator+seed+$(SIM_SEED) +test=$(TEST) +period_ns=$(CLK_PERIOD_NS) $(probe_hits_$(TEST)) \
+	  > $(PROBE_DIR)/verilator/$(TEST).log 2>&1 || true
+	@cat $(PROBE_DIR)/verilator/$(TEST).time >> $(PROBE_DIR)/verilator/$(TEST).log
+
+$(PROBE_POPPY_FILES): $(PROBE_RTL) $(PROBE_FILES) $(BENCH_FILES) tools/sim.mk
+	@mkdir -p $(PROBE_DIR)/poppy
+	@{ echo "+define+FUNCTIONAL"; echo "+define+UNIT_DELAY="; echo "+define+PEX_PROBE"; echo "--timescale 1ns/1ps"; \
+	   for file in $(SIM_MODELS) $(PROBE_RTL) $(PROBE_FILES) $(BENCH_FILES); do echo $$file; done; } > $@
+
+crossing-probe-poppy: $(PROBE_POPPY_FILES)
+	@echo "sim: crossing probes, $(words $(PROBE_TESTS)) runs in Poppy"
+	@for test in $(PROBE_TESTS); do echo $$test; done \
+	  | xargs -P $(SIM_JOBS) -I{} $(MAKE) -s -f tools/sim.mk probe-poppy-run TEST={}
+	@$(call probe_verdict,$(PROBE_DIR)/poppy)
+
+probe-poppy-run:
+	@/usr/bin/time -f "- wall %e s, cpu %U s" -o $(PROBE_DIR)/poppy/$(TEST).time \
+	  poppy sim -f $(PROBE_POPPY_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) --threads 1 \
+	  --cache $(PROBE_DIR)/poppy/cache +test=$(TEST) +period_ns=$(CLK_PERIOD_NS) $(probe_hits_$(TEST)) \
+	  > $(PROBE_DIR)/poppy/$(TEST).log 2>&1 || true
+	@cat $(PROBE_DIR)/poppy/$(TEST).time >> $(PROBE_DIR)/poppy/$(TEST).log
 
 .DEFAULT_GOAL := $(sim_default_goal)
