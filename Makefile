@@ -90,6 +90,11 @@ $(FINAL_EQUIV_DIR)/passed: $(STAMPS)/final-netlist.sha $(STAMPS)/rtl.sha $(STAMP
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench -j $(THREADS)
 
+# Testbench with the design built at three stages, outside sign-off
+.PHONY: stages-3
+stages-3:
+	$(MAKE) -f tools/sim.mk sim-stages3
+
 # Constraints on the placed layout, else on the netlist
 EARLY_INPUT = $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(NETLIST))
 
@@ -100,7 +105,7 @@ early: $(STAMPS)/constraints.sha $(if $(wildcard $(PLACED_DEF)),,$(NETLIST_STAMP
 # Each step is a target of its own, so that a failed one can be run again
 # alone. Sign-off runs one at a time, each with its own output folder.
 CI_JOBS := 8
-CI_STEPS := ci-bench ci-synth ci-layout ci-floorplan ci-early ci-layout-signoff \
+CI_STEPS := ci-bench ci-checks ci-synth ci-layout ci-floorplan ci-early ci-layout-signoff \
     ci-fanout ci-netsim ci-equiv
 CI_BENCH_CHECKS := lock,design,bench,mutants,coverage
 CI_LAYOUT_CHECKS := placement,macros,grid,routing,antenna,slack,sdc,constrained,exceptions
@@ -119,6 +124,9 @@ ci:
 # Testbench, lock, mutants and coverage
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_BENCH_CHECKS) --out $(BUILD)/signoff-ci -j $(CI_JOBS)
+
+# Crossing probes, three stages and the mutant proofs
+ci-checks: crossing-probe stages-3 mutant-proofs
 
 # Synthesis and its equivalence
 ci-synth: equiv
@@ -161,7 +169,7 @@ ci-equiv: equiv-final
 signoff:
 	$(MAKE) --no-print-directory synth place route gds
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS)
-	$(MAKE) --no-print-directory ci-floorplan ci-fanout ci-netsim ci-equiv handoff
+	$(MAKE) --no-print-directory ci-checks ci-floorplan ci-fanout ci-netsim ci-equiv handoff
 
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(NETLIST_STAMP) $(STAMPS)/synth-setup.sha

@@ -63,7 +63,9 @@
       "+test=offsets",
       "+test=reset_compute",
       "+test=reset_register",
-      "+test=errors"
+      "+test=errors",
+      "+test=underrun",
+      "+test=crossings"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Testbench case generator
 
+import argparse
 import math
 import os
 import sys
@@ -17,8 +18,10 @@ WORDS_PER_START = 32
 MAX_STARTS = 4
 SOURCE_RATE, SOURCE_FAST, SOURCE_STARVED = 0, 1, 2
 SYMBOL = 270
-FIRST_VALID = 8647
+STAGES = 5
+FIRST_VALID = pex_model.SYMBOL_SLOTS + STAGES + 2
 SYMBOL_END = 18200
+CHECK_SLOT = 2 * pex_model.SYMBOL_SLOTS
 QUIET = 6
 
 
@@ -98,7 +101,7 @@ def quiet_slot(clip_sets, low, high):
 
 def pair_sums_over(levels, samples, j_end):
     # count envelope tap pairs above 65535 for the samples of the window
-    sim = pex_model.simulate(samples, levels, pex_model.SYMBOL_SLOTS + j_end)
+    sim = pex_model.simulate(samples, levels, pex_model.SYMBOL_SLOTS + j_end, STAGES)
     offset = pex_model.PREROLL
     counts = []
     for stage in sim["stages"]:
@@ -140,8 +143,8 @@ def build_start(run, index, start):
         slot, floor, carrier = start.change
         levels_a.append((slot + 1, floor, carrier))
         levels_b.append((slot + 2, floor, carrier))
-    result_a = pex_model.run_stream(start.samples, levels_a, n_polar)
-    result_b = pex_model.run_stream(start.samples, levels_b, n_polar)
+    result_a = pex_model.run_stream(start.samples, levels_a, n_polar, STAGES)
+    result_b = pex_model.run_stream(start.samples, levels_b, n_polar, STAGES)
 
     valid = result_a["valid"]
     first = valid.index(1) if 1 in valid else NONE
@@ -289,20 +292,79 @@ def offset_starts(window):
     ]
 
 
+def underrun_starts(window):
+    # symbol 0 in time and turning at its end, symbol 1 one sample short at its check slot
+    early = pad(rotation(40, 26000, 0.5, 0.2) + noise(8, 24000, 41), SYMBOL - 30, 42)
+    early = pad(early + rotation(30, 30000, 0.9, 0.6) + rotation(30, 22000, -0.7), 2 * SYMBOL - 1, 43)
+    resumed = pad(zeros(3) + rotation(36, 27000, 0.85, 1.3) + noise(6, 30000, 44), 300, 45)
+    return [
+        Start("symbol 1 one sample short", 0x0452, 0x7C40, 3, early,
+              (FIRST_VALID - 16, CHECK_SLOT - FIRST_VALID + 17)),
+        Start("after the underrun", 0x0452, 0x7C40, -2, resumed, window, junk=2),
+    ]
+
+
+def build_crossings(writes, seed):
+    # LEVELS pairs for the write sweep, each with the model's idle envelope.
+    # A pair torn between two writes must give neither envelope.
+    pairs = [(0x0A51, 0x9000)]
+    state = seed
+    while len(pairs) < writes + 1:
+        draws = []
+        for _ in range(2):
+            state = (state * 1103515245 + 12345) & 0x7FFFFFFF
+            draws.append(state >> 8)
+        floor, carrier = 0x0100 + draws[0] % 0x7000, 0x4000 + draws[1] % 0xB000
+        old_floor, old_carrier = pairs[-1]
+        envs = {invalid_env(old_floor, old_carrier), invalid_env(floor, carrier)}
+        torn = {invalid_env(floor, old_carrier), invalid_env(old_floor, carrier)}
+        if len(envs) == 2 and not envs & torn and 0xFFFF not in envs:
+            pairs.append((floor, carrier))
+
+    words = []
+    notes = []
+    for index, (floor, carrier) in enumerate(pairs):
+        words += [carrier << 16 | floor, invalid_env(floor, carrier)]
+        notes += ["LEVELS %d" % index, "idle envelope"]
+    write_words(os.path.join(CASES, "crossings_levels.hex"), words, notes)
+    print("crossings: %d LEVELS writes, first pair 0x%04x/0x%04x" % (writes, pairs[0][0], pairs[0][1]))
+
+
 def main():
+    global STAGES, FIRST_VALID, CASES
+    parser = argparse.ArgumentParser(description="Write the testbench cases from the model.")
+    parser.add_argument("--stages", type=int, default=5, choices=(3, 4, 5),
+                        help="N_STAGES of the design, cases below 5 go to tests/cases/stagesN")
+    STAGES = parser.parse_args().stages
+    FIRST_VALID = pex_model.SYMBOL_SLOTS + STAGES + 2
+    if STAGES != 5:
+        CASES = os.path.join(CASES, "stages%d" % STAGES)
+
     os.makedirs(CASES, exist_ok=True)
     workload = build_run("workload", workload_starts((FIRST_VALID - 16, 1100)))
     restarts = build_run("restarts", restart_starts((FIRST_VALID - 16, 800)))
     offsets = build_run("offsets", offset_starts((FIRST_VALID - 16, 800)))
+    underrun_cases = underrun_starts((FIRST_VALID - 16, 800))
+    underrun = build_run("underrun", underrun_cases)
+    build_crossings(112, 41)
 
     # properties that the checks depend on
     require(sum(workload[0][12:19]) > 0, "clips before the first rst_n of the workload")
     require(any(w[29] > 0 and w[18] == 0 for w in workload), "a phase crossing of +-pi with no output clip")
     require(all(w[30] > 0 for w in workload[1:3]), "envelope tap pairs above 65535 in every stage")
     require(any(w[18] > 0 for w in workload), "an output clip compared with the model")
-    require(all(restarts[0][13 + k] > 0 for k in range(5)), "stage clips from the LEVELS step")
+    require(all(restarts[0][13 + k] > 0 for k in range(STAGES)), "stage clips from the LEVELS step")
     require(sum(offsets[0][12:19]) > 0, "clips before apb_presetn")
     require(len({w[2] for w in workload + restarts[:3] + offsets}) == 9, "sample 0 at all nine offsets")
+
+    # the window before the underrun holds nothing of the starved symbol
+    early = underrun_cases[0]
+    levels = [(-1, early.floor, early.carrier)]
+    first, end = underrun[0][6], underrun[0][6] + underrun[0][7]
+    whole = pex_model.run_stream(early.samples, levels, end, STAGES)
+    alone = pex_model.run_stream(early.samples[:SYMBOL], levels, end, STAGES)
+    require(all(whole[key][first:end] == alone[key][first:end] for key in ("env", "phase", "valid")),
+            "an underrun window that depends on symbol 0 alone")
     print("cases written to %s" % os.path.relpath(CASES, ROOT))
 
 

@@ -12,3 +12,9 @@ check-fanout:
 	@mkdir -p $(CHECKS_DIR)
 	set -o pipefail; python3 scripts/check_fanout.py $(NETLIST) 2>&1 \
 	    | tee $(CHECKS_DIR)/fanout_$(basename $(notdir $(NETLIST))).log
+
+.PHONY: crossing-probe
+
+# crossing coincidences, with the probes bound into the RTL
+crossing-probe:
+	$(MAKE) --no-print-directory -f tools/sim.mk crossing-probe
