@@ -178,6 +178,8 @@ Reset                               Effect
                                     reads. After release the compute side finishes one
                                     configuration round, so it uses the current LEVELS,
                                     and then follows ENABLE and restarts the stream.
+                                    A clip or STROBE event whose request has not
+                                    crossed when ``rst_n`` falls may be lost.
 ``apb_presetn`` alone               Returns every register and counter to its reset
                                     value. ENABLE is then clear, which stops the stream
                                     as a clear of ENABLE does. The default LEVELS cross
@@ -189,6 +191,11 @@ Both                                Both of the above.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``comp_ready`` and ``apb_pready`` are low then.
+
+Each reset must be held low for at least 1 ns, which covers the minimum
+pulse width of the synchronizer flops at the slow corner (0.85 ns). An
+``rst_n`` pulse of that length that spans no edge of ``clk`` still resets
+the whole compute domain.
 
 Test pins
 ---------

@@ -456,8 +456,10 @@ their start) and restarts the stream: the writer discards samples up to the
 next sample that carries ``comp_sym_start``, which becomes the new sample 0,
 and L holds again. The sample that raised a sync error is discarded. While
 the stream restarts ``polar_valid`` is low and the outputs carry the invalid
-value above. Clearing CTRL.ENABLE flushes the pipeline in the same way and
-holds ``comp_ready`` low. Strobe errors are checked whether or not the stream
+value above. After an underrun of symbol s, polar sample 8,640 (s + 1) is
+the last valid one, because the flush comes in the reader's start slot.
+Clearing CTRL.ENABLE flushes the pipeline in the same way and holds
+``comp_ready`` low. Strobe errors are checked whether or not the stream
 is enabled.
 
 The strobe check is made twice: in ``pex_sched``, which raises the error and
