@@ -109,11 +109,11 @@ Listed weaknesses
 
 - The ``settled`` mutant of ``pex_config_cdc`` survives, for the reason in
   the mutant table.
-- An event raised in the last cycles before an ``rst_n`` pulse can be lost,
-  and *Calamine-PEX interface* does not say whether it counts.
-- The interface gives no minimum ``rst_n`` pulse width. The runs use 1.0 ns
-  as the shortest pulse, which is above the synchronizer flop's minimum
-  pulse width at the slow corner.
+- An event raised in the last cycles before an ``rst_n`` pulse may be
+  lost, as *Calamine-PEX interface*, section *Resets*, now states. No run
+  checks which of those events are lost.
+- The runs use 1.0 ns, the minimum that the interface gives, as the
+  shortest ``rst_n`` pulse. ``apb_presetn`` pulses that short are not run.
 - ``comp_ready`` rises up to 31 cycles (199.95 ns) after ``rst_n`` is
   released, at the edge of the 0.2 us that the interface gives. The runs
   allow 48 cycles.
