@@ -8,6 +8,10 @@ HANDOFF_SDC := $(addprefix $(HANDOFF_DIR)/,$(notdir $(FUNC_SDC) $(SHIFT_SDC)))
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .spef) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) $(HANDOFF_SDC)
 HANDOFF_ENV = FLOW_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_MODEL_SDC)
+HANDOFF_REFERENCES := $(patsubst %.sdc,$(HANDOFF_WORK)/%_references.txt,$(notdir $(FUNC_SDC) $(SHIFT_SDC)))
+HANDOFF_REPORTS := $(HANDOFF_DIR)/reports
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+HANDOFF_TIMER := openroad -threads $(THREADS) -no_splash -exit
 PIN_ORDER_DOC ?= doc/pin_order.rst
 
 # Run one view's session and keep its log
@@ -45,8 +49,15 @@ $(STAMPS)/handoff-script.sha: FORCE
 $(STAMPS)/handoff-sdc.sha: FORCE
 	@$(STAMP) $@ $(FUNC_SDC) $(SHIFT_SDC)
 
+$(STAMPS)/handoff-generator.sha: FORCE
+	@$(STAMP) $@ scripts/handoff_sdc.py
+
 $(STAMPS)/handoff-check.sha: FORCE
-	@$(STAMP) $@ scripts/check_views.py flow/settings.py flow/settings.tcl
+	@$(STAMP) $@ scripts/check_views.py flow/settings.py flow/settings.tcl flow/settings_route.tcl
+
+# Sign-off's report of the same layout, which the check compares with
+$(STAMPS)/handoff-signoff.sha: FORCE
+	@$(STAMP) $@ $(HANDOFF_SIGNOFF)/report.json
 
 # Merged GDS and routed netlist as the flow wrote them
 $(HANDOFF_DIR)/$(TOP).gds: $(STAMPS)/handoff-gds.sha
@@ -57,10 +68,21 @@ $(HANDOFF_DIR)/$(TOP).v: $(STAMPS)/handoff-netlist.sha
 	@mkdir -p $(@D)
 	cp $(FLOW_DIR)/final.v $@
 
-# Constraints of both modes
-$(HANDOFF_SDC): $(HANDOFF_DIR)/%.sdc: $(STAMPS)/handoff-sdc.sha
+# Clock references of each mode, as sign-off's helper picks them on the layout
+# The helper is resolved in OpenROAD, where sign-off runs it.
+$(HANDOFF_REFERENCES): $(HANDOFF_WORK)/%_references.txt: $(HANDOFF_DIR)/$(TOP).spef \
+        $(STAMPS)/handoff-def.sha $(STAMPS)/handoff-script.sha $(STAMPS)/handoff-sdc.sha
 	@mkdir -p $(@D)
-	cp constraints/$*.sdc $@
+	$(HANDOFF_ENV) HANDOFF_VIEW=references HANDOFF_MODE=$(patsubst $(TOP)_%,%,$*) \
+	    HANDOFF_SOURCE_SDC=constraints/$*.sdc HANDOFF_REFERENCES=$@ $(HANDOFF_TIMER) flow/handoff.tcl 2>&1 \
+	    | tee $(HANDOFF_WORK)/references_$(patsubst $(TOP)_%,%,$*).log
+	@test -s $@
+
+# Constraints of both modes, with the references written out
+$(HANDOFF_SDC): $(HANDOFF_DIR)/%.sdc: $(HANDOFF_WORK)/%_references.txt $(STAMPS)/handoff-sdc.sha \
+        $(STAMPS)/handoff-generator.sha $(STAMPS)/handoff-odb.sha
+	python3 scripts/handoff_sdc.py --source constraints/$*.sdc --references $< \
+	    --layout $(FLOW_DIR)/final.odb --def $(FLOW_DIR)/final.def --spef $(HANDOFF_DIR)/$(TOP).spef --out $@
 
 # Functional constraints for the timing models, without input drivers
 $(HANDOFF_MODEL_SDC): $(STAMPS)/handoff-sdc.sha
@@ -80,11 +102,13 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_MODEL_SDC) \
         $(STAMPS)/handoff-odb.sha $(STAMPS)/handoff-script.sha
 	$(call HANDOFF_SESSION,timing,$*)
 
-# Read every view back against the routed layout
+# Read every view back against the routed layout and sign-off's report
+# The timer sessions also write the clock and leakage report.
 $(HANDOFF_DIR)/checked: $(HANDOFF_VIEWS) $(HANDOFF_MODEL_SDC) $(STAMPS)/handoff-def.sha \
-        $(STAMPS)/handoff-check.sha
+        $(STAMPS)/handoff-check.sha $(STAMPS)/handoff-signoff.sha
 	python3 scripts/check_views.py --dir $(HANDOFF_DIR) --def $(FLOW_DIR)/final.def \
 	    --model-sdc $(HANDOFF_MODEL_SDC) --sdc-source $(FUNC_SDC) --sdc-source $(SHIFT_SDC) \
+	    --signoff $(HANDOFF_SIGNOFF) --reports $(HANDOFF_REPORTS) --jobs $(THREADS) \
 	    --work $(HANDOFF_WORK) 2>&1 | tee $(HANDOFF_WORK)/check_views.log
 	@touch $@
 

@@ -5,6 +5,11 @@ source [file join [file dirname [info script]] settings_route.tcl]
 set handoff_dir [setting_from_env HANDOFF_DIR build/handoff]
 set view [setting_from_env HANDOFF_VIEW abstract]
 set spef_file $handoff_dir/$design_top.spef
+set typ_libs [list \
+    $kit_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit_dir/lib/${stage_sram}_typ_1p20V_25C.lib \
+    $kit_dir/lib/${input_sram}_typ_1p20V_25C.lib]
+set corner_libs [dict create slow $slow_libs typ $typ_libs fast $fast_libs]
 
 switch $view {
     abstract {
@@ -58,11 +63,6 @@ switch $view {
 
     timing {
         set corner [setting_from_env HANDOFF_CORNER slow]
-        set typ_libs [list \
-            $kit_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-            $kit_dir/lib/${stage_sram}_typ_1p20V_25C.lib \
-            $kit_dir/lib/${input_sram}_typ_1p20V_25C.lib]
-        set corner_libs [dict create slow $slow_libs typ $typ_libs fast $fast_libs]
 
         # Read this corner's Liberty alone
         # With a second corner loaded the model mixes them, and the fast view
@@ -90,6 +90,76 @@ switch $view {
         set model $handoff_dir/${design_top}_$corner.lib
         write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $model
         puts "handoff: wrote $model"
+    }
+
+    references {
+        set mode [setting_from_env HANDOFF_MODE func]
+        set source_sdc [setting_from_env HANDOFF_SOURCE_SDC constraints/${design_top}_$mode.sdc]
+        set references [setting_from_env HANDOFF_REFERENCES $handoff_dir/work/${design_top}_${mode}_references.txt]
+
+        # Read the layout from its DEF at every corner
+        # The clock references are resolved in OpenROAD, as sign-off resolves
+        # them, and OpenROAD can't read the router's database.
+        read_lef $tech_lef
+        read_lef $cell_lef
+        foreach lef $sram_lefs {
+            read_lef $lef
+        }
+        define_corners {*}[dict keys $corner_libs]
+        dict for {corner libs} $corner_libs {
+            foreach lib $libs {
+                read_liberty -corner $corner $lib
+            }
+        }
+        read_def $flow_dir/final.def
+
+        # Read the wires for each corner by name
+        # Read once without a corner, they time the slow corner as here, but
+        # the typical and fast clock arrivals come out about 10 ps early.
+        proc read_wires {} {
+            foreach corner [dict keys $::corner_libs] {
+                read_spef -corner $corner $::spef_file
+            }
+        }
+        read_wires
+
+        # Read the constraints as sign-off does, in its mode, with the tree built
+        # The helper measures arrivals with the loads of the constraints in
+        # place, and a load set after the wires is timed only once they are
+        # read again.
+        set ::env(SIGNOFF_MODE) $mode
+        set clock_tree_built 1
+        read_sdc $source_sdc
+        read_wires
+
+        # Find the helper's answer for each clock
+        set file [open $source_sdc r]
+        set calls [regexp -all -inline -line {^\s*set\s+(\S+)\s+\[at_mean_arrival\s+(\S+)\]} [read $file]]
+        close $file
+        set out [open $references w]
+        foreach {line name clock} $calls {
+            set words [set ::$name]
+            set at [lsearch -exact $words -reference_pin]
+            if {$at < 0} {
+                error "handoff: $name holds '$words', with no reference pin"
+            }
+            set pin [lindex $words $at+1]
+            puts $out "reference $name $clock [get_full_name $pin]"
+            foreach corner [dict keys $corner_libs] {
+                set mean [mean_clock_arrival $clock $corner]
+                with_output_to_variable report [list report_arrival -scene $corner -digits 6 $pin]
+                if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $report -> early late]} {
+                    error "handoff: no rising arrival of $clock at [get_full_name $pin] at $corner"
+                }
+                puts $out [format "arrival %s %s %.6f %.6f %.6f" $clock $corner $early $late $mean]
+            }
+            puts "handoff: $clock counts from [get_full_name $pin]"
+        }
+        close $out
+        if {![llength $calls]} {
+            puts "handoff: $source_sdc asks for no clock reference"
+        }
+        puts "handoff: wrote $references"
     }
 
     default {

@@ -2,11 +2,13 @@
 """Hand-off view check"""
 
 import argparse
-import filecmp
+import hashlib
+import json
 import re
 import subprocess
 import sys
 import tempfile
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 import klayout.db as kdb
@@ -29,6 +31,85 @@ SUPPLY_LAYER = "TopMetal2"
 POLAR_OUTPUT = re.compile(r"polar_(env|phase)\[\d+\]$|polar_valid$")
 ARC_TOLERANCE = 0.03
 ARC_SHARE = 0.03
+
+# Port groups of both modes, the resets ahead of the APB port
+PORT_GROUPS = [("west", re.compile(r"comp_")), ("east", re.compile(r"polar_")),
+               ("reset", re.compile(r"(rst_n|apb_presetn)$")), ("apb", re.compile(r"apb_")),
+               ("test", re.compile(r"(scan_\w+|test_mode)"))]
+
+# Port slacks of the hand-off constraints against sign-off's
+# On sign-off's own wires the copy differs from the source only in the
+# reference register, which sign-off picks at each corner and the copy once
+# for all corners, so each port must lie within a few picoseconds. On the
+# hand-off SPEF the extraction differs too, so only each group's worst
+# slack is held, and more loosely. The resets are bound without clock
+# latency, so nothing cancels the difference on their way through the
+# reset tree, and they get more room.
+SIGNOFF_WIRES_TOLERANCE = 0.015
+HANDOFF_WIRES_TOLERANCE = {"reset": 0.15}
+HANDOFF_WIRES_DEFAULT = 0.05
+MODES = ("func", "shift")
+CHECKED_SIDES = {"max": ("setup", "slow"), "min": ("hold", "fast")}
+HELPER_WORDS = re.compile(r"at_mean_arrival|mean_clock_arrival|::env\(|clock_tree_built|^\s*source\s", re.M)
+REFERENCE = re.compile(r"-clock\s+(\S+)\s+-reference_pin\s+\[get_pins\s+\{([^}]+)\}\]")
+
+# Plain timer session on the routed netlist
+# The caller sets top, libraries, netlist, sdc and spef ahead of this.
+SESSION = r"""
+foreach library $libraries {
+    read_liberty $library
+}
+read_verilog $netlist
+link_design $top
+
+# Make every source in the constraints fail
+rename source check_views_source
+proc source {args} {
+    error "source $args: the constraints read another file"
+}
+puts "SDC BEGIN"
+if {[catch {read_sdc $sdc} message]} {
+    puts "SDC ERROR [string map {"\n" " "} $message]"
+}
+puts "SDC END"
+rename source {}
+rename check_views_source source
+read_spef $spef
+report_parasitic_annotation
+
+# List each endpoint whose worst path starts or ends at a port
+foreach side {max min} {
+    foreach end [find_timing_paths -path_delay $side -group_path_count 100000000] {
+        set start [get_property $end startpoint]
+        set pin [$end pin]
+        if {[$pin is_top_level_port] || [get_property $start is_port]} {
+            puts [format "SLACK %s %s %.6f %s %s" $side [string map {" " _} [$end check_role]] \
+                [expr {[$end slack] * 1e9}] [get_full_name $pin] [get_full_name $start]]
+        }
+    }
+}
+
+# List the early and late clock arrival at every register clock pin
+proc arrival {pin side} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
+    expr {$path eq "NULL" ? "-" : [format %.6f [expr {[$path arrival] * 1e9}]]}
+}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set clocks [join [lmap clock [get_property $pin clocks] {get_name $clock}] ,]
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    puts "SINK [expr {$clocks eq "" ? "-" : $clocks}] $cell [arrival $pin min] [arrival $pin max] [get_full_name $pin]"
+}
+
+# Count the cells and report the power
+set used {}
+foreach instance [get_cells *] {
+    dict incr used [get_property $instance ref_name]
+}
+dict for {cell count} $used {
+    puts "CELL $cell $count"
+}
+report_power -digits 6
+"""
 
 
 class Report:
@@ -292,6 +373,331 @@ def run_sta(script, work, name):
     return log
 
 
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def group_of(port):
+    return next((name for name, pattern in PORT_GROUPS if pattern.match(port)), "other")
+
+
+def port_of(end, start):
+    return end if "/" not in end else start
+
+
+def run_session(name, values, work):
+    """Run the plain timer session with the given Tcl variables and return its log."""
+    script_path = Path(work) / f"{name}.tcl"
+    script_path.write_text("".join(f"set {key} {{{value}}}\n" for key, value in values.items()) + SESSION)
+    result = subprocess.run(["sta", "-no_splash", "-exit", str(script_path)], stdout=subprocess.PIPE,
+                            stderr=subprocess.STDOUT, text=True)
+    (Path(work) / f"{name}.log").write_text(result.stdout)
+    outside = re.sub(r"^SDC BEGIN$.*?^SDC END$", "", result.stdout, flags=re.S | re.M)
+    if result.returncode != 0 or re.search(r"^Error", outside, re.M) or "SDC END" not in result.stdout:
+        raise RuntimeError(f"the timer failed on {script_path}, see {name}.log")
+    print(f"check_views: {name} done", flush=True)
+    return result.stdout
+
+
+def read_session(log):
+    """Return what a timer session printed: SDC messages, port slacks, clock sinks, cells and leakage."""
+    span = re.search(r"^SDC BEGIN$(.*?)^SDC END$", log, re.S | re.M).group(1)
+    session = {"sdc": [line.strip() for line in span.splitlines() if line.strip()],
+               "annotation": [int(count) for count in
+                              re.findall(r"^Found (\d+) (?:partially )?unannotated drivers", log, re.M)],
+               "slacks": {}, "sinks": [], "cells": {}, "leakage": {}}
+    for side, role, slack, end, start in re.findall(r"^SLACK (\w+) (\S+) (\S+) (\S+) (\S+)$", log, re.M):
+        session["slacks"][(side, end, start)] = (role, float(slack))
+    for clocks, cell, early, late, pin in re.findall(r"^SINK (\S+) (\S+) (\S+) (\S+) (\S+)$", log, re.M):
+        session["sinks"].append((clocks, cell, None if early == "-" else float(early),
+                                 None if late == "-" else float(late), pin))
+    for cell, count in re.findall(r"^CELL (\S+) (\d+)$", log, re.M):
+        session["cells"][cell] = int(count)
+    for group, leakage in re.findall(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+\S+\s+\S+\s+(\S+)\s",
+                                     log, re.M):
+        session["leakage"][group] = float(leakage)
+    return session
+
+
+def read_signoff_timing(path):
+    """Return sign-off's port slacks {(side, end, start): (role, slack)} and its clock references."""
+    slacks, references = {}, {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split("\t")
+        if words[0] == "slack" and (words[3] == "1" or "/" not in words[6]):
+            slacks[(words[1], words[5], words[6])] = (words[2].replace(" ", "_"), float(words[4]))
+        elif words[0] == "reference":
+            references[words[1]] = (words[2], float(words[3]))
+    return slacks, references
+
+
+def middle(sink):
+    return (sink[2] + sink[3]) / 2
+
+
+def leakage_values(paths):
+    """Return the cells of the Liberty files that carry a non-zero leakage value."""
+    carrying = set()
+    for path in paths:
+        text = Path(path).read_text()
+        starts = [(match.start(), match.group(1))
+                  for match in re.finditer(r"^\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)", text, re.M)]
+        for (start, cell), (end, _) in zip(starts, starts[1:] + [(len(text), None)]):
+            body = text[start:end]
+            values = re.findall(r"cell_leakage_power\s*:\s*\"?([-\d.eE+]+)", body)
+            values += re.findall(r"leakage_power\s*\([^)]*\)\s*\{[^}]*?\bvalue\s*:\s*\"?([-\d.eE+]+)", body)
+            if any(float(value) != 0 for value in values):
+                carrying.add(cell)
+    return carrying
+
+
+def clock_power_report(sessions, libraries, srams, build):
+    """Describe the clock insertion delay and leakage of each corner, as text and as a dict."""
+    figures = {"build": build, "corners": {}}
+    lines = ["Calamine-PEX clock insertion and leakage", "",
+             f"Layout:       {build['def']} (sha256 {build['def_sha256'][:12]})",
+             f"Netlist:      {build['netlist']}",
+             f"Parasitics:   {build['spef']}",
+             f"Constraints:  {build['sdc']}", "",
+             "Each corner is timed in a plain timer session of its own, with that corner's",
+             "Liberty alone. Clock arrivals are those of the rising clock edge at the clock",
+             "pins, with the constraints' 5% derates. Min is the earliest early arrival, max",
+             "the latest late arrival, and mean the mean of each pin's midpoint, as the port",
+             "budgets count it.", "",
+             f"{'Clock':<10}{'Sinks':<11}{'Corner':<8}{'Pins':>6}{'Min (ns)':>10}{'Mean (ns)':>11}{'Max (ns)':>10}"]
+    leakage_lines = ["Leakage is the sum of the kit's Liberty values over every instance, at each",
+                     "corner's voltage and temperature. The SRAMs' fast view is at -55 C.", "",
+                     f"{'Corner':<8}{'Leakage (uW)':>14}{'Of it SRAMs (uW)':>18}  Liberty"]
+    for corner, session in sessions.items():
+        entry = {"clocks": {}, "leakage": {}}
+        for clock in ("clk", "apb_pclk"):
+            for kind in ("registers", "SRAMs"):
+                pins = [sink for sink in session["sinks"] if sink[0] == clock and sink[2] is not None
+                        and sink[3] is not None and (sink[1] in srams) == (kind == "SRAMs")]
+                if not pins:
+                    continue
+                low, high = min(sink[2] for sink in pins), max(sink[3] for sink in pins)
+                mean = sum(middle(sink) for sink in pins) / len(pins)
+                entry["clocks"].setdefault(clock, {})[kind] = {"pins": len(pins), "min_ns": round(low, 4),
+                                                              "mean_ns": round(mean, 4), "max_ns": round(high, 4)}
+                lines.append(f"{clock:<10}{kind:<11}{corner:<8}{len(pins):>6}{low:>10.3f}{mean:>11.3f}{high:>10.3f}")
+        carrying = leakage_values(libraries[corner])
+        bare = {cell: count for cell, count in session["cells"].items() if cell not in carrying}
+        total = session["leakage"].get("Total")
+        if not carrying or not total:
+            entry["leakage"] = {"note": "the kit's Liberty carries no leakage values at this corner"}
+            leakage_lines.append(f"{corner:<8}{'none':>14}{'':>18}  the kit's Liberty carries no leakage values")
+        else:
+            entry["leakage"] = {"total_uw": round(total * 1e6, 3),
+                                "srams_uw": round(session["leakage"]["Macro"] * 1e6, 3),
+                                "instances_without_value": sum(bare.values()), "cells_without_value": sorted(bare)}
+            note = (f"{sum(bare.values())} instances of {', '.join(sorted(bare))} carry no value and count as 0"
+                    if bare else "every cell in use carries a value")
+            leakage_lines.append(f"{corner:<8}{total * 1e6:>14.2f}{session['leakage']['Macro'] * 1e6:>18.2f}  {note}")
+        figures["corners"][corner] = entry
+        lines.append("")
+    return "\n".join(lines + leakage_lines) + "\n", figures
+
+
+def header_of(text):
+    """Return the opening comment block of a file as prose, and the rest of the file."""
+    lines = text.splitlines()
+    count = next((index for index, line in enumerate(lines) if not line.startswith("#")), len(lines))
+    return " ".join(line.lstrip("#").strip() for line in lines[:count]), "\n".join(lines[count:])
+
+
+def corner_libraries(args, work):
+    """Return the kit's Liberty files of each corner, as the layout settings give them."""
+    both = Path(work) / "check_views_settings.tcl"
+    both.write_text(f"source {args.settings}\nsource {args.route_settings}\n")
+    values = flow_settings.load(str(both))
+    slow = values["slow_libs"].split()
+    return values, {"slow": slow, "typ": [path.replace("slow_1p08V_125C", "typ_1p20V_25C") for path in slow],
+                    "fast": values["fast_libs"].split()}
+
+
+def register_mean(session, clock, srams):
+    pins = [middle(sink) for sink in session["sinks"]
+            if sink[0] == clock and sink[1] not in srams and sink[2] is not None and sink[3] is not None]
+    return sum(pins) / len(pins) if pins else None
+
+
+def check_constraints(args, report, views, work, netlist_path, spef_path):
+    """Read each hand-off SDC in plain timer sessions and compare its port slacks with sign-off's."""
+    values, libraries = corner_libraries(args, work)
+    srams = {values["stage_sram"], values["input_sram"]}
+
+    # Check where each copy comes from and what is left in it
+    copies = {}
+    for source in map(Path, args.sdc_source):
+        copy = views / source.name
+        mode = next((mode for mode in MODES if source.stem.endswith(f"_{mode}")), None)
+        if mode is None or not copy.exists():
+            report.check(f"{source.name} copy", False, "missing" if mode else "no mode in the file name")
+            continue
+        head, body = header_of(copy.read_text())
+        origin = re.search(r"from (\S+) \(sha256 ([0-9a-f]+)\)", head)
+        current = bool(origin) and Path(origin.group(1)).name == source.name \
+            and digest(source).startswith(origin.group(2))
+        leftover = HELPER_WORDS.search(body)
+        origin_text = "generated from the current source" if current else "not generated from the current source"
+        leftover_text = f", '{leftover.group(0).strip()}' left in it" if leftover else ", without helper or flow names"
+        report.check(f"{source.name} copy", current and not leftover, origin_text + leftover_text)
+        copies[mode] = copy
+    if not copies:
+        return None
+
+    # Read sign-off's report of this layout
+    signoff = Path(args.signoff)
+    summary = signoff / "report.json"
+    modes = []
+    if not summary.exists():
+        report.check("sign-off report", False, f"{summary} is missing, so there is nothing to compare with")
+    else:
+        data = json.loads(summary.read_text())
+        inputs = data.get("inputs", {})
+        expected = {"final.def": digest(args.def_path),
+                    **{Path(source).name: digest(source) for source in args.sdc_source}}
+        stale = [name for name, value in expected.items()
+                 if not any(Path(key).name == name and found == value for key, found in inputs.items())]
+        inputs_text = f"run on another {', '.join(stale)}" if stale else "run on this final.def and these constraints"
+        report.check("sign-off report", not stale, f"{summary}, verdict {data.get('verdict')}, {inputs_text}")
+        modes = [] if stale else list(copies)
+    timing, wires = {}, {}
+    for mode in modes:
+        for corner in sorted({corner for _, corner in CHECKED_SIDES.values()}):
+            folders = sorted((signoff / "timing" / mode).glob(f"{corner}_*"))
+            if len(folders) != 1 or not (folders[0] / "sta.tsv").exists():
+                report.check(f"sign-off timing {mode} {corner}", False,
+                             f"no single {signoff}/timing/{mode}/{corner}_*/sta.tsv")
+                continue
+            timing[(mode, corner)] = read_signoff_timing(folders[0] / "sta.tsv")
+    for corner in sorted({corner for _, corner in CHECKED_SIDES.values()}) if modes else []:
+        found = sorted((signoff / "parasitics").glob(f"{corner}_*.spef"))
+        if len(found) != 1:
+            report.check(f"sign-off parasitics {corner}", False, f"no single {signoff}/parasitics/{corner}_*.spef")
+            continue
+        wires[corner] = found[0]
+
+    # Time each copy on the hand-off wires at every corner, and on sign-off's at slow and fast
+    jobs = {}
+    for mode, copy in copies.items():
+        for corner in ("slow", "typ", "fast") if mode == "func" else ("slow", "fast"):
+            common = {"top": TOP, "libraries": " ".join(libraries[corner]), "netlist": netlist_path, "sdc": copy}
+            jobs[(mode, corner, "hand-off")] = {**common, "spef": spef_path}
+            if corner in wires:
+                jobs[(mode, corner, "sign-off")] = {**common, "spef": wires[corner]}
+    print(f"check_views: {len(jobs)} timer sessions without the helper, {args.jobs} at a time", flush=True)
+    sessions = {}
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {key: pool.submit(run_session, f"check_views_{key[0]}_{key[1]}_{key[2].replace('-', '')}",
+                                    variables, work) for key, variables in jobs.items()}
+        for key, future in futures.items():
+            try:
+                sessions[key] = read_session(future.result())
+            except RuntimeError as error:
+                report.check(f"timer session {' '.join(key)}", False, str(error))
+    functional = {corner: sessions[("func", corner, "hand-off")] for corner in ("slow", "typ", "fast")
+                  if ("func", corner, "hand-off") in sessions}
+    bare = [" ".join(key) for key, session in sessions.items()
+            if len(session["annotation"]) != 2 or sum(session["annotation"])]
+    report.check("timer sessions", len(sessions) == len(jobs) and not bare,
+                 f"{len(sessions)} of {len(jobs)} ran, every driver annotated"
+                 + (f" except in {bare}" if bare else ""))
+
+    # Read each copy with every source refused
+    for mode, copy in copies.items():
+        keys = [key for key in jobs if key[0] == mode and key in sessions]
+        messages = sorted({message for key in keys for message in sessions[key]["sdc"]})
+        report.check(f"{copy.name} without the helper", bool(keys) and not messages,
+                     f"read in {len(keys)} sessions with source refused, "
+                     + (f"{len(messages)} messages: {' | '.join(messages[:3])}" if messages else "no error or warning"))
+
+    # Justify the tolerances from the references and the wires
+    for corner in sorted(wires):
+        gaps = []
+        for mode, copy in copies.items():
+            session = sessions.get((mode, corner, "sign-off"))
+            if session is None or (mode, corner) not in timing:
+                continue
+            arrivals = {sink[4]: sink for sink in session["sinks"] if sink[2] is not None and sink[3] is not None}
+            ours = dict(REFERENCE.findall(copy.read_text()))
+            for clock, (pin, figure) in timing[(mode, corner)][1].items():
+                if clock in ours and ours[clock] in arrivals and pin in arrivals:
+                    gap = middle(arrivals[ours[clock]]) - middle(arrivals[pin])
+                    gaps.append(f"{mode} {clock} {gap * 1000:+.1f} ps (sign-off's pin at "
+                                f"{middle(arrivals[pin]):.4f} ns here, {figure:.4f} ns in its report)")
+        if gaps:
+            print(f"info  {corner} reference arrivals on sign-off's wires, copy against sign-off: {'; '.join(gaps)}")
+    if not wires:
+        return functional, libraries, srams
+    print(f"info  tolerance on sign-off's wires: {SIGNOFF_WIRES_TOLERANCE * 1000:.0f} ps on every port path. "
+          "The copy counts the budgets of every corner from one reference register, sign-off those of each "
+          "corner from its own register nearest the mean, and nothing else differs. The gaps above are what "
+          "is left.", flush=True)
+    scales = {corner: re.search(r"^\*C_UNIT\s+(\S+)", path.open().read(4096), re.M) for corner, path in wires.items()}
+    shifts = []
+    for corner in sorted(wires):
+        ours, theirs = sessions.get(("func", corner, "hand-off")), sessions.get(("func", corner, "sign-off"))
+        if ours and theirs and register_mean(ours, "clk", srams) and register_mean(theirs, "clk", srams):
+            shifts.append(f"{(register_mean(theirs, 'clk', srams) - register_mean(ours, 'clk', srams)) * 1000:.0f} ps "
+                          f"at {corner}")
+    print(f"info  tolerance on the hand-off wires: {HANDOFF_WIRES_DEFAULT * 1000:.0f} ps on each group's worst "
+          "slack. The hand-off SPEF is one nominal extraction with the flow's rules, while sign-off extracts with "
+          "its own rules and via resistances and scales capacitance by "
+          + " and ".join(f"{match.group(1) if match else '?'} at {corner}" for corner, match in sorted(scales.items()))
+          + ". On sign-off's wires the mean clk arrival at the registers is later by " + " and ".join(shifts)
+          + ", which mostly cancels between the launching register and the reference. The reset group gets "
+          + f"{HANDOFF_WIRES_TOLERANCE['reset'] * 1000:.0f} ps, because set_max_delay -ignore_clock_latency bounds "
+          "it and no clock latency cancels there.", flush=True)
+
+    # Compare the port slacks, setup at slow and hold at fast
+    for mode in copies:
+        for side, (kind, corner) in CHECKED_SIDES.items():
+            if (mode, corner) not in timing:
+                continue
+            theirs = {key: value for key, value in timing[(mode, corner)][0].items() if key[0] == side}
+            session = sessions.get((mode, corner, "sign-off"))
+            if session is not None:
+                ours = {key: value for key, value in session["slacks"].items() if key[0] == side}
+                unmatched = sorted(port_of(key[1], key[2]) for key in set(theirs) ^ set(ours))
+                gaps = sorted((abs(ours[key][1] - theirs[key][1]), port_of(key[1], key[2]))
+                              for key in set(theirs) & set(ours))
+                wrong = [f"{port} {gap * 1000:.1f} ps" for gap, port in gaps if gap > SIGNOFF_WIRES_TOLERANCE]
+                largest = f"largest {gaps[-1][0] * 1000:.1f} ps ({gaps[-1][1]})" if gaps else "none compared"
+                report.check(f"{mode} {kind} port slacks on sign-off's wires",
+                             bool(theirs) and not unmatched and not wrong,
+                             f"{len(gaps)} port paths at {corner} within {SIGNOFF_WIRES_TOLERANCE * 1000:.0f} ps, "
+                             f"{largest}" + (f", off {wrong[-4:]}" if wrong else "")
+                             + (f", found on one side only {unmatched[:4]}" if unmatched else ""))
+            session = sessions.get((mode, corner, "hand-off"))
+            if session is not None:
+                worst = {}
+                for label, slacks in (("ours", session["slacks"]), ("theirs", theirs)):
+                    for key, (role, slack) in slacks.items():
+                        if key[0] == side:
+                            group = group_of(port_of(key[1], key[2]))
+                            worst.setdefault(group, {})[label] = min(slack, worst.get(group, {}).get(label, slack))
+                parts, wrong = [], []
+                for group in [name for name, _ in PORT_GROUPS] + ["other"]:
+                    if group not in worst:
+                        continue
+                    ours, signed = worst[group].get("ours"), worst[group].get("theirs")
+                    tolerance = HANDOFF_WIRES_TOLERANCE.get(group, HANDOFF_WIRES_DEFAULT)
+                    if ours is None or signed is None or abs(ours - signed) > tolerance:
+                        wrong.append(group)
+                    parts.append(f"{group} " + (f"{ours:.3f} against {signed:.3f} ns"
+                                                if ours is not None and signed is not None else "on one side only"))
+                report.check(f"{mode} {kind} port slacks on the hand-off wires", bool(parts) and not wrong,
+                             f"worst of each group at {corner} within its tolerance: "
+                             + ", ".join(parts) + (f", off in {wrong}" if wrong else ""))
+    return functional, libraries, srams
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", required=True, help="hand-off folder")
@@ -300,6 +706,10 @@ def main():
     parser.add_argument("--sdc-source", action="append", default=[], help="constraint file that is handed off")
     parser.add_argument("--work", help="folder for the timer's scripts and logs (default: a temporary one)")
     parser.add_argument("--settings", default=str(ROOT / "flow/settings.tcl"))
+    parser.add_argument("--route-settings", default=str(ROOT / "flow/settings_route.tcl"))
+    parser.add_argument("--signoff", required=True, help="sign-off's output folder for this layout")
+    parser.add_argument("--reports", help="folder for the clock and leakage report (default: DIR/reports)")
+    parser.add_argument("--jobs", type=int, default=4, help="timer sessions at a time")
     args = parser.parse_args()
 
     views = Path(args.dir)
@@ -479,12 +889,27 @@ report_parasitic_annotation
                  f"{len(routed)} arrivals without derates at {load} pF, largest gap {worst * 1000:.1f} ps"
                  + (f", {wrong[:4]}" if wrong else ""))
 
-    # Compare the constraint copies
-    wrong = [source for source in args.sdc_source
-             if not (views / Path(source).name).exists() or not filecmp.cmp(source, views / Path(source).name,
-                                                                           shallow=False)]
-    report.check("SDC copies", not wrong and bool(args.sdc_source),
-                 f"{len(args.sdc_source)} files" + (f", differ {wrong}" if wrong else ""))
+    # Read the hand-off constraints without the helper and compare with sign-off
+    checked = check_constraints(args, report, views, work, netlist_path, spef_path)
+
+    # Write the clock and leakage report
+    if checked and len(checked[0]) == 3:
+        sessions, libraries, srams = checked
+        build = {"def": str(args.def_path), "def_sha256": digest(args.def_path), "netlist": str(netlist_path),
+                 "spef": str(spef_path), "sdc": str(views / Path(args.sdc_source[0]).name)}
+        text, figures = clock_power_report(sessions, libraries, srams, build)
+        reports = Path(args.reports) if args.reports else views / "reports"
+        reports.mkdir(parents=True, exist_ok=True)
+        (reports / "clocks_power.txt").write_text(text)
+        (reports / "clocks_power.json").write_text(json.dumps(figures, indent=1) + "\n")
+        print(f"check_views: wrote {reports / 'clocks_power.txt'} and clocks_power.json", flush=True)
+        lost = {corner: sum(1 for sink in session["sinks"] if "," in sink[0] or sink[0] == "-"
+                            or sink[2] is None or sink[3] is None) for corner, session in sessions.items()}
+        report.check("clock and leakage report", not any(lost.values()),
+                     f"{len(sessions['slow']['sinks'])} register clock pins with one clock and an arrival at "
+                     + ", ".join(f"{corner} ({count} without)" if count else corner for corner, count in lost.items()))
+    else:
+        report.check("clock and leakage report", False, "the functional sessions on the hand-off wires did not all run")
     drivers = re.findall(r"^\s*set_driving_cell", Path(args.model_sdc).read_text(), re.M)
     report.check("model constraints without drivers", not drivers, f"{len(drivers)} set_driving_cell lines")
 
