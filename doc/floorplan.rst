@@ -202,7 +202,7 @@ Metal5          core mesh, along the rows                   2.2           75.6
 Metal5          straps on the SRAM supply pins              2.81          as the pins
 TopMetal1       core mesh, upright                          2.2           75.6
 TopMetal1       straps over every SRAM                      2.2           12.0
-TopMetal2       core mesh, block supply pins                2.2           75.6
+TopMetal2       core mesh, block supply pins                12.0          75.6
 ==============  ==========================================  ============  ================
 
 The rails reach TopMetal1 through stacked vias. The Metal5 mesh runs along
@@ -233,6 +233,44 @@ Every supply pin shape of every SRAM lies under a Metal5 strap of its net
 and gets at least one via, which the floorplan check counts (1,920
 shapes). Signal routing stays on Metal2 to Metal5, and the block's supply
 pins are its TopMetal2 straps.
+
+The TopMetal2 straps are 12 um wide, against 2.2 um on TopMetal1, because
+they are the only shapes on that layer: a VDD and a VSS strap every
+75.6 um cover 31.7% of the die, above the kit's minimum TopMetal2 density
+of 25%, and leave 25.8 um between neighbouring straps, where the chip can
+route over the block.
+
+Fill
+----
+
+The kit requires a minimum density on every layer, over the whole die and
+in every window of 800 x 800 um. The cells and wires alone leave every
+metal layer and Activ under it (run record ``runs/signoff-4.rst``), so
+the last layout stage fills the block.
+
+==============  ============================================================
+Layers          Fill
+==============  ============================================================
+Metal1 to       OpenROAD's ``density_fill`` after the router's last check,
+Metal3          rectangles of 5 x 2 down to 1 x 1 um along each layer's
+                direction, 0.42 um from one another and from the wires
+Metal4,         the same shapes, 1.0 um from the wires
+Metal5
+TopMetal1       10 x 5 um rectangles, 3.0 um apart and 4.9 um from the
+                supply mesh and SRAM straps
+TopMetal2       no fill: the wider straps above give its density
+Activ           squares of up to 5 x 5 um, 0.6 um apart, added by the GDS
+                merge in the ring between the core and the die edge and in
+                the channels beside the SRAMs, 1.1 um clear of every cell
+                and SRAM outline
+==============  ============================================================
+
+The metal fill is written into the DEF as FILL shapes and streamed to the
+kit's fill datatype (22), in the top cell. The router's check and the
+antenna check run again with the fill in place, and the flow's last
+timing report is extracted after it. The rows themselves get
+filler cells, and no decap, since decap cells break rule M1.b beside some
+cells.
 
 Scan
 ----

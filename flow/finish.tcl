@@ -24,7 +24,49 @@ foreach inst [$block getInsts] {
 }
 puts "finish: $floating supply pins without a net"
 
-# Check the routing with the fill in place
+# Write the metal fill rules
+# The rules take a shape's x size as its height and its y size as its
+# width, so each shape is turned here to run along its layer.
+set tech [ord::get_db_tech]
+set entries {}
+foreach {name shapes fill_spacing wire_spacing} $fill_layers {
+    set lengths [join [lmap shape $shapes {lindex $shape 0}] ", "]
+    set widths [join [lmap shape $shapes {lindex $shape 1}] ", "]
+    if {[[$tech findLayer $name] getDirection] eq "HORIZONTAL"} {
+        set fill_width $widths
+        set fill_height $lengths
+    } else {
+        set fill_width $lengths
+        set fill_height $widths
+    }
+    lappend entries [format {  "%s": {"name": "%s", "non-opc": {"width": [%s], "height": [%s],
+    "space_to_fill": %s, "space_to_non_fill": %s}}} \
+        $name $name $fill_width $fill_height $fill_spacing $wire_spacing]
+}
+set fill_rules $flow_dir/fill_rules.json
+set channel [open $fill_rules w]
+puts $channel "{\"layers\": {\n[join $entries ",\n"]\n}}"
+close $channel
+
+# Fill Metal1 to TopMetal1
+density_fill -rules $fill_rules
+set fill_count [dict create]
+set fill_area [dict create]
+foreach fill [$block getFills] {
+    set layer [[$fill getTechLayer] getName]
+    set rect [$fill getRect]
+    dict incr fill_count $layer
+    dict incr fill_area $layer [expr {[$rect dx] * [$rect dy]}]
+}
+set die [$block getDieArea]
+set die_area [expr {double([$die dx]) * [$die dy]}]
+dict for {layer count} $fill_count {
+    set area [dict get $fill_area $layer]
+    puts [format "finish: %s fill %d shapes, %.0f um2, %.2f%% of the die" $layer $count \
+        [expr {$area / 1e6}] [expr {100.0 * $area / $die_area}]]
+}
+
+# Check the routing with the fill cells and metal fill in place
 drt::check_drc -output_file $report_dir/final_drc.rpt
 set category [$block findMarkerCategory DRC]
 set violations [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]

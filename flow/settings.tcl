@@ -36,7 +36,7 @@ set track_pitch_y 0.42
 # Every run
 # Repair must not add clock gates, latches or delay cells, nor flops that
 # have no scan twin.
-set thread_count 8
+set thread_count [setting_from_env FLOW_THREADS 8]
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dfrbp_2
     sg13g2_fill_* sg13g2_decap_* sg13g2_dl* sg13g2_sdfbbp_1}
 set tie_cells {sg13g2_tielo sg13g2_tiehi}
@@ -78,6 +78,11 @@ set rail_width 0.44
 set mesh_width 2.2
 set mesh_pitch 75.6
 set mesh_offset 13.6
+# The TopMetal2 straps are the block's supply pins and the only shapes on
+# that layer, which the chip routes over between them. At 12 um they cover
+# 31% of the die, above the kit's 25% minimum (TM2.c), and leave 25.8 um
+# between neighbouring straps.
+set topmetal2_width 12.0
 # Every Metal5 strap lies midway between two rails, clear of the rail vias,
 # so the offset is half a row plus whole rows and VDD lies nine rows above VSS.
 set metal5_width 2.2

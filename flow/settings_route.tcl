@@ -80,6 +80,23 @@ set route_end_iteration 64
 # Decap cells break rule M1.b next to some cells, so the rows get plain fill.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Metal fill
+# Metal1 to Metal5 need 35% of the die each (Mn.j) and TopMetal1 25%
+# (TM1.c). Metal2 has the least room, in short gaps between wires, so
+# Metal1 to Metal3 take fill at the kit's minimum spacing of 0.42 um
+# (MnFil.b, MnFil.c), while Metal4, Metal5 and TopMetal1 keep the platform's
+# spacing from their wires. TopMetal2 gets no fill, since the chip routes
+# over the block between the supply straps.
+# Layer, shapes as length and width, spacing to fill and to wires, in um
+set fill_layers {
+    Metal1     {{5.0 2.0} {5.0 1.0} {2.0 1.0} {1.0 1.0}}  0.42  0.42
+    Metal2     {{5.0 2.0} {5.0 1.0} {2.0 1.0} {1.0 1.0}}  0.42  0.42
+    Metal3     {{5.0 2.0} {5.0 1.0} {2.0 1.0} {1.0 1.0}}  0.42  0.42
+    Metal4     {{5.0 2.0} {5.0 1.0} {2.0 1.0} {1.0 1.0}}  0.42  1.0
+    Metal5     {{5.0 2.0} {5.0 1.0} {2.0 1.0} {1.0 1.0}}  0.42  1.0
+    TopMetal1  {{10.0 5.0}}                                3.0   4.9
+}
+
 # Open a stage at both corners
 proc load_routing_stage {name} {
     define_corners slow fast

@@ -7,6 +7,10 @@ synth = "build/synth/calamine_pex.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# The kit's density rules run on the filled GDS
+[decks]
+density = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/calamine_pex_func.sdc"]
