@@ -25,27 +25,34 @@ measured on one clean run of ``.ci/run`` on the 15-core machine.
 =====================  ==========================================================  ========
 Target                 Runs                                                        Time
 =====================  ==========================================================  ========
-``ci-bench``           sign-off's lock, design, bench, mutants and coverage          409 s
+``ci-bench``           sign-off's lock, design, bench, mutants and coverage          773 s
                        checks (``build/signoff-ci``)
-``ci-synth``           synthesis and its equivalence with the RTL                     24 s
-``ci-layout``          ``make place route gds``: floorplan, scan, placement,          94 s
+``ci-checks``          ``make crossing-probe``, ``make stages-3`` and                324 s
+                       ``make mutant-proofs``: the crossing probes, every bench
+                       run at three stages, and the two mutant proofs
+``ci-synth``           synthesis and its equivalence with the RTL                     32 s
+``ci-layout``          ``make place route gds``: floorplan, scan, placement,         158 s
                        clock tree, routing, fill, final views and GDS
-``ci-floorplan``       ``make check-floorplan`` on the placed and the routed DEF      22 s
-``ci-early``           ``signoff run --early`` on the placed DEF                      69 s
+``ci-floorplan``       ``make check-floorplan`` on the placed and the routed DEF      31 s
+``ci-early``           ``signoff run --early`` on the placed DEF                      99 s
                        (``build/signoff-early``)
-``ci-layout-signoff``  sign-off's placement, macros, grid, routing, antenna,         383 s
+``ci-layout-signoff``  sign-off's placement, macros, grid, routing, antenna,         908 s
                        slack, sdc, constrained and exceptions checks on the
                        routed DEF (``build/signoff-layout``)
-``ci-fanout``          schedule fanout on the synthesized and the routed netlist       7 s
-``ci-netsim``          scan shift and reset from X on the routed netlist               6 s
-``ci-equiv``           equivalence of the routed netlist with the RTL                 50 s
+``ci-fanout``          schedule fanout on the synthesized and the routed netlist      13 s
+``ci-netsim``          scan shift and reset from X on the routed netlist              29 s
+``ci-equiv``           equivalence of the routed netlist with the RTL                 61 s
                        (``make equiv-final``)
-Total                                                                               1,064 s
+Total                                                                               2,428 s
 =====================  ==========================================================  ========
 
-The whole run took 17 minutes 45 seconds on commit ``d05347c``, under the
-load of a whole sign-off run taken at the same time. The mutants and the sign-off run
-on the routed layout take three quarters of it.
+The whole run took 40 minutes 28 seconds on commit ``185c32a``, in a clean
+clone and the environment that CI gives, under the load of a whole sign-off
+run (8 jobs) taken at the same time on the same machine. The mutants and
+the sign-off run on the routed layout take two thirds of it; the routing
+check takes longer than before because it now traces the metal fill too.
+The run before the fill and the ``ci-checks`` step, on commit ``d05347c``,
+took 17 minutes 45 seconds under the same kind of load.
 
 Every sign-off run in CI uses 8 jobs, and only one runs at a time. Its
 verdict decides the step. SIGNOFF FAIL exits with 1 and stops CI, while
