@@ -4,7 +4,8 @@ Calamine-PEX design review
 The plan was reviewed against the requirements before design work began.
 Each finding below was shown with a concrete failing case, and the plan was
 changed where the finding held. A second reading of the plan added the cases
-S1 to S4. The test or run in the last column is the one that must show the
+S1 to S4, and the closure work after the first signed-off run added C1 to
+C8. The test or run in the last column is the one that must show the
 case; the testbench runs are named by their ``+test=`` argument.
 
 First review
@@ -152,6 +153,83 @@ Second review
        and the window in which polar sample m is sampled; L is measured by
        that rule.
      - bench workload (L = 9,359 by the interface document's rule)
+
+Closure
+-------
+
+After the first signed-off run, the cases below were specified but not
+checked by any run, or rested on an argument rather than a proof. C1 to C4
+and C7 were given checks that were seen to fail once on a broken copy of
+the design (*Calamine-PEX verification*), C5 got equivalence proofs, C8 got
+the kit's density rules, which failed on the unfilled layout (run record
+``runs/signoff-4.rst``), and C6 stays open as its row says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - UNDERRUN was checked only for symbol 0. A reader that missed it for a
+       later symbol (check slot 17,280 or later) would pass.
+     - medium
+     - A run that starves symbol 1 by one sample.
+     - bench ``underrun``
+   * - C2
+     - L was not measured after an underrun restart, whose starved start has
+       no valid sample.
+     - medium
+     - The same run resumes the source and measures L (9,359) and the
+       window as at every start.
+     - bench ``underrun``
+   * - C3
+     - A clip event in the cycle of a counter clear, and a STATUS event in
+       the cycle of its write-one-to-clear, are hidden from the ports by the
+       crossing, so a clear that wins would pass.
+     - medium
+     - Clears swept over every cycle of the crossing, with a read-only probe
+       that counts the exact coincidences and checks their outcome.
+     - bench ``restarts`` and ``crossings``, ``make crossing-probe``
+   * - C4
+     - A LEVELS write at the exact copy cycle of a configuration round was
+       accepted at either candidate slot.
+     - low
+     - Writes swept over the rounds; the probe marks the coincidences and
+       the bench then demands the slot that the interface gives.
+     - bench ``crossings``, ``make crossing-probe``
+   * - C5
+     - Two mutants survived on arguments (``read_wait`` without reset,
+       bit 15 of ``y`` in ``y >= 0``).
+     - low
+     - Equivalence proofs of each mutated module against the original.
+     - ``make mutant-proofs``
+   * - C6
+     - The ``settled`` mutant survived as "visible only under
+       metastability".
+     - low
+     - 720 short ``rst_n`` pulses swept over an ``apb_pclk`` period; the
+       mutant's internal effects were traced and shown not to reach a pin.
+       The interface now gives a minimum reset pulse of 1 ns.
+     - bench ``reset_compute`` (the mutant still survives, as the
+       verification guide explains)
+   * - C7
+     - The RTL was built only at five stages, although the specification
+       allows three to five.
+     - low
+     - A run of every bench run at ``N_STAGES`` = 3 against the model.
+     - ``make stages-3``
+   * - C8
+     - The filled GDS had never been held to the kit's density rules.
+     - high
+     - Metal fill on Metal1 to TopMetal1 in the last layout stage, Activ
+       fill in the die ring and the SRAM channels, and TopMetal2 straps
+       widened to 12 um (*Calamine-PEX floorplan*, section *Fill*). The
+       density rules then became part of sign-off's DRC.
+     - sign-off ``drc`` with ``[decks] density = true``
 
 Floorplan change
 ----------------

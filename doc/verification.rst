@@ -120,6 +120,15 @@ Listed weaknesses
 - The probe's hit counts depend on the timeline of ``restarts`` and
   ``crossings``. An edit earlier in those runs moves the phases, and the
   target then fails on a zero count until the sweep is moved again.
+- Sign-off's extraction does not take in the metal fill. Its worst setup
+  slack stayed at +0.320 ns when the fill was added (signoff-4 and the
+  release run), while the flow's own extraction of the filled layout gave
+  +0.270 ns at the slow corner against +0.305 ns before the fill (run
+  route-7 in ``runs/signoff-1.rst``), and its fast-corner hold rose from
+  +0.080 to +0.114 ns. The fill is the only change below TopMetal2 between
+  those layouts, so about 35 ps of setup slack at the slow corner is not
+  seen by sign-off. The margin left covers it, but no sign-off check shows
+  it.
 
 Mutants
 -------
