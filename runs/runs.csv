@@ -31,3 +31,5 @@ route-7,final,0.305,0.000,0.080,0,0,2087957
 signoff-2,signoff,0.320,0.000,0.070,0,0,3156740
 signoff-3,signoff,0.320,0.000,0.070,0,0,3156740
 signoff-4,signoff,0.320,0.000,0.070,0,63,3156740
+signoff-5,signoff,0.320,0.000,0.071,0,0,3156740
+release-1.0,signoff,0.320,0.000,0.071,0,0,3156740
