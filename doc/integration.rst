@@ -1,17 +1,26 @@
 Calamine-PEX integration
 ========================
 
-Calamine-PEX is delivered to the chip as one routed hard block on IHP
-SG13G2, with its twelve SRAMs, its clock trees and its scan chains inside.
-You place it between the OFDM modulator on its west side and the RF drive
-synthesizer and modulation encoder on its east side, feed its clocks,
+Calamine-PEX is delivered to the chip as one routed and filled hard block on
+IHP SG13G2, with its twelve SRAMs, its clock trees and its scan chains
+inside. You place it between the OFDM modulator on its west side and the RF
+drive synthesizer and modulation encoder on its east side, feed its clocks,
 resets, register port and test pins from the north, and join its supplies
 on TopMetal2.
 
-The block is signed off: the whole sign-off run on a clean rebuild passed
-every check, DRC and LVS included, with a static drop of 0.33% at 136.8 mW
-on the workload. Its pin order is written for the two neighbours and is
-not yet agreed with them, so the pins may still move.
+Version 1.0 of the block is signed off. ``make signoff`` on a clean
+checkout of commit ``5c7e682`` rebuilt it (run record
+``runs/signoff-5.rst``), and on that build both the whole sign-off run and
+the release run (``runs/release-1.0.rst``) gave SIGNOFF PASS. Their checks
+include the kit's DRC deck with the density rules, LVS against the routed
+netlist, static IR drop on both supplies, and timing at the slow, typical
+and fast corners. Every figure on this page comes from those runs or from
+``make handoff`` on the same build, unless the text names another run.
+
+One condition of completion stays open: the pin order (*Calamine-PEX pin
+order*, ``doc/pin_order.rst``) is written for the two neighbours but is not
+agreed with them, so pins may still move along their edges. The outline,
+the pin layers and the supply straps are fixed.
 
 Hand-off views
 --------------
@@ -22,7 +31,8 @@ Every view is written from the routed layout into ``build/handoff/``.
 File                        Contents
 ==========================  =================================================
 ``calamine_pex.gds``        the layout, merged with the GDS of the kit's
-                            cells and of both SRAMs, fill cells included
+                            cells and of both SRAMs, with filler cells and
+                            the metal and Activ fill
 ``calamine_pex.lef``        abstract: outline, signal pins with their
                             antenna values, supply pins and blockages
 ``calamine_pex.v``          routed netlist, without fill cells
@@ -30,68 +40,119 @@ File                        Contents
 ``calamine_pex_slow.lib``   timing model at the slow corner
 ``calamine_pex_typ.lib``    timing model at the typical corner
 ``calamine_pex_fast.lib``   timing model at the fast corner
-``calamine_pex_func.sdc``   constraints of the functional mode
-``calamine_pex_shift.sdc``  constraints of the scan shift mode
+``calamine_pex_func.sdc``   constraints of the functional mode, stand-alone
+``calamine_pex_shift.sdc``  constraints of the scan shift mode, stand-alone
+``reports/``                the view check's report, and the clock insertion
+                            and leakage report ``clocks_power.txt``
 ==========================  =================================================
 
 Use the LEF and one Liberty file a corner to place and time the block as
 a macro. For flat timing of the chip, read the netlist and the SPEF with the
-kit's own Liberty instead.
+kit's own Liberty and the stand-alone constraints instead.
 
 Building the views
 ------------------
 
-The views are built from the routed layout, so you route it first and then
-call the hand-off target::
+The views are built from the routed layout and from sign-off's report of the
+same layout, so you build and sign off first::
 
-   make place route gds
-   make handoff
+   make signoff
 
-The target reads the routed layout as it stands and never routes it
-again. It copies the GDS, the netlist and both constraint files, writes
-the LEF and the SPEF in one session each, and writes each timing model in a
-session of its own with only that corner's Liberty loaded. Every stage is
-redone when the content of its inputs changes (the routed database, DEF,
-netlist and GDS, the view script ``flow/handoff.tcl``, the layout settings
-and the constraints). A full run takes about two minutes, most of it in the
-check below. The logs are in ``build/handoff/work/``.
+``make signoff`` ends with ``make handoff``. You can call the hand-off
+target again on its own once ``build/signoff/calamine_pex/report.json``
+exists. It reads the routed layout as it stands and never routes it again.
+It copies the GDS and the netlist, writes the LEF and the SPEF in one
+session each, writes each timing model in a session of its own with only
+that corner's Liberty loaded, finds the clock references of each mode on
+the layout and writes the stand-alone constraints. Every stage is redone
+when the content of its inputs changes. A full run took 12.5 minutes in
+the release build, most of it in the check below. The logs are in
+``build/handoff/work/``.
 
 The LEF blocks every layer from Metal1 to TopMetal1 over the whole die,
-because the cells, rails and signal wires fill Metal1 to Metal5 and the
-supply mesh and SRAM straps fill TopMetal1. TopMetal2 carries only the
-supply pins and is left open, so you can route over the block between the
-straps.
+because the cells, rails, signal wires and fill cover Metal1 to Metal5 and
+the supply mesh, the SRAM straps and the fill cover TopMetal1. TopMetal2
+carries only the supply straps and is left open, so you can route over the
+block between them.
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's constraint files (``constraints/``) count every port budget
+from the mean clock arrival of the block's registers, which a helper of the
+sign-off installation finds on the layout. The hand-off copies need no
+helper: ``scripts/handoff_sdc.py`` writes them, says so in their header,
+and replaces each call by the register clock pin whose arrival lies nearest
+the mean at the three corners together, as ``-reference_pin`` of every
+input and output delay. The header lists that pin for ``clk`` and
+``apb_pclk``, and the gap between its arrival and the mean at each corner.
+Parts of the source that only the flow reads are left out, and the header
+names them. The copies read in any SDC timer with the kit's views alone.
 
 Checking the views
 ~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` ends with ``scripts/check_views.py``, which reads every
-view back against the routed DEF. It prints one line for each check and
-fails the target if any fails.
+view back against the routed DEF and sign-off's report. It prints one line
+for each check and fails the target if any fails. On the release build all
+38 checks passed (``check_views: 0 failed``).
 
-========================  ====================================================
-Check                     Passes when
-========================  ====================================================
-LEF pins                  names, direction, layer and die edge of every pin
-                          equal the DEF's, and every signal pin has antenna
-                          values
-LEF supply and blockages  VDD and VSS lie on TopMetal2 with the DEF's straps,
-                          Metal1 to TopMetal1 are blocked over the die, and
-                          TopMetal2 is not
-netlist                   ports equal the DEF's pins, and no fill cell is left
-SPEF                      design and ports equal the netlist's, and the timer
-                          finds every driver annotated
-Liberty                   each model reads back in OpenSTA with the netlist's
-                          pins and directions, at its own corner's voltage and
-                          temperature
-clock-to-output arcs      every polar output has rise and fall arcs from
-                          ``clk``, fast below typical below slow, and the slow
-                          arcs lie within 0.03 ns (or 3%) of the arrivals that
-                          OpenSTA times on the routed netlist and SPEF
-constraints               the SDC copies equal the sources, and the models'
-                          constraints hold no ``set_driving_cell``
-GDS                       one top cell, ``calamine_pex``, as large as the die
-========================  ====================================================
+============================  ==================================================
+Check                         Passes when
+============================  ==================================================
+LEF pins                      names, direction, layer and die edge of every pin
+                              equal the DEF's, and every signal pin has antenna
+                              values
+LEF supply and blockages      VDD and VSS lie on TopMetal2 with the DEF's
+                              straps, Metal1 to TopMetal1 are blocked over the
+                              die, and TopMetal2 is not
+netlist                       ports equal the DEF's pins, and no fill cell is
+                              left
+SPEF                          design and ports equal the netlist's, and the
+                              timer finds every driver annotated
+Liberty                       each model reads back in OpenSTA with the
+                              netlist's pins and directions, at its own
+                              corner's voltage and temperature
+clock-to-output arcs          every polar output has rise and fall arcs from
+                              ``clk``, fast below typical below slow, and the
+                              slow arcs lie within 0.03 ns (or 3%) of the
+                              arrivals that OpenSTA times on the routed netlist
+                              and SPEF
+constraint copies             each copy was written from the current source
+                              for the current layout, and holds no ``source``,
+                              helper call or flow variable
+without the helper            each copy reads in a plain OpenSTA session, in
+                              which ``source`` is refused, with no message
+port slacks, sign-off wires   with sign-off's own SPEF of each corner, every
+                              port path's slack lies within 15 ps of the one
+                              that sign-off reports
+port slacks, hand-off wires   with the hand-off SPEF, the worst slack of each
+                              port group lies within 50 ps of sign-off's
+                              (150 ps for the reset inputs)
+clock and leakage report      the insertion delay of both clocks and the
+                              leakage were read at every corner
+model constraints             the models' constraints hold no
+                              ``set_driving_cell``
+GDS                           one top cell, ``calamine_pex``, as large as the
+                              die
+============================  ==================================================
+
+The tolerances follow from the views. With sign-off's wires, only the
+reference differs: one pin for all corners against sign-off's pick at each
+corner, whose arrivals lay within 8.1 ps of each other on the release
+build; the largest port slack difference was 8.5 ps. The hand-off SPEF is
+one nominal extraction, while sign-off extracts with its own rules and
+scales the capacitance by 1.12 at the slow corner and by 0.88 at the fast
+one, so ``clk`` reaches the registers 86 ps earlier at the slow corner and
+37 ps earlier at the fast one on the hand-off wires. That mostly cancels
+between the launching register and the reference, so each group's worst
+slack moved by at most 40 ps (hold of the test pins); the reset inputs,
+bounded by ``set_max_delay -ignore_clock_latency``, keep the whole latency
+difference and get 150 ps (they moved by 39 ps). Hold slack at the fast
+corner reads up to 40 ps better on the hand-off SPEF than in sign-off, so
+keep that much margin on the port paths when you time the chip with it. The check was seen to fail on a copy that still
+sourced the helper (``FAIL ... the constraints read another file``) and on
+one with the polar strobe moved by 50 ps (``largest 44.7 ps ... off``).
 
 Outline and pins
 ----------------
@@ -101,9 +162,10 @@ core lies 9.60 um inside the west and east edges and 11.34 um inside the
 north and south edges. The composite port stands on the west edge and the
 polar port on the east edge, both on Metal5. The APB port, clocks, resets
 and scan pins stand on the north edge on Metal4, and the south edge has no
-pins. *Calamine-PEX pin order* gives every side pin and north pin group
-with its coordinates, and you can write it again from the routed DEF with
-``make pin-order``.
+pins. *Calamine-PEX pin order* gives every pin in order on each edge with
+its layer, coordinates, pitch, clock and the budgets that the neighbour must
+meet, and which changes remain possible without moving the outline. You
+write it again from the routed DEF with ``make pin-order``.
 
 Supplies
 ~~~~~~~~
@@ -111,17 +173,91 @@ Supplies
 ==========  =========  =====  ==================================================
 Pin         Layer      Count  Straps
 ==========  =========  =====  ==================================================
-``VDD``     TopMetal2  15     2.2 um wide, west to east from x = 9.60 um,
+``VDD``     TopMetal2  15     12.0 um wide, west to east from x = 9.60 um,
                               centred at y = 62.74 + 75.6 k um
-``VSS``     TopMetal2  15     2.2 um wide, west to east from x = 9.60 um,
+``VSS``     TopMetal2  15     12.0 um wide, west to east from x = 9.60 um,
                               centred at y = 24.94 + 75.6 k um
 ==========  =========  =====  ==================================================
 
-Here k runs from 0 to 14. Both nets supply the cells and the SRAMs
-(``VDD!`` and ``VDDARRAY!`` join ``VDD``, ``VSS!`` joins ``VSS``). Your grid
-joins them on TopMetal2, either with straps of its own laid over them at
-the same pitch or with wires that meet their ends, 9.60 um inside the west
-and east edges.
+Here k runs from 0 to 14. Neighbouring straps leave 25.8 um between them.
+Both nets supply the cells and the SRAMs (``VDD!`` and ``VDDARRAY!`` join
+``VDD``, ``VSS!`` joins ``VSS``). Your grid joins them on TopMetal2, either
+with straps of its own laid over them at the same pitch or with wires that
+meet their ends, 9.60 um inside the west and east edges.
+
+Sign-off's static IR drop in the release run was 0.28% of the supply on
+VDD (3.41 mV) and 0.28% on VSS (3.35 mV), against a limit of 3% a rail, at
+the workload power below. Sign-off feeds each
+supply over its block pins, the TopMetal2 straps, along their whole length,
+as a chip grid laid over them at the same pitch does. A chip that meets only
+the straps' ends must add the drop along them.
+
+Power
+-----
+
+=====================================  =================  ==================
+Figure                                 Value              Source
+=====================================  =================  ==================
+Total power, workload, functional      136.8 mW           sign-off ``power``
+mode, typical corner (1.20 V, 25 C)                       (release run)
+Of which clock tree                    22.7 mW            sign-off ``power``
+Of which SRAMs                         56.1 mW            sign-off ``power``
+Leakage at the typical corner          0.017 mW           sign-off ``power``
+=====================================  =================  ==================
+
+The workload is the testbench run ``workload``, whose switching activity
+sign-off reads. Leakage at each corner is the sum of the kit's Liberty
+values over every instance of the routed netlist, read by ``make handoff``
+(``build/handoff/reports/clocks_power.txt``):
+
+==========  ==========  ================  =============================
+Corner      Leakage     Of which SRAMs    Liberty
+==========  ==========  ================  =============================
+slow        81.06 uW    12.41 uW          1.08 V, 125 C
+typical     17.32 uW    1.88 uW           1.20 V, 25 C
+fast        38.82 uW    4.46 uW           1.32 V, -40 C (SRAMs -55 C)
+==========  ==========  ================  =============================
+
+The timing models carry no power, so use these figures, or the netlist with
+the kit's Liberty, for the chip's power budget. There is no UPF, because
+the block has one supply.
+
+Clock insertion delay
+---------------------
+
+Your clock trees must allow for the block's own. The arrivals below are
+taken on the routed netlist and the hand-off SPEF at each corner, from the
+clock pin to every sink, by ``make handoff`` in the release run
+(``build/handoff/reports/clocks_power.txt``):
+
+=========  =========  =======  =====  ======  ======  ======
+Clock      Sinks      Corner   Pins   Min     Mean    Max
+=========  =========  =======  =====  ======  ======  ======
+clk        registers  slow     8,051  1.442   1.649   1.789
+clk        SRAMs      slow     12     1.363   1.477   1.622
+apb_pclk   registers  slow     247    0.476   0.506   0.536
+clk        registers  typical  8,051  0.946   1.082   1.172
+clk        SRAMs      typical  12     0.895   0.967   1.062
+apb_pclk   registers  typical  247    0.303   0.322   0.342
+clk        registers  fast     8,051  0.658   0.757   0.840
+clk        SRAMs      fast     12     0.632   0.682   0.748
+apb_pclk   registers  fast     247    0.203   0.217   0.230
+=========  =========  =======  =====  ======  ======  ======
+
+Times are in ns, with the constraints' 5% derates; min is the earliest
+early arrival, max the latest late arrival and mean the mean of each pin's
+midpoint, as the port budgets count it. On sign-off's own wires the mean
+register arrival of ``clk`` is 1.735 ns at the slow, 1.135 ns at the
+typical and 0.794 ns at the fast corner, and that of ``apb_pclk`` 0.518,
+0.329 and 0.223 ns (sign-off ``clocks``, release run).
+
+The SRAMs of ``clk`` are clocked about 0.17 ns before its registers on
+purpose, since their read path binds. The timing models carry the latency
+as their clock tree path arcs (``clk`` 1.360 to 1.648 ns, ``apb_pclk``
+0.374 to 0.395 ns at the slow corner). The stand-alone constraints count
+every port budget from the arrival at their reference pin, so a chip-level
+timer that reads them, the netlist and the SPEF needs no latency of its own
+for the block.
 
 Timing views
 ------------
@@ -138,12 +274,6 @@ typical     1.20 V, 25 C                 1.20 V, 25 C
 fast        1.32 V, -40 C                1.32 V, -55 C
 ==========  ===========================  ===========================
 
-The models hold the block's clock trees, so every arc counts from the
-clock pin. Each model gives the latency of both trees as its clock tree
-path arcs on ``clk`` and ``apb_pclk``, which your clock tree must allow
-for. The check prints these latencies and the range of the polar
-clock-to-output arcs for every corner, as read from the current views.
-
 Note the following about the models:
 
 * They carry no derate. The functional constraints derate cells and nets
@@ -155,6 +285,53 @@ Note the following about the models:
   false, therefore has arcs in the models. It exists only in test.
 * The fast SRAM view is at -55 C against -40 C for the cells, as the kit
   provides them.
+
+Density and fill
+----------------
+
+The GDS is filled (*Calamine-PEX floorplan*, section *Fill*), and sign-off
+ran the kit's DRC deck with its density rules on it in the ordinary run of
+the release build: every global and window rule passed. The kit's density
+deck run alone (``run_drc.py --density_only``, 862 s) on the GDS of commit
+``185c32a``, whose routed DEF is byte for byte the release build's, gave
+these global densities:
+
+==========  =======  ============
+Layer       Density  Limits
+==========  =======  ============
+Activ        37.03%  35% to 55%
+GatPoly      21.64%  at least 15%
+Metal1       43.02%  35% to 60%
+Metal2       37.23%  35% to 60%
+Metal3       39.60%  35% to 60%
+Metal4       41.32%  35% to 60%
+Metal5       47.45%  35% to 60%
+TopMetal1    34.08%  25% to 70%
+TopMetal2    31.22%  25% to 70%
+==========  =======  ============
+
+The 800 x 800 um windows passed on every layer, the windows over the SRAMs
+included, since the SRAMs' own metal is part of the merged GDS. The chip
+therefore needs no fill inside the block's outline. Check density once more
+on the chip's GDS, because windows that straddle the block's edge take in
+the chip's own metal around it, and keep TopMetal2 shapes of your own between
+the straps to what the chip's TopMetal2 density allows.
+
+Scan chains
+-----------
+
+The block holds 8,298 scan flops on 16 chains, from ``scan_in[i]`` to
+``scan_out[i]`` on the north edge. Chains 0 to 14 shift on ``clk`` and
+hold 536 or 537 flops each, west to east across the block; chain 15 holds
+the 247 flops of the APB domain and shifts on ``apb_pclk``. A full load
+takes 537 shift cycles. Shift with ``scan_en`` and ``test_mode`` at 1 and
+both clocks at 20 ns, with ``rst_n`` and ``apb_presetn`` held high. No chain
+inverts and no chain crosses clocks. *Calamine-PEX scan chains*
+(``doc/scan_chains.rst``, written by ``make scan-table`` from the routed
+build) gives each chain's length, clock, pin places and shift timing, and
+the flop order lies in ``build/flow/scan_chains.csv``. The scan shift
+simulation of the routed netlist (``make scan-shift``) passed in the release
+run.
 
 SRAMs
 -----
@@ -183,26 +360,23 @@ section *Ports*, specifies them:
 
 * ``clk`` at 155 MHz and ``apb_pclk`` at 50 MHz, asynchronous to each
   other.
-* ``rst_n`` and ``apb_presetn``, active low. They are asserted
-  asynchronously and released through the block's own synchronizers.
+* ``rst_n`` and ``apb_presetn``, active low, each pulse at least 1 ns. They
+  are asserted asynchronously and released through the block's own
+  synchronizers.
 * ``scan_en`` and ``test_mode`` held at 0 in functional use. In the shift
   mode both clocks run at 20 ns, as the shift constraints give.
-* Neighbors that meet the input and output delays of the west, east and
-  APB ports, each against the pin's own clock.
-
-Both constraint files take their port budgets from the mean clock arrival
-of the block's registers. They source the helper ``sdc.tcl`` of the
-sign-off installation for that, so you read them where that helper is
-installed, or replace those lines with your own clock references.
+* Neighbours that meet the input and output delays of the west, east and
+  APB ports, each against the pin's own clock, as *Calamine-PEX pin order*
+  lists them.
 
 What is not provided
 --------------------
 
 * One SPEF a corner. The kit's extraction rules hold a single model, so
   ``calamine_pex.spef`` is the nominal extraction and serves every corner.
+  Sign-off scales it by 1.12 and 0.88 at the slow and fast corners.
 * Timing models of the shift mode. Time the shift mode on the netlist and
   SPEF with ``calamine_pex_shift.sdc``.
-* Power views. The models carry no leakage or switching power, and there is
-  no UPF, because the block has one supply.
-* A SPICE netlist for LVS, and the results of DRC, LVS and static IR drop,
-  which are still to be run.
+* Power views and UPF (see *Power* above).
+* A SPICE netlist for LVS. Sign-off's LVS of the block's GDS passed in the
+  release run; the chip's LVS extracts the block from its GDS.
