@@ -25,34 +25,35 @@ measured on one clean run of ``.ci/run`` on the 15-core machine.
 =====================  ==========================================================  ========
 Target                 Runs                                                        Time
 =====================  ==========================================================  ========
-``ci-bench``           sign-off's lock, design, bench, mutants and coverage          773 s
+``ci-bench``           sign-off's lock, design, bench, mutants and coverage          592 s
                        checks (``build/signoff-ci``)
-``ci-checks``          ``make crossing-probe``, ``make stages-3`` and                324 s
+``ci-checks``          ``make crossing-probe``, ``make stages-3`` and                302 s
                        ``make mutant-proofs``: the crossing probes, every bench
                        run at three stages, and the two mutant proofs
-``ci-synth``           synthesis and its equivalence with the RTL                     32 s
-``ci-layout``          ``make place route gds``: floorplan, scan, placement,         158 s
+``ci-synth``           synthesis and its equivalence with the RTL                     37 s
+``ci-layout``          ``make place route gds``: floorplan, scan, placement,         144 s
                        clock tree, routing, fill, final views and GDS
-``ci-floorplan``       ``make check-floorplan`` on the placed and the routed DEF      31 s
-``ci-early``           ``signoff run --early`` on the placed DEF                      99 s
+``ci-floorplan``       ``make check-floorplan`` on the placed and the routed DEF      38 s
+``ci-early``           ``signoff run --early`` on the placed DEF                      91 s
                        (``build/signoff-early``)
-``ci-layout-signoff``  sign-off's placement, macros, grid, routing, antenna,         908 s
+``ci-layout-signoff``  sign-off's placement, macros, grid, routing, antenna,         740 s
                        slack, sdc, constrained and exceptions checks on the
                        routed DEF (``build/signoff-layout``)
-``ci-fanout``          schedule fanout on the synthesized and the routed netlist      13 s
-``ci-netsim``          scan shift and reset from X on the routed netlist              29 s
+``ci-fanout``          schedule fanout on the synthesized and the routed netlist      11 s
+``ci-netsim``          scan shift and reset from X on the routed netlist              10 s
 ``ci-equiv``           equivalence of the routed netlist with the RTL                 61 s
                        (``make equiv-final``)
-Total                                                                               2,428 s
+Total                                                                               2,026 s
 =====================  ==========================================================  ========
 
-The whole run took 40 minutes 28 seconds on commit ``185c32a``, in a clean
-clone and the environment that CI gives, under the load of a whole sign-off
-run (8 jobs) taken at the same time on the same machine. The mutants and
-the sign-off run on the routed layout take two thirds of it; the routing
-check takes longer than before because it now traces the metal fill too.
-The run before the fill and the ``ci-checks`` step, on commit ``d05347c``,
-took 17 minutes 45 seconds under the same kind of load.
+The whole run took 33 minutes 46 seconds on commit ``8ad0441``, in a clean
+clone and the environment that CI gives, with nothing else running on the
+machine. The mutants and the sign-off run on the routed layout take two
+thirds of it. The layout sign-off step took 740 s, against 383 s on
+commit ``d05347c`` before the fill; the likely cause is that its checks now
+read the metal fill too, which was not timed apart. A run of commit ``185c32a``, whose build
+inputs are the same, took 40 minutes 28 seconds under the load of a whole
+sign-off run taken at the same time.
 
 Every sign-off run in CI uses 8 jobs, and only one runs at a time. Its
 verdict decides the step. SIGNOFF FAIL exits with 1 and stops CI, while

@@ -89,7 +89,7 @@ proofs, synthesis and its equivalence proof, the layout at full size
 through detailed routing and GDS, early sign-off on the placed layout,
 sign-off's layout and timing checks on the routed layout, the routed
 netlist's equivalence proof, and the project's own floorplan, scan, reset
-and fanout checks, in about 40 minutes under load (`doc/ci.rst`). Other targets:
+and fanout checks, in about 34 minutes (`doc/ci.rst`). Other targets:
 
 | Target | Does |
 |---|---|
