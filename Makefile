@@ -30,6 +30,7 @@ include flow/handoff.mk
 include scripts/checks.mk
 include tools/netlist_sim.mk
 include tools/mutant_proofs.mk
+include eco/eco.mk
 
 FLOW_DIR ?= $(BUILD)/flow
 PLACED_DEF ?= $(FLOW_DIR)/placed.def
