@@ -109,12 +109,19 @@ cycle after the release waits for ``apb_pready`` and completes normally.
 Register map
 ~~~~~~~~~~~~
 
+This map is that of version 1.1. Version 1.0 lacks ID and STATUS.SATURATED,
+so in version 1.0 offset 0x0C answers with ``apb_pslverr`` high like any
+other unmapped offset, and STATUS[3] reads 0.
+
 =======  ================  ======  ==========  =======================================
 Offset   Register          Access  Reset       Fields
 =======  ================  ======  ==========  =======================================
 0x00     ``CTRL``          RW      0x00000000  [0] ENABLE
 0x04     ``LEVELS``        RW      0x80000200  [15:0] FLOOR, [31:16] CARRIER
-0x08     ``STATUS``        RW1C    0x00000000  [0] UNDERRUN, [1] SYNC, [2] STROBE
+0x08     ``STATUS``        RW1C    0x00000000  [0] UNDERRUN, [1] SYNC, [2] STROBE,
+                                               [3] SATURATED
+0x0C     ``ID``            RO      see below   [3:0] STAGES, [7:4] REVISION,
+                                               [29:16] LATENCY
 0x10     ``CLIP_INTERP``   RO/WC   0x00000000  [7:0] count
 0x14     ``CLIP_STAGE1``   RO/WC   0x00000000  [7:0] count
 0x18     ``CLIP_STAGE2``   RO/WC   0x00000000  [7:0] count
@@ -137,6 +144,25 @@ Each clip counter counts the slots in which its unit saturated a valid
 sample, and stops at 255. A write of any value clears it. STATUS bits are
 sticky and clear when written with 1.
 
+STATUS.SATURATED is set by every clip event after which its counter reads
+255, that is an event that brings a counter from 254 to 255 or finds it at
+255. It tells software that at least one count is no longer exact. Events
+of the counters that a build with fewer stages lacks never set it.
+
+ID tells software which build it is talking to. It reads as a constant of
+the build, and a write to it is ignored and completes without an error.
+
+===========  =======  =============================================  ============
+Field        Bits     Value                                          At 5 stages
+===========  =======  =============================================  ============
+STAGES       [3:0]    number of iteration stages, ``N_STAGES``        5
+REVISION     [7:4]    register map revision                          1
+LATENCY      [29:16]  L in polar samples, 8,879 + 96 x ``N_STAGES``   9,359
+===========  =======  =============================================  ============
+
+The other bits read 0. At 5 stages ID reads 0x248F0015, and at 3 stages
+0x23CF0013 (L = 9,167).
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -151,7 +177,10 @@ LEVELS written during a configuration round         the round carries the value 
 Clip event in the cycle of a counter clear          the counter reads 1 afterwards: the clear
                                                      acts first and the event is counted
 Clip event at a counter of 255                      the counter stays at 255
-STATUS event in the cycle of a write-one-to-clear   the bit stays set
+STATUS event in the cycle of a write-one-to-clear   the bit stays set; for SATURATED the event
+                                                     is a clip event that leaves its counter at 255
+Clip event in the cycle of its counter's clear      SATURATED is unchanged, since the counter
+                                                     reads 1 afterwards
 Strobe during a restart                             slots keep running and the strobe check
                                                      stays active; an early strobe restarts the
                                                      stream again
@@ -174,8 +203,8 @@ Reset                               Effect
 ``rst_n`` alone                     Clears the compute domain: stream, buffers,
                                     schedule, port registers (``polar_valid`` low,
                                     ``comp_ready`` low). Every APB register and counter
-                                    keeps its value, and a reset never changes what APB
-                                    reads. After release the compute side finishes one
+                                    keeps its value (STATUS.SATURATED too), and a reset
+                                    never changes what APB reads. After release the compute side finishes one
                                     configuration round, so it uses the current LEVELS,
                                     and then follows ENABLE and restarts the stream.
                                     A clip or STROBE event whose request has not

@@ -573,6 +573,52 @@ Stage logic column         233.28 um
 Utilization at the freeze  62.10%
 =========================  ======================
 
+Version 1.1
+-----------
+
+Version 1.0 is the frozen RTL above, released as a routed block. Version
+1.1 adds two register entries, so that software can tell which build it
+talks to and when a clip count has stopped being exact (the interface
+document gives both):
+
+- ID at 0x0C reads the stage count, the register map revision (1) and L
+  for that stage count, from the latency formula above.
+- STATUS.SATURATED is set by a clip event that leaves its counter at 255.
+  It is derived from the counter's value, the event and the counter's
+  clear in the same cycle, so it costs one flop and the compare of each
+  present counter with 254 and 255.
+
+Version 1.0 lacks both. The change reaches the block as an ECO, so the
+RTL, constraints and layout scripts of version 1.0 stay as they are and
+``make`` still rebuilds its database exactly. The RTL change is the patch
+``eco/rtl.patch``, and the testbench change is ``eco/tb.patch``. Both apply
+to a copy in the build folder.
+
+The ECO stage works on the routed database of version 1.0:
+
+1. The patched RTL goes through the same synthesis. ``eco/cones.py``
+   simulates both synthesized netlists and the routed netlist of 1.0 on the
+   same random patterns (65,536 of them, from the registers, the SRAM
+   outputs and the ports), takes every register input whose value differs
+   as a changed endpoint, and walks back from each through the new netlist
+   until it meets a net whose values some routed net already carries.
+   Synthesis restructures logic far from the change, so a structural
+   comparison would mark thousands of endpoints; by value only the changed
+   cones remain. The equivalence proof of the final netlist covers any net
+   that the patterns could not tell apart.
+2. ``eco/eco.tcl`` copies those cells into the database, moves the changed
+   endpoints to them and sweeps the gates that nothing reads. A net that
+   the new loads would take over the kit's fanout limit of 8 gets a buffer.
+   The new flop becomes a scan flop on the nearest ``apb_pclk`` leaf, reset
+   and scan enable nets with a free load, and is stitched into chain 15
+   after the nearest flop of that chain. The new cells are placed where
+   their connections pull them, fill cells are taken out next to them, and
+   they are legalized with every other cell locked. The touched nets are
+   then routed again incrementally, and the metal fill is cleared around
+   them first.
+3. ``eco/finish.tcl`` fills the cleared area again with the rules of
+   version 1.0 and writes the final views.
+
 Test
 ----
 

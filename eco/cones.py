@@ -157,6 +157,7 @@ def main():
     parser.add_argument("--macro-liberty", action="append", default=[])
     parser.add_argument("--scan-map", required=True, help="plain and scan flop pairs, as JSON")
     parser.add_argument("--max-fanout", type=int, default=8)
+    parser.add_argument("--diode", default="sg13g2_antennanp")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -230,6 +231,44 @@ def main():
             return None
         return candidates.get(digest(value))
 
+    # Predict the sweep of the layout stage
+    # Once the changed endpoints leave their old nets, a gate whose output
+    # nothing reads (antenna diodes aside) is removed, which frees a load on
+    # each of its inputs. The nets in kept keep their drivers.
+    diodes = {}
+    readers = {}
+    for net, pins in routed_netlist.pins.items():
+        for instance, pin in pins:
+            if routed.is_output(instance, pin):
+                continue
+            if instance.cell == args.diode:
+                diodes[net] = diodes.get(net, 0) + 1
+            else:
+                readers[net] = readers.get(net, 0) + 1
+
+    def predict_sweep(kept):
+        count = dict(readers)
+        freed = {}
+        dead = set()
+        work = []
+        for name, pin in changed:
+            net = routed_netlist.resolve(routed_netlist.instances[name].pins[pin][0])
+            count[net] = count.get(net, 0) - 1
+            freed[net] = freed.get(net, 0) + 1
+            work.append(net)
+        while work:
+            net = work.pop()
+            if net in dead or net in kept or count.get(net, 0) > 0 or net in routed_netlist.output_ports:
+                continue
+            if net not in routed.drivers or routed.is_state(routed.drivers[net][0]):
+                continue
+            dead.add(net)
+            for _, source in routed.input_pins(routed.drivers[net][0]):
+                count[source] = count.get(source, 0) - 1
+                freed[source] = freed.get(source, 0) + 1
+                work.append(source)
+        return dead, freed
+
     # Walk back from each changed endpoint, copying what the routed
     # database lacks. A net whose routed copies have too few free loads is
     # copied too, and the walk is repeated.
@@ -291,21 +330,35 @@ def main():
                 if pin not in ("CLK", "RESET_B"):
                     loads.append((name, pin, source))
 
-        # share them among the routed copies that have room
-        free = dict(room)
-        chosen = {}
-        short = set()
-        for owner, pin, net in loads:
-            if net not in reused:
-                continue
-            for _, routed_net, reference in existing(new.value(net)):
-                if free[routed_net] > 0:
-                    free[routed_net] -= 1
-                    chosen[(owner, pin)] = reference
-                    break
-            else:
-                short.add(net)
-                chosen[(owner, pin)] = existing(new.value(net))[0][2]
+        # share them among the routed copies that have room once the sweep
+        # is done; a copy that the sweep would take is kept, and the share
+        # is made again
+        kept = set()
+        while True:
+            dead, freed = predict_sweep(kept)
+            free = {net: room[net] + freed.get(net, 0) for net in room}
+            chosen = {}
+            short = set()
+            revived = set()
+            for owner, pin, net in loads:
+                if net not in reused:
+                    continue
+                entries = existing(new.value(net))
+                ordered = [entry for entry in entries if entry[1] not in dead] + \
+                          [entry for entry in entries if entry[1] in dead]
+                for _, routed_net, reference in ordered:
+                    if free[routed_net] > 0:
+                        free[routed_net] -= 1
+                        chosen[(owner, pin)] = reference
+                        if routed_net in dead:
+                            revived.add(routed_net)
+                        break
+                else:
+                    short.add(net)
+                    chosen[(owner, pin)] = entries[0][2]
+            if not revived:
+                break
+            kept |= revived
         # A comb cell is copied rather than overload its routed copies. A
         # register output stays on its own net, and the layout stage gives
         # the new loads a buffer once the sweep has freed what it can.
@@ -373,6 +426,8 @@ def main():
                 pins[pin] = connection(PREFIX + name, pin, net)
         cells.append([PREFIX + name, instance.cell, pins])
     reused_count = len({tuple(reference) for reference in chosen.values()})
+    swept = sorted(routed.drivers[net][0].name for net in dead)
+    progress(TOOL, f"{len(swept)} routed cells will be swept")
 
     # Write the edits for the layout
     def word(value):
@@ -405,12 +460,14 @@ def main():
     with open(args.report, "w") as handle:
         handle.write(f"old {args.old}\nnew {args.new}\nrouted {args.routed}\npatterns {PATTERNS}\n\n")
         handle.write(f"endpoints {len(new_points)}\nchanged {len(changed)}\n")
-        handle.write(f"new registers {len(new_states)}\ncopied cells {len(cells)}\n"
+        handle.write(f"new registers {len(new_states)}\ncopied cells {len(cells)}\nswept cells {len(swept)}\n"
                      f"reused nets {reused_count}\n\n")
         for instance_name, pin in changed:
             handle.write(f"changed {instance_name}/{pin}\n")
         for name in new_states:
             handle.write(f"new register {name}\n")
+        for name in swept:
+            handle.write(f"swept {name}\n")
         counts = {}
         for _, cell, _ in cells:
             counts[cell] = counts.get(cell, 0) + 1

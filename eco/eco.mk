@@ -10,6 +10,10 @@ ECO_BENCH_FILES := $(wildcard tb/*.sv)
 
 .PHONY: eco-src
 
+# The synthesis and equivalence of the patched RTL run in a make of their
+# own, which sets ECO_SUBMAKE and takes only the rules of version 1.0.
+ifndef ECO_SUBMAKE
+
 # Patched copy of the RTL and the bench
 # The patches apply to a copy in the build folder, so that rtl/ and tb/
 # stay those of version 1.0.
@@ -33,8 +37,8 @@ eco-src: $(ECO_SRC)/applied
 # reads the patched copy and keeps its stamps apart.
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_MAKE := $(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_WORK=$(ECO_DIR)/synthwork \
-    STAMPS=$(ECO_STAMPS) RTL="$(ECO_RTL)"
+ECO_MAKE := $(MAKE) --no-print-directory ECO_SUBMAKE=1 SYNTH_DIR=$(ECO_SYNTH_DIR) \
+    SYNTH_WORK=$(ECO_DIR)/synthwork STAMPS=$(ECO_STAMPS) RTL="$(ECO_RTL)"
 
 .PHONY: eco-synth eco-equiv
 
@@ -68,7 +72,14 @@ $(ECO_STAMPS)/netlist.sha: $(ECO_NETLIST) FORCE
 $(ECO_STAMPS)/cones.sha: FORCE
 	@$(STAMP) $@ eco/cones.py scripts/gate_netlist.py
 
+# The start must be the released layout of version 1.0, whose DEF and
+# netlist eco/start.sha256 holds.
+ECO_START_SUMS := eco/start.sha256
+
 $(ECO_STAMPS)/start.sha: $(FLOW_DIR)/final.odb FORCE
+	@echo "eco: checking the start against $(ECO_START_SUMS)"
+	@sed 's|build/flow/|$(FLOW_DIR)/|' $(ECO_START_SUMS) | sha256sum --check --strict \
+	    || { echo "eco: FAIL the routed layout in $(FLOW_DIR) is not the released version 1.0"; exit 1; }
 	@$(STAMP) $@ $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.csv \
 	    $(FLOW_DIR)/4_scan_flops.csv $(FLOW_DIR)/fill_rules.json
 
@@ -98,7 +109,9 @@ $(ECO_FLOW)/final.odb: $(ECO_STAMPS)/eco-finish.sha $(ECO_FLOW)/eco_routed.odb
 $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v: $(ECO_FLOW)/final.odb
 
 # GDS of the final DEF, as for version 1.0
-$(ECO_FLOW)/final.gds: $(STAMPS)/route-gds.sha $(ECO_FLOW)/final.def
+# The DEF is written in the same session as the database, whose date make
+# follows.
+$(ECO_FLOW)/final.gds: $(STAMPS)/route-gds.sha $(ECO_FLOW)/final.odb
 	python3 flow/gds.py --def $(ECO_FLOW)/final.def --tech-lef $(KIT_LEF_DIR)/sg13g2_tech.lef \
 	    --lef $(KIT_LEF_DIR)/sg13g2_stdcell.lef $(foreach macro,$(MACROS),--lef $(KIT_LEF_DIR)/$(macro).lef) \
 	    --layer-map $(KIT_LAYER_MAP) $(foreach gds,$(KIT_GDS),--gds $(gds)) \
@@ -143,3 +156,5 @@ eco-scan-table:
 	$(MAKE) --no-print-directory scan-table FLOW_DIR=$(ECO_FLOW) SCAN_TABLE_DOC=doc/scan_chains_1_1.rst
 
 eco-checks: eco-floorplan eco-fanout eco-netsim eco-equiv-final
+
+endif
