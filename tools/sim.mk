@@ -12,8 +12,10 @@ SIM_SEED ?= 1
 # macros for the bench, NAME or NAME=VALUE, none in the sign-off runs
 SIM_DEFINES ?=
 KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# design description, the ECO's for the patched RTL and bench
+SIM_DESIGN ?= design.json
 
-sim_design = $(shell python3 -c "import json; d = json.load(open('design.json')); print($(1))")
+sim_design = $(shell python3 -c "import json; d = json.load(open('$(SIM_DESIGN)')); print($(1))")
 SIM_RTL := $(call sim_design,' '.join(d['files']))
 BENCH_TOP := $(call sim_design,d['bench']['top'])
 BENCH_FILES := $(call sim_design,' '.join(d['bench']['files']))
@@ -21,7 +23,7 @@ RUN_COUNT := $(call sim_design,len(d['bench']['plusargs']))
 CLK_PERIOD_NS := $(call sim_design,d['clocks'][0]['period_ns'])
 # runs by their place in bench.plusargs, all by default
 RUNS ?= $(shell seq 0 $$(( $(RUN_COUNT) - 1 )))
-run_args = $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['plusargs'][$(1)])") +period_ns=$(CLK_PERIOD_NS)
+run_args = $(shell python3 -c "import json; print(json.load(open('$(SIM_DESIGN)'))['bench']['plusargs'][$(1)])") +period_ns=$(CLK_PERIOD_NS)
 
 # kit models of the SRAMs and the clock gate cell
 SIM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -54,7 +56,7 @@ endef
 VERILATOR_DIR := $(SIM_OUT)/verilator
 VERILATOR_BIN := $(VERILATOR_DIR)/obj/$(BENCH_TOP)
 
-$(VERILATOR_BIN): $(SIM_RTL) $(BENCH_FILES) tools/sim.mk
+$(VERILATOR_BIN): $(SIM_RTL) $(BENCH_FILES) $(SIM_DESIGN) tools/sim.mk
 	@mkdir -p $(VERILATOR_DIR)
 	@echo "sim: building $(BENCH_TOP) in Verilator"
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
@@ -68,7 +70,7 @@ $(VERILATOR_BIN): $(SIM_RTL) $(BENCH_FILES) tools/sim.mk
 sim-build-verilator: $(VERILATOR_BIN)
 
 sim-verilator: $(VERILATOR_BIN)
-	@python3 -c "import json; print('\\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(VERILATOR_DIR)/runs.txt
+	@python3 -c "import json; print('\\n'.join(json.load(open('$(SIM_DESIGN)'))['bench']['plusargs']))" > $(VERILATOR_DIR)/runs.txt
 	@echo "sim: $(words $(RUNS)) runs, at most $(SIM_JOBS) at a time"
 	@for run in $(RUNS); do echo $$run; done \
 	  | xargs -P $(SIM_JOBS) -I{} $(MAKE) -s -f tools/sim.mk verilator-run RUN={}
@@ -82,14 +84,14 @@ verilator-run:
 POPPY_DIR := $(SIM_OUT)/poppy
 POPPY_FILES := $(POPPY_DIR)/files.f
 
-$(POPPY_FILES): $(SIM_RTL) $(BENCH_FILES) tools/sim.mk
+$(POPPY_FILES): $(SIM_RTL) $(BENCH_FILES) $(SIM_DESIGN) tools/sim.mk
 	@mkdir -p $(POPPY_DIR)
 	@{ echo "+define+FUNCTIONAL"; echo "+define+UNIT_DELAY="; echo "--timescale 1ns/1ps"; \
 	   for define in $(SIM_DEFINES); do echo "+define+$$define"; done; \
 	   for file in $(SIM_MODELS) $(SIM_RTL) $(BENCH_FILES); do echo $$file; done; } > $@
 
 sim-poppy: $(POPPY_FILES)
-	@python3 -c "import json; print('\\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(POPPY_DIR)/runs.txt
+	@python3 -c "import json; print('\\n'.join(json.load(open('$(SIM_DESIGN)'))['bench']['plusargs']))" > $(POPPY_DIR)/runs.txt
 	@echo "sim: $(words $(RUNS)) runs in Poppy, at most $(SIM_JOBS) at a time"
 	@for run in $(RUNS); do echo $$run; done \
 	  | xargs -P $(SIM_JOBS) -I{} $(MAKE) -s -f tools/sim.mk poppy-run RUN={}
@@ -117,14 +119,17 @@ sim-stages3-verilator:
 # Crossing probes bound into the RTL
 # The probes read signals inside the design, so they are built with the RTL
 # alone and stay out of design.json and the sign-off runs. PROBE_RTL takes a
-# copy of the RTL instead. Each run names the coincidences it must reach.
+# copy of the RTL instead. Each run names the coincidences it must reach,
+# and a patched design can add to them.
 
 PROBE_DIR := $(SIM_OUT)/crossing-probe
 PROBE_RTL ?= $(SIM_RTL)
-PROBE_FILES := tb/pex_crossing_probe.sv
-PROBE_TESTS := restarts crossings
-probe_hits_restarts := +probe_clip
-probe_hits_crossings := +probe_status +probe_levels
+PROBE_FILES ?= tb/pex_crossing_probe.sv
+PROBE_TESTS ?= restarts crossings
+PROBE_HITS_RESTARTS ?= +probe_clip
+PROBE_HITS_CROSSINGS ?= +probe_status +probe_levels
+probe_hits_restarts := $(PROBE_HITS_RESTARTS)
+probe_hits_crossings := $(PROBE_HITS_CROSSINGS)
 PROBE_BIN := $(PROBE_DIR)/verilator/obj/$(BENCH_TOP)
 PROBE_POPPY_FILES := $(PROBE_DIR)/poppy/files.f
 
