@@ -31,6 +31,7 @@ include scripts/checks.mk
 include tools/netlist_sim.mk
 include tools/mutant_proofs.mk
 include eco/eco.mk
+include tools/eco_sim.mk
 
 FLOW_DIR ?= $(BUILD)/flow
 PLACED_DEF ?= $(FLOW_DIR)/placed.def
@@ -92,9 +93,12 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench -j $(THREADS)
 
 # Testbench with the design built at three stages, outside sign-off
+# Both versions run, each with all eight runs at once.
+STAGES3_JOBS := 8
 .PHONY: stages-3
 stages-3:
-	$(MAKE) -f tools/sim.mk sim-stages3
+	$(MAKE) -f tools/sim.mk sim-stages3 SIM_JOBS=$(STAGES3_JOBS)
+	$(MAKE) --no-print-directory eco-stages-3 SIM_JOBS=$(STAGES3_JOBS)
 
 # Constraints on the placed layout, else on the netlist
 EARLY_INPUT = $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(NETLIST))
@@ -107,7 +111,7 @@ early: $(STAMPS)/constraints.sha $(if $(wildcard $(PLACED_DEF)),,$(NETLIST_STAMP
 # alone. Sign-off runs one at a time, each with its own output folder.
 CI_JOBS := 8
 CI_STEPS := ci-bench ci-checks ci-synth ci-layout ci-floorplan ci-early ci-layout-signoff \
-    ci-fanout ci-netsim ci-equiv
+    ci-fanout ci-netsim ci-equiv ci-eco-bench ci-eco ci-eco-equiv
 CI_BENCH_CHECKS := lock,design,bench,mutants,coverage
 CI_LAYOUT_CHECKS := placement,macros,grid,routing,antenna,slack,sdc,constrained,exceptions
 FINAL_DEF := $(FLOW_DIR)/final.def
@@ -163,14 +167,40 @@ ci-netsim:
 # Equivalence of the routed netlist
 ci-equiv: equiv-final
 
+# Testbench of version 1.1 on the patched RTL, through sign-off
+ci-eco-bench:
+	$(MAKE) --no-print-directory eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci-eco -j $(CI_JOBS)
+
+# ECO of version 1.1 on the routed layout, through detailed routing and GDS
+ci-eco: eco
+	test -s $(ECO_FLOW)/final.def && test -s $(ECO_FINAL_NETLIST) && test -s $(ECO_FLOW)/final.gds
+
+# Equivalence of the patched netlist and the ECO's routed netlist with the
+# patched RTL
+ci-eco-equiv: eco-equiv eco-equiv-final
+
 # Sign-off from a clean checkout
-# Every stage is rebuilt to GDS, the whole sign-off run judges the result,
-# and the project's own scripts cover what the run does not measure.
-.PHONY: signoff
+# Every stage of version 1.0 is rebuilt to GDS and the ECO of version 1.1
+# is made on it. Both sign-off runs then judge their layouts side by side,
+# and the project's own scripts cover what the runs do not measure.
+SIGNOFF_JOBS := 7
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-runs
+
 signoff:
-	$(MAKE) --no-print-directory synth place route gds
-	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS)
+	$(MAKE) --no-print-directory synth place route gds eco
+	$(MAKE) --no-print-directory -j 2 signoff-runs
 	$(MAKE) --no-print-directory ci-checks ci-floorplan ci-fanout ci-netsim ci-equiv handoff
+	$(MAKE) --no-print-directory eco-crossing-probe eco-bench eco-equiv \
+	    eco-checks eco-handoff
+
+signoff-runs: signoff-1.0 signoff-1.1
+
+signoff-1.0:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+signoff-1.1:
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(NETLIST_STAMP) $(STAMPS)/synth-setup.sha

@@ -237,3 +237,321 @@ Patch                               Fails
 ``settled-stuck.patch``             nothing: the surviving mutant, kept to repeat the
                                     sweep
 ==================================  ====================================================
+
+Version 1.1
+-----------
+
+Version 1.1 adds the ID register at offset 0x0C and STATUS[3], SATURATED.
+It reaches the routed block as an ECO, so ``rtl/`` and ``tb/`` stay those of
+version 1.0. ``make eco-src`` copies both into ``build/eco/src/`` and applies
+``eco/rtl.patch`` and ``eco/tb.patch`` there, and ``eco/design.json``
+describes the patched design to sign-off (``signoff/calamine_pex_1_1.toml``).
+The runs are the same eight, with the additions below.
+
+=============================  ======================================================
+Target                         Runs
+=============================  ======================================================
+``make eco-bench-verilator``   every run in Verilator, patched RTL and testbench
+``make eco-bench``             every run in the four-state simulator
+``make eco-stages-3``          every run with the design at ``N_STAGES`` = 3
+``make eco-crossing-probe``    ``restarts`` and ``crossings`` with the patched probes
+``tests/broken/eco/check.sh``  the broken designs listed below
+=============================  ======================================================
+
+The four make targets pass on the patched RTL, and the script finds every
+broken design caught. Before the testbench patch, two runs of
+version 1.0 fail on it as expected: ``errors`` reads 0x248F0015 without
+``apb_pslverr`` at 0x0C, and ``restarts`` reads STATUS 0xC after its early
+strobe, because the output clip counter has reached 255 before it.
+
+New checks
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 65
+
+   * - Check
+     - Run
+     - How
+   * - ID fields
+     - ``errors``
+     - ID is read and each field is compared on its own with the values of
+       *Calamine-PEX interface*, section *Register map*, so that a failure
+       names the field. The testbench takes the stage count from the build
+       of the design and L from the formula in *Calamine-PEX
+       specification*, section *Latency*. The read must answer without
+       ``apb_pslverr`` in three access cycles.
+   * - ID is read only
+     - ``errors``
+     - Writes of ones and of zeros to 0x0C answer without ``apb_pslverr`` in
+       three access cycles, and ID, CTRL and LEVELS then read as before.
+       0x0E, unaligned inside the ID word, takes the place of 0x0C among the
+       offsets that must answer with ``apb_pslverr``.
+   * - L of ID as measured
+     - ``workload``
+     - The L field equals the L that the run measured at its four starts.
+   * - SATURATED up to 255
+     - ``restarts``
+     - With CARRIER at 0xFFFF the output clips in every slot. STATUS and
+       CLIP_OUTPUT are read in turn for 300 slots from a count of 0. A
+       counter read of 254 or less requires SATURATED clear at the STATUS
+       read before it, which covers every event below 255, the one that
+       brings the counter to 254 included. Once the counter has read 255,
+       the next STATUS read requires SATURATED set, so the event from 254 to
+       255 must have set it. Both cases must be seen.
+   * - SATURATED at 255
+     - ``restarts``
+     - 200 writes of one to SATURATED, one cycle later in the slot at each
+       attempt and two slots apart, with the counter held at 255. STATUS
+       must read 0x8 before each write, set again by the events that found
+       the counter at 255, and 0x0 or 0x8 after it. Both must occur.
+   * - Clears at 255
+     - ``restarts``
+     - Four clears of CLIP_OUTPUT at 255, each on the ``apb_pclk`` edge of
+       its clip event, with SATURATED cleared 200 ns before. A count of 1
+       with SATURATED set afterwards fails, because the event then counted
+       from 0 and still set the bit. Before each clear the counter must read
+       255 and STATUS 0x8 again, after 260 clipping slots.
+   * - SATURATED sticky
+     - ``restarts``
+     - SATURATED stays set ten slots after CLIP_OUTPUT is cleared, with no
+       clip event after CARRIER returns to 0x8000, after a write of 0x7, and
+       from there to the end of the run: STATUS reads 0xC after the early
+       strobe, 0x8 once STROBE is cleared and after each ENABLE restart, and
+       0x9 after the underrun of start 3.
+   * - Each reset alone
+     - ``restarts``
+     - At the end of the run ``rst_n`` alone must keep every register,
+       SATURATED included, and ``apb_presetn`` alone must then return every
+       register to its reset value, STATUS to 0.
+   * - ID after each reset
+     - ``restarts``
+     - The access set up in the first ``apb_pclk`` cycle after ``rst_n``
+       ends, and the one after ``apb_presetn`` ends, read ID and must return
+       its whole word without ``apb_pslverr``.
+
+The SATURATED checks are placed in ``restarts`` because a clip event needs a
+valid sample, so 255 of them can only come after the 8,640-slot pre-roll of
+a stream, and that run already clips the output in every slot. They add
+1.0 ms of simulated time to the run (30.0 ms before, 31.0 ms after).
+
+A clear that is swept over the slot meets the clip event about once in 32
+attempts (9 of the 300 clears of version 1.0), and after each clear at 255
+the counter needs 255 clipping slots to return. The testbench therefore
+takes the edge of the event from the writes of one to SATURATED. The latest
+write, counted from its strobe, after which an event still set the bit fell
+on the ``apb_pclk`` edge of that event. With strobes 100 cycles apart the
+phase between ``clk`` and ``apb_pclk`` repeats every four slots, and the
+event edges of the other phases lie less than one ``apb_pclk`` period
+before that offset. Each clear is placed on the ``apb_pclk`` edge at most
+half a period before it, in one of the next four slots, and the testbench
+fails if the write takes effect on another edge. The offset was 430.525 ns
+at five stages and 400.525 ns at three.
+
+Crossing probes
+~~~~~~~~~~~~~~~
+
+The patched ``tb/pex_crossing_probe.sv`` also watches STATUS[3]. It derives
+the events that set SATURATED from the clip events, the counts before the
+edge and the counter clears, not from the design's own term.
+
+=========================================  =============  ====  ====================================
+Coincidence                                Run            Hits  Outcome
+=========================================  =============  ====  ====================================
+clip event and counter clear               ``restarts``   13    counter reads 1 (4 of the hits
+                                                                 at 255)
+STROBE event and write-one-to-clear        ``crossings``  9     bit stays set
+LEVELS write and round copy                ``crossings``  18    as for version 1.0 (8 decide the
+                                                                 slot)
+clip event at 255 and write of one to      ``restarts``   6     SATURATED stays set
+SATURATED
+clip event at 254 or 255 and counter       ``restarts``   4     counter reads 1, SATURATED stays
+clear, SATURATED clear                                           clear
+=========================================  =============  ====  ====================================
+
+A clear whose edge also carries another counter's event at 254 or 255
+expects the bit set, and does not count as deciding. The ECO's ``restarts``
+must reach at least one write-of-one coincidence and one deciding clear
+(``+probe_saturated``). ``tools/eco_sim.mk`` adds that plusarg through
+``PROBE_HITS_RESTARTS``, and ``make crossing-probe`` of version 1.0 keeps its
+own hits (9, 9 and 18).
+
+Run times
+~~~~~~~~~
+
+The machine was loaded by layout runs during every measurement, which made
+the runs about 1.65 times slower than the 35 s of version 1.0 unloaded. The
+table gives CPU seconds in Verilator from two alternating passes of each
+version.
+
+==================  ==============  ==============
+Run                 Version 1.0     Version 1.1
+==================  ==============  ==============
+``workload``        16.6, 17.3      17.4, 15.2
+``restarts``        20.0, 19.9      21.3, 20.4
+``offsets``         8.5, 8.4        8.8, 8.5
+``reset_compute``   0.9, 0.8        0.8, 0.8
+``reset_register``  0.1, 0.1        0.1, 0.1
+``errors``          0.1, 0.1        0.1, 0.1
+``underrun``        11.1, 11.6      11.6, 10.8
+``crossings``       0.4, 0.4        0.6, 0.3
+Total               57.7, 58.7      60.7, 56.3
+==================  ==============  ==============
+
+The difference is within the spread between passes. Six alternating passes
+of ``restarts`` alone, one job at a time, took 14.8 s on average for
+version 1.0 and 15.1 s for version 1.1, after one pass of 26.4 s was left
+out. Only ``restarts`` simulates longer (3.4%), which adds about 0.4 s to
+the 35 s of version 1.0 unloaded. The sign-off bench check measured 53 s
+and 55 s in all under load. In the four-state simulator ``make eco-bench``
+took 394 s of CPU time (2 min 7 s with four jobs) and ``make eco-stages-3``
+352 s (1 min 34 s).
+
+Broken designs
+~~~~~~~~~~~~~~
+
+Each patch in ``tests/broken/eco/`` applies with ``patch -p1`` to a copy of
+``build/eco/src/``, after ``eco/rtl.patch``. ``tests/broken/eco/check.sh``
+makes the copies in ``build/eco/bench/broken/``, runs the target that
+``tests/broken/eco/expected.txt`` names for each (every run in Verilator,
+every run at three stages in Verilator, or the crossing probes), and passes
+a patch only when the named run fails with the listed message. Give it
+patch names to check some of them. The twenty-one took 13 minutes with
+four jobs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 30 43
+
+   * - Patch
+     - Change
+     - Fails
+   * - ``id-stages-fixed``
+     - stages field 5 at every build
+     - ``errors`` at three stages: stages field 5, expected 3
+       (``restarts`` too)
+   * - ``id-revision``
+     - revision 0
+     - ``errors``: revision field 0, expected 1 (``restarts`` too)
+   * - ``id-latency``
+     - L without the two slots of the output and port
+     - ``errors``: L field 9357, expected 9359; ``workload``: L field 9357,
+       but the runs measured L = 9359 (``restarts`` too)
+   * - ``id-reserved``
+     - bit 8 set
+     - ``errors``: bits 31:30 and 15:8 must read 0 (``restarts`` too)
+   * - ``id-unmapped``
+     - 0x0C left out of the decode
+     - ``errors`` and ``workload``: APB read of 0x0c answered with
+       ``apb_pslverr`` (``restarts`` too)
+   * - ``id-write-error``
+     - ``apb_pslverr`` on a write of ID
+     - ``errors``: APB write of 0x0c answered with ``apb_pslverr``
+   * - ``id-unaligned``
+     - ID decoded without the alignment
+     - ``errors``: read of offset 0x0e answers without ``apb_pslverr``
+   * - ``id-writable``
+     - ID held in a register that a write loads
+     - ``errors``: ID reads 0xffffffff after a write of ones
+   * - ``id-after-presetn``
+     - ID reads 0 for eight cycles after the register reset
+     - ``restarts``: ID reads 0x00000000 in the first APB cycle after
+       ``apb_presetn``
+   * - ``id-after-rst-n``
+     - ID reads 0 until four ``apb_pclk`` edges after the compute reset
+     - ``restarts``: ID reads 0x00000000 in the first APB cycle after
+       ``rst_n``
+   * - ``saturated-at-254``
+     - set from a count of 253
+     - ``restarts``: STATUS reads 0x8 before the counter read 254
+   * - ``saturated-found-only``
+     - set only by events that find 255
+     - ``restarts``: STATUS reads 0x0 after the counter read 255
+   * - ``saturated-reached-only``
+     - set only by the event from 254 to 255
+     - ``restarts``: STATUS reads 0x0 before the second write of one, with
+       the counter at 255
+   * - ``saturated-no-clear``
+     - a write of one leaves it set
+     - ``restarts``: no write of one left SATURATED clear (0 of 200)
+   * - ``saturated-any-write``
+     - every write to STATUS clears it
+     - ``restarts``: STATUS reads 0x0 after a write of 0x7
+   * - ``saturated-counter-clear``
+     - a counter clear clears it
+     - ``restarts``: STATUS reads 0x0 ten slots after CLIP_OUTPUT was
+       cleared
+   * - ``saturated-cleared-by-error``
+     - a STROBE, SYNC or UNDERRUN event clears it
+     - ``restarts``: STATUS reads 0x4, expected 0xC after the early strobe
+   * - ``saturated-clear-wins``
+     - a write of one wins over an event at the same edge
+     - ``make eco-crossing-probe``, ``restarts``: STATUS reads 0x0 after a
+       write-one-to-clear and an event at one edge. The runs without the
+       probe pass.
+   * - ``saturated-clear-sets``
+     - an event at the edge of its counter's clear sets it
+     - ``restarts``: counter 1 and SATURATED set after the first clear at
+       255 (the probe fails as well)
+   * - ``saturated-kept-at-presetn``
+     - cleared only when both resets are asserted
+     - ``restarts``: STATUS reads 0x8 after ``apb_presetn``
+   * - ``saturated-cleared-at-rst-n``
+     - cleared by either reset
+     - ``restarts``: STATUS reads 0x9, then 0x1 across ``rst_n``
+
+Sign-off
+~~~~~~~~
+
+After ``make eco-src``, ``signoff run signoff/calamine_pex_1_1.toml --only
+lock,design,bench,mutants,coverage --out build/eco/signoff-tb -j 4`` passed
+all five checks, twice, with the same figures. The version 1.0 column is
+run signoff-5.
+
+=========================  ======================  ======================  ==========
+Figure                     Version 1.0             Version 1.1             Bar
+=========================  ======================  ======================  ==========
+Mutants, all               28 of 30                28 of 30                26
+Mutants, control           19 of 20                18 of 20                14
+Lines                      99.25% (1,063/1,071)    99.25% (1,065/1,073)    90%
+Branches                   98.54% (404/410)        98.54% (406/412)        90%
+Bench runs, CPU            41 s                    53 s and 55 s           40 s (aim)
+=========================  ======================  ======================  ==========
+
+The bench times were taken under the load described in *Run times*. The
+draw of mutants is that of version 1.0. Two of the thirty fall in the new
+logic of the register file (a bit of the STATUS read value, and the
+alignment term of the ID decode), and ``errors`` catches both. Nothing
+that coverage leaves out lies in the new logic.
+
+The survivors are the three of the mutant table above and
+``pex_stage.sv:78: u_stage_3.flush is never reset``, which the sign-off of
+version 1.0 proved equivalent. Here its proof ended at the checker's limit
+of 20 s of CPU time without an answer, in both runs. ``flush`` reloads the
+reset value of stage 2's schedule register at every clock edge in reset, and
+every compute reset comes through the reset synchronizer, so it spans such
+an edge. Before that edge, the only registers that ``flush`` acts on
+(``sample_valid``, ``out_valid`` and ``clip_event``) are held clear by the
+reset. No run can tell the mutant from the design, so it gets no test.
+
+Listed weaknesses of version 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Only CLIP_OUTPUT reaches 255 in any run. The SATURATED terms of the
+  interpolator and stage counters never see a count of 254 or 255, so a
+  fault that left one of them out would pass every run. No case in
+  ``tests/cases/`` makes those units clip in 255 slots.
+- Two counters at 254 or 255 with events at one edge, and another
+  counter's event at the edge of a clear, are not run. The probe expects
+  the bit set in the second case but never meets it.
+- The clears at 255 depend on the fixed ratio of the two clocks in the
+  testbench. Should the measured edge be wrong, the clears miss the event,
+  the checks at the ports still pass, and only ``make eco-crossing-probe``
+  fails, on a zero count.
+- The probe's hit counts depend on the timeline of ``restarts``, as for
+  version 1.0. The SATURATED part moved the later part of that run, and its
+  LEVELS probe now also meets 2 round copies (none deciding), which no run
+  requires.
+- The run times were measured under load only. The unloaded figure of
+  about 35.5 s is derived from the simulated time, not measured.

@@ -151,10 +151,33 @@ eco-handoff:
 	$(MAKE) --no-print-directory handoff FLOW_DIR=$(ECO_FLOW) HANDOFF_DIR=$(ECO_HANDOFF) \
 	    STAMPS=$(ECO_STAMPS)/handoff HANDOFF_SIGNOFF=$(BUILD)/signoff/$(TOP)_1_1
 
-# Scan chain table of version 1.1
+# Scan chain table of version 1.1, with the new flop's place in its chain
 eco-scan-table:
-	$(MAKE) --no-print-directory scan-table FLOW_DIR=$(ECO_FLOW) SCAN_TABLE_DOC=doc/scan_chains_1_1.rst
+	python3 scripts/scan_table.py --chains $(ECO_FLOW)/scan_chains.csv --flops $(ECO_FLOW)/4_scan_flops.csv \
+	    --netlist $(ECO_FINAL_NETLIST) --def $(ECO_FLOW)/final.def --since $(FLOW_DIR)/scan_chains.csv \
+	    --sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) --make-target eco-scan-table --out doc/scan_chains_1_1.rst
 
 eco-checks: eco-floorplan eco-fanout eco-netsim eco-equiv-final
+# Pictures of the changed area before and after the ECO
+# Both show the area around the new cells, with the APB registers in one
+# colour and the new cells in another.
+ECO_PICTURES := doc/images/calamine_pex_eco_before.png doc/images/calamine_pex_eco_after.png
+ECO_PICTURE_MARGIN := 60
+
+.PHONY: eco-pictures
+eco-pictures: $(ECO_FLOW)/final.odb
+	@mkdir -p $(ECO_FLOW)/logs doc/images
+	box=$$(awk -F'\t' -v margin=$(ECO_PICTURE_MARGIN) 'NR > 1 { \
+	    if (NR == 2 || $$3 < x0) x0 = $$3; if (NR == 2 || $$3 > x1) x1 = $$3; \
+	    if (NR == 2 || $$4 < y0) y0 = $$4; if (NR == 2 || $$4 > y1) y1 = $$4 } \
+	    END { printf "%.0f %.0f %.0f %.0f", x0 - margin, y0 - margin, x1 + margin, y1 + margin }' \
+	    $(ECO_FLOW)/reports/eco_cells.tsv); \
+	for side in before after; do \
+	    def=$(FLOW_DIR)/final.def; [ $$side = after ] && def=$(ECO_FLOW)/final.def; \
+	    ECO_PICTURE=$(ECO_FLOW)/eco_$$side.png ECO_PICTURE_DEF=$$def ECO_PICTURE_BOX="$$box" \
+	        QT_QPA_PLATFORM=offscreen openroad -no_splash -exit eco/picture.tcl \
+	        > $(ECO_FLOW)/logs/5_picture_$$side.log 2>&1 || { tail -5 $(ECO_FLOW)/logs/5_picture_$$side.log; exit 1; }; \
+	    python3 flow/png_palette.py $(ECO_FLOW)/eco_$$side.png doc/images/calamine_pex_eco_$$side.png; \
+	done
 
 endif

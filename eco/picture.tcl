@@ -30,6 +30,6 @@ set draw [list \
     {select -type Inst -name eco1_* -highlight 1} \
     {select -type Inst -name u_apb_regs.status?3?* -highlight 1} \
     [list gui::zoom_to $x0 $y0 $x1 $y1] \
-    [list save_image -area [list $x0 $y0 $x1 $y1] -resolution 0.15 $picture]]
+    [list save_image -area [list $x0 $y0 $x1 $y1] -resolution 0.2 $picture]]
 gui::show [join $draw "; "] false
 puts "picture: wrote $picture ([file size $picture] bytes)"
