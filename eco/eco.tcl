@@ -34,6 +34,15 @@ source $eco_edits
 set start_cells [llength [$block getInsts]]
 set start_nets [llength [$block getNets]]
 puts "eco: $start_cells cells and $start_nets nets at the start"
+# Note every net's wire, to find the ones that routing changes
+set wire_before [dict create]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        dict set wire_before [$net getName] [list [$wire getLength] [$wire count]]
+    }
+}
+
 # Open an incremental routing session around the edits
 global_route -start_incremental
 
@@ -576,6 +585,86 @@ if {$antennas > 0} {
     detailed_route -output_drc $drc_report -or_seed $route_seed -droute_end_iter $route_end_iteration \
         -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1
 }
+
+# Find the nets whose wires changed
+# Besides the nets of the edit, the router moves some others out of their
+# way, the clock nets among them, anywhere in the block.
+set changed_nets {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set name [$net getName]
+    if {![dict exists $wire_before $name] || [dict get $wire_before $name] ne [list [$wire getLength] [$wire count]]} {
+        lappend changed_nets $net
+    }
+}
+set changed_list [open $flow_dir/reports/eco_changed_nets.txt w]
+foreach net $changed_nets {
+    puts $changed_list [$net getName]
+}
+close $changed_list
+puts "eco: [llength $changed_nets] nets have new wires, [expr {[llength $changed_nets] - [llength $reroute]}]\
+    more than the edit touched"
+
+# Take out the fill that the new wires came too close to
+# The fill outside the cleared box stays, so each fill shape within its
+# layer's wire spacing of a changed wire is removed there, and not drawn
+# again.
+set wire_spacing [dict create]
+foreach {name shapes fill_spacing spacing} $fill_layers {
+    dict set wire_spacing $name [microns $spacing]
+}
+set bucket [microns 20.0]
+set fills_at [dict create]
+foreach fill [$block getFills] {
+    set layer [[$fill getTechLayer] getName]
+    set rect [$fill getRect]
+    for {set gx [expr {[$rect xMin] / $bucket}]} {$gx <= [$rect xMax] / $bucket} {incr gx} {
+        for {set gy [expr {[$rect yMin] / $bucket}]} {$gy <= [$rect yMax] / $bucket} {incr gy} {
+            dict lappend fills_at "$layer $gx $gy" $fill
+        }
+    }
+}
+set shape [odb::dbShape]
+set iterator [odb::dbWireShapeItr]
+set conflicts [dict create]
+foreach net $changed_nets {
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+            set layers [list [[$shape getTechLayer] getName]]
+        }
+        foreach layer $layers {
+            if {![dict exists $wire_spacing $layer]} continue
+            set space [dict get $wire_spacing $layer]
+            set x0 [expr {[$shape xMin] - $space}]
+            set y0 [expr {[$shape yMin] - $space}]
+            set x1 [expr {[$shape xMax] + $space}]
+            set y1 [expr {[$shape yMax] + $space}]
+            for {set gx [expr {$x0 / $bucket}]} {$gx <= $x1 / $bucket} {incr gx} {
+                for {set gy [expr {$y0 / $bucket}]} {$gy <= $y1 / $bucket} {incr gy} {
+                    if {![dict exists $fills_at "$layer $gx $gy"]} continue
+                    foreach fill [dict get $fills_at "$layer $gx $gy"] {
+                        set rect [$fill getRect]
+                        if {[$rect xMin] < $x1 && [$rect xMax] > $x0 && [$rect yMin] < $y1 && [$rect yMax] > $y0} {
+                            dict set conflicts $fill 1
+                        }
+                    }
+                }
+            }
+        }
+    }
+}
+foreach fill [dict keys $conflicts] {
+    odb::dbFill_destroy $fill
+}
+puts "eco: [dict size $conflicts] fill shapes removed beside changed wires outside the cleared box"
 
 # Count what is left
 drt::check_drc -output_file $flow_dir/reports/eco_route_check.rpt
