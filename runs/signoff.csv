@@ -14,3 +14,18 @@ calamine_pex,setup_slack_ns,0.319794
 calamine_pex,synth_cells,65241
 calamine_pex,timed_endpoints,43630
 calamine_pex,wire_length_um,2.75344e+06
+calamine_pex_1_1,bench_cycles_per_sample,100
+calamine_pex_1_1,bench_latency_samples,9359
+calamine_pex_1_1,cell_area_um2,1.19371e+06
+calamine_pex_1_1,core_area_um2,3.15674e+06
+calamine_pex_1_1,die_area_um2,3.2425e+06
+calamine_pex_1_1,excepted_endpoints,9020
+calamine_pex_1_1,exceptions,16
+calamine_pex_1_1,hold_slack_ns,0.070846
+calamine_pex_1_1,max_delays_ns,6.45
+calamine_pex_1_1,period_ns,6.45
+calamine_pex_1_1,power_mw,136.795
+calamine_pex_1_1,setup_slack_ns,0.320034
+calamine_pex_1_1,synth_cells,65187
+calamine_pex_1_1,timed_endpoints,43636
+calamine_pex_1_1,wire_length_um,2.75629e+06
