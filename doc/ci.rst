@@ -10,7 +10,7 @@ and may take at most 180.
 CI calls ``.ci/run`` with an empty home folder and the system's default
 ``PATH``. The script sets ``PDK_ROOT`` to ``/opt/pdk`` and ``FLOW_HOME`` to
 ``/opt/orfs/flow`` where they are not set, installs the Debian packages it
-needs (``make``, ``python3``, ``python3-numpy`` and ``time``), makes sure that
+needs (``make``, ``patch``, ``python3``, ``python3-numpy`` and ``time``), makes sure that
 ``python3`` can import KLayout's module for the GDS merge, empties
 ``build/`` and runs ``make ci``.
 
@@ -25,35 +25,46 @@ measured on one clean run of ``.ci/run`` on the 15-core machine.
 =====================  ==========================================================  ========
 Target                 Runs                                                        Time
 =====================  ==========================================================  ========
-``ci-bench``           sign-off's lock, design, bench, mutants and coverage          592 s
+``ci-bench``           sign-off's lock, design, bench, mutants and coverage          604 s
                        checks (``build/signoff-ci``)
-``ci-checks``          ``make crossing-probe``, ``make stages-3`` and                302 s
+``ci-checks``          ``make crossing-probe``, ``make stages-3`` and                462 s
                        ``make mutant-proofs``: the crossing probes, every bench
-                       run at three stages, and the two mutant proofs
+                       run at three stages for both versions, and the two
+                       mutant proofs
 ``ci-synth``           synthesis and its equivalence with the RTL                     37 s
-``ci-layout``          ``make place route gds``: floorplan, scan, placement,         144 s
+``ci-layout``          ``make place route gds``: floorplan, scan, placement,         137 s
                        clock tree, routing, fill, final views and GDS
-``ci-floorplan``       ``make check-floorplan`` on the placed and the routed DEF      38 s
-``ci-early``           ``signoff run --early`` on the placed DEF                      91 s
+``ci-floorplan``       ``make check-floorplan`` on the placed and the routed DEF      29 s
+``ci-early``           ``signoff run --early`` on the placed DEF                      85 s
                        (``build/signoff-early``)
-``ci-layout-signoff``  sign-off's placement, macros, grid, routing, antenna,         740 s
+``ci-layout-signoff``  sign-off's placement, macros, grid, routing, antenna,         663 s
                        slack, sdc, constrained and exceptions checks on the
                        routed DEF (``build/signoff-layout``)
-``ci-fanout``          schedule fanout on the synthesized and the routed netlist      11 s
-``ci-netsim``          scan shift and reset from X on the routed netlist              10 s
-``ci-equiv``           equivalence of the routed netlist with the RTL                 61 s
+``ci-fanout``          schedule fanout on the synthesized and the routed netlist       8 s
+``ci-netsim``          scan shift and reset from X on the routed netlist               7 s
+``ci-equiv``           equivalence of the routed netlist with the RTL                 56 s
                        (``make equiv-final``)
-Total                                                                               2,026 s
+``ci-eco-bench``       the patched testbench of version 1.1 through sign-off's        37 s
+                       lock, design and bench checks (``build/signoff-ci-eco``)
+``ci-eco``             ``make eco``: the patched copy, its synthesis, the             86 s
+                       changed cones, the ECO stage on the routed layout through
+                       detailed routing, refill, final views and GDS
+``ci-eco-equiv``       ``make eco-equiv eco-equiv-final``: the patched netlist        82 s
+                       and the ECO's routed netlist against the patched RTL
+Total                                                                               2,293 s
 =====================  ==========================================================  ========
 
-The whole run took 33 minutes 46 seconds on commit ``8ad0441``, in a clean
-clone and the environment that CI gives, with nothing else running on the
-machine. The mutants and the sign-off run on the routed layout take two
-thirds of it. The layout sign-off step took 740 s, against 383 s on
-commit ``d05347c`` before the fill; the likely cause is that its checks now
-read the metal fill too, which was not timed apart. A run of commit ``185c32a``, whose build
-inputs are the same, took 40 minutes 28 seconds under the load of a whole
-sign-off run taken at the same time.
+The whole run took 38 minutes 14 seconds on commit ``32e53d6``, in a clean
+clone and the environment that CI gives. Its build inputs are those of the
+later commits up to ``926b878``, which add only the recorded figures,
+documents and the ``patch`` package to the list of ``.ci/run`` (it was
+installed already). For its first 17 minutes a sign-off run of the ECO's
+layout shared the machine, and for the next 17 minutes the hand-off of
+version 1.1 on 4 threads, so an unloaded run takes a little less. The steps
+of version 1.1 add 205 s, and ``make stages-3`` of the patched RTL adds
+about 160 s to ``ci-checks``. The mutants and the coverage of the patched
+RTL are left to ``make signoff``, which runs the whole sign-off of version
+1.1, because they would take CI about ten minutes more, past its aim.
 
 Every sign-off run in CI uses 8 jobs, and only one runs at a time. Its
 verdict decides the step. SIGNOFF FAIL exits with 1 and stops CI, while
@@ -79,6 +90,11 @@ these points:
 Both jobs list ``clk`` and ``apb_pclk`` as clocks, leave the glitch and
 crossing rule off, and stop the search after 3600 s. Only exit status 0
 passes. The routed netlist was proved equivalent in 50 s.
+
+``make eco-equiv-final`` runs the same job on the ECO's routed netlist
+(``build/eco/flow/final.v``) against the patched RTL in ``build/eco/src/``,
+and ``make eco-equiv`` runs the job of ``make equiv`` on the patched
+netlist. In the run above they took 59 s and 21 s.
 
 Note that a real fault does not always end as "not equivalent". In a
 copy of the routed netlist with one XOR gate replaced by an OR gate, the

@@ -615,7 +615,9 @@ The ECO stage works on the routed database of version 1.0:
    their connections pull them, fill cells are taken out next to them, and
    they are legalized with every other cell locked. The touched nets are
    then routed again incrementally, and the metal fill is cleared around
-   them first.
+   them first. The router also moves some other nets out of their way, so
+   every fill shape that ends up within its layer's wire spacing of a
+   changed wire is taken out too.
 3. ``eco/finish.tcl`` fills the cleared area again with the rules of
    version 1.0 and writes the final views.
 

@@ -535,6 +535,29 @@ an edge. Before that edge, the only registers that ``flush`` acts on
 (``sample_valid``, ``out_valid`` and ``clip_event``) are held clear by the
 reset. No run can tell the mutant from the design, so it gets no test.
 
+Project checks of version 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-checks`` runs the checks of version 1.0 on the layout of version
+1.1, and two more guard the ECO itself:
+
+=============================  ==============================================  ==========================
+Check                          What it holds                                   Seen to fail on
+=============================  ==============================================  ==========================
+``make eco-floorplan``         the floorplan and scan rules on the ECO's       as for version 1.0
+                               routed DEF, against the placement start of 1.0
+``make eco-fanout``            schedule fanout of the patched and the ECO's    as for version 1.0
+                               routed netlist
+``make eco-netsim``            every chain shifts (chain 15 with 248 flops),   as for version 1.0
+                               and no control output is unknown after reset
+``make eco-equiv-final``       the ECO's routed netlist equal to the patched   as for version 1.0
+                               RTL, scan held off
+start of ``make eco``          the routed DEF and netlist of the start are     a copy of the netlist with
+                               those of the release (``eco/start.sha256``)     one inverter resized
+``make eco-scan-table``        every flop of the start's chains is still in a  a start file with one
+                               chain, and the new flops get their place        flop that no chain holds
+=============================  ==============================================  ==========================
+
 Listed weaknesses of version 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -555,3 +578,8 @@ Listed weaknesses of version 1.1
   requires.
 - The run times were measured under load only. The unloaded figure of
   about 35.5 s is derived from the simulated time, not measured.
+- The cones of the ECO are found by simulating 65,536 random patterns, so a
+  changed endpoint whose values differ in fewer of them than that could be
+  missed, and a reused net could differ from the one it stands for in a
+  pattern that was not drawn. Either would show as a failed equivalence
+  proof of the ECO's routed netlist, which passed.
