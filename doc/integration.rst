@@ -22,6 +22,51 @@ order*, ``doc/pin_order.rst``) is written for the two neighbours but is not
 agreed with them, so pins may still move along their edges. The outline,
 the pin layers and the supply straps are fixed.
 
+Version 1.1
+-----------
+
+Version 1.1 adds the ID register and STATUS.SATURATED (*Calamine-PEX
+interface*, section *Register map*) and was made as an ECO on the routed
+layout of version 1.0 (``runs/eco-1.rst``). ``make signoff`` on a clean
+checkout of commit ``926b878`` rebuilt version 1.0 unchanged and made the
+ECO on it, and both its sign-off runs and the release run of version 1.1
+gave SIGNOFF PASS (``runs/signoff-6.rst``, ``runs/release-1.1.rst``). Its
+views are written by ``make eco-handoff`` into ``build/eco/handoff/``, with
+the same files and checks as below.
+
+For the chip, version 1.1 changes only what lies inside the outline. The
+[frozen] checks of its sign-off compared it with the routed DEF of version
+1.0 and found these unchanged:
+
+* the ports, the pin shapes and the pin order on every edge;
+* the die and the core;
+* the place of every cell of version 1.0, apart from the 37 gates that the
+  ECO swept, and no cell resized;
+* the clock trees, apart from one new sink on ``apb_pclk``;
+* every shape on TopMetal2 and TopVia2, so the supply straps too.
+
+You can therefore swap the views of version 1.1 for those of 1.0 without
+touching the floorplan, the power grid or the routing over the block. The
+block's figures at the chip's level barely move (signoff-5 against
+signoff-6, rounded as the rest of this page gives them):
+
+=====================================  ==================  ==============================
+Figure                                 Version 1.0         Version 1.1
+=====================================  ==================  ==============================
+Setup slack, worst                     +0.320 ns           +0.320 ns
+Hold slack, worst                      +0.071 ns           +0.071 ns
+Power, workload, typical corner        136.8 mW            136.8 mW
+Static IR drop, VDD and VSS            0.28%, 0.28%        0.28%, 0.28%
+Scan flops in chain 15                 247                 248
+Cells of the routed netlist            77,961              78,023 (99 added, 37 swept)
+=====================================  ==================  ==============================
+
+The new flop ``u_apb_regs.status[3]`` sits at position 172 of chain 15,
+after ``u_apb_regs.levels[2]`` (``doc/scan_chains_1_1.rst``). A full scan
+load still takes 537 shift cycles, since chain 15 stays the shortest. Scan
+patterns of version 1.0 do not fit version 1.1, and must be made again from
+its netlist.
+
 Hand-off views
 --------------
 

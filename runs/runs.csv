@@ -36,3 +36,4 @@ release-1.0,signoff,0.320,0.000,0.071,0,0,3156740
 eco-1,eco,0.270,0.000,0.114,0,0,2088574
 eco-signoff-1,signoff,0.320,0.000,0.071,0,41,3156740
 signoff-6,signoff,0.320,0.000,0.071,0,0,3156740
+release-1.1,signoff,0.320,0.000,0.071,0,0,3156740

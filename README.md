@@ -13,34 +13,81 @@ an APB register file on its own clock.
 
 ## Status
 
-Version **1.0** is **signed off**: `make signoff` on a clean clone of
-commit `5c7e682` rebuilt the block to GDS and gave SIGNOFF PASS
-(30 checks passed, none pending), the same build passed the release
-run (`signoff run --release`, SIGNOFF PASS), and the project's own scripts
-and `make handoff` passed on it. The figures below come from those runs
-(`runs/signoff-5.rst`, `runs/release-1.0.rst`) unless a row says
-otherwise; `runs/runs.csv` lists every run.
+Version **1.1** is **signed off**. It adds the ID register and
+STATUS.SATURATED and was made as an ECO on the released layout of version
+1.0. `make signoff` on a clean clone of commit `926b878` rebuilt version 1.0
+unchanged, made the ECO on it, and gave SIGNOFF PASS for both sign-off
+configurations (`signoff/calamine_pex.toml` and
+`signoff/calamine_pex_1_1.toml`), with the [frozen] checks of version 1.1
+passing. The release run of version 1.1 (`signoff run --release`) on the
+same build gave SIGNOFF PASS, and the project's own scripts and both
+hand-offs passed (`runs/signoff-6.rst`, `runs/release-1.1.rst`,
+`runs/eco-1.rst`).
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Compute clock, setup at the slow corner (1.08 V, 125 C) | 6.45 ns with 0.19 ns uncertainty and 5% OCV | +0.320 ns worst slack, both modes, three corners | sign-off slack |
-| Hold, all corners including fast | met with 0.05 ns uncertainty | +0.071 ns worst slack (fast, shift mode) | sign-off slack |
-| APB clock | 20 ns, asynchronous | met; crossings bounded at 6.45 ns | sign-off slack, crossings |
-| Port budgets and port register skew | as locked | met; port skew 0.106 ns | sign-off clocks |
-| Throughput | at most 100 cycles a polar sample | 100 | testbench workload |
-| Latency L | constant over three resets, at most 9,500 | 9,359 at every start, reset and underrun restart | testbench workload, restarts, underrun |
-| Power | workload at the typical corner, functional mode | 136.8 mW (leakage 0.017 mW) | sign-off power |
-| Static IR drop | 3% a rail | 0.28% (VDD), 0.28% (VSS) at 136.8 mW | sign-off ir |
-| DRC with density, LVS | clean | 0 markers with the kit's density rules on the filled GDS; LVS clean | sign-off drc, lvs |
-| Router DRC, antennas | none | 0, 0 | sign-off routing, antenna |
-| Size | estimate 103,000 cells; the planned size is the count at `N_STAGES` = 5, the top of the accepted range; ceiling 206,000 | 65,241 cells at `N_STAGES` = 5 (63,339 without buffers and ties), which is the planned size | sign-off size |
-| Outline | die 3,242,000 to 3,243,000 um2, frozen | die 2,831.04 x 1,145.34 um (3,242,503 um2), core 2,811.84 x 1,122.66 um, 62.1% at placement start | sign-off goals, floorplan check |
-| Per-stage schedule fanout | one stage a register | 619 schedule registers, each within one stage | fanout check on the final netlist |
-| Scan | 16 chains, 15 on `clk`, 1 on `apb_pclk` | 16 chains (15 of 536 to 537 flops, 1 of 247) shift correctly | scan shift on the final netlist |
-| Equivalence | final netlist equal to the RTL | proved | equivalence, sign-off equiv and rtl |
-| Coverage | 90% of lines and branches | 99.3% and 98.5% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors proved equivalent, one argued | sign-off mutants, mutant proofs |
-| Hand-off views | stand-alone and checked | 38 of 38 view checks; the stand-alone SDC's port slacks lie within 8.5 ps of sign-off's | make handoff |
+Version **1.0** stays signed off as released from commit `5c7e682`
+(`runs/signoff-5.rst`, `runs/release-1.0.rst`). Its column below keeps the
+figures of those runs. `runs/runs.csv` lists every run.
+
+| Target | Limit | 1.0 (signoff-5, `5c7e682`) | 1.1 (signoff-6, `926b878`) | Source |
+|---|---|---|---|---|
+| Compute clock, setup at the slow corner (1.08 V, 125 C) | 6.45 ns with 0.19 ns uncertainty and 5% OCV | +0.320 ns worst slack, both modes, three corners | +0.320 ns (+0.320034) | sign-off slack |
+| Hold, all corners including fast | met with 0.05 ns uncertainty | +0.071 ns (fast, shift mode) | +0.071 ns (+0.070846, fast, shift mode) | sign-off slack |
+| APB clock | 20 ns, asynchronous | met; crossings bounded at 6.45 ns | met; crossings bounded at 6.45 ns | sign-off slack, crossings |
+| Port budgets and port register skew | as locked | met; port skew 0.106 ns | met | sign-off clocks |
+| Throughput | at most 100 cycles a polar sample | 100 | 100 | testbench workload |
+| Latency L | constant over three resets, at most 9,500 | 9,359 at every start, reset and underrun restart | 9,359, equal to ID's L field | testbench workload, restarts, underrun |
+| Power | workload at the typical corner, functional mode | 136.8 mW (leakage 0.017 mW) | 136.8 mW (leakage 0.017 mW) | sign-off power |
+| Static IR drop | 3% a rail | 0.28% (VDD), 0.28% (VSS) | 0.28% (VDD), 0.28% (VSS) | sign-off ir |
+| DRC with density, LVS | clean | 0 markers with the kit's density rules on the filled GDS; LVS clean | 0 markers with the kit's density rules (862 rules) on the refilled GDS; LVS clean | sign-off drc, lvs |
+| Router DRC, antennas | none | 0, 0 | 0, 0 | sign-off routing, antenna |
+| Size | estimate 103,000 cells; the planned size is the count at `N_STAGES` = 5, the top of the accepted range; ceiling 206,000 | 65,241 cells at `N_STAGES` = 5, which is the planned size | 65,187 synthesized from the patched RTL; the layout keeps 1.0's cells and adds 99 | sign-off size, frozen |
+| Outline | die 3,242,000 to 3,243,000 um2, frozen | die 2,831.04 x 1,145.34 um (3,242,503 um2), core 2,811.84 x 1,122.66 um | unchanged | sign-off goals, frozen |
+| ECO size | goals of `signoff/calamine_pex_1_1.toml`: at most 110 cells added, 40 removed, 0 resized or moved, 500 nets rerouted | | 99 added, 37 removed, 0 resized, 0 moved, 401 nets rerouted | sign-off frozen, goals |
+| Frozen | ports, pins, pin order, outline, placement and clock tree of 1.0 kept, apart from the listed exceptions | | kept; TopMetal2 and TopVia2 unchanged | sign-off frozen |
+| Per-stage schedule fanout | one stage a register | 619 schedule registers, each within one stage | the same | fanout check on the final netlist |
+| Scan | 16 chains, 15 on `clk`, 1 on `apb_pclk` | 16 chains (15 of 536 to 537 flops, 1 of 247) shift correctly | chain 15 holds 248 flops; all 16 shift correctly | scan shift on the final netlist |
+| Equivalence | final netlist equal to the RTL | proved | proved against the patched RTL | equivalence, sign-off equiv and rtl |
+| Coverage | 90% of lines and branches | 99.3% and 98.5% | 99.3% and 98.5% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors proved equivalent, one argued | 28 of 30, 18 of 20; the survivors of 1.0 and an unreset `flush` of stage 3, argued | sign-off mutants, mutant proofs |
+| Hand-off views | stand-alone and checked | 38 of 38 view checks | 38 of 38 view checks for the views of 1.1 | make handoff, make eco-handoff |
+
+## Version 1.1
+
+Version 1.1 adds two register entries (*Calamine-PEX interface*, section
+*Register map*):
+
+- ID at offset 0x0C, read only, with the stage count, the register map
+  revision and L for that stage count (0x248F0015 at five stages).
+- STATUS[3] SATURATED, set by every clip event that leaves its counter at
+  255, sticky and cleared by a write of one.
+
+It reaches the block as an ECO, so `rtl/`, `tb/`, the constraints and the
+layout scripts stay those of version 1.0, and `make route gds` still
+rebuilds the released database exactly (`eco/start.sha256` holds its DEF
+and netlist). The RTL and testbench changes are `eco/rtl.patch` and
+`eco/tb.patch`, which `make eco` applies to a copy in `build/eco/src/`. The
+ECO stage (`eco/`) synthesizes the patched RTL with the script of version
+1.0, finds the 12 changed register inputs and the new register by
+simulating both netlists, copies 96 cells of their cones into the routed
+database, sweeps the 37 cells that nothing reads any more, places the new
+cells among the APB registers with every other cell locked, stitches the
+new flop into chain 15 (`doc/scan_chains_1_1.rst`), routes the touched nets
+again and refills the metal fill that it cleared. `runs/eco-1.rst` gives
+the cones, the placement and the routing, with pictures of the area before
+and after.
+
+Still open in version 1.1:
+
+- The pin order is unchanged from version 1.0 and still **not agreed** with
+  the neighbours.
+- Only the output clip counter reaches 255 in the testbench, so the
+  SATURATED terms of the other six counters are covered by the equivalence
+  proof of the netlist against the patched RTL, not by a run.
+- One more mutant survives on the patched RTL than on version 1.0 (an
+  unreset `flush` of stage 3, which sign-off's own proof settled for 1.0
+  and not within its time for 1.1). The verification guide gives the
+  argument, and the bars still pass.
+- The weaknesses of both versions that `doc/verification.rst` lists.
 
 ## Version 1.0
 
@@ -56,18 +103,8 @@ Version 1.0 is the block as released from commit `5c7e682`:
 - the pin order (`doc/pin_order.rst`) and the scan chain table
   (`doc/scan_chains.rst`), both generated from the release build.
 
-Still open:
-
-- The pin order is written for the two neighbours and is **not agreed** with
-  them. That agreement cannot happen inside this repository, so it remains
-  the one open condition of completion; nothing beyond what
-  `doc/pin_order.rst` states is claimed for the order.
-- One mutant survives on an argument rather than a test (`settled` of the
-  configuration crossing stuck at 1); the verification guide gives the
-  cases that were tried.
-- The other weaknesses that `doc/verification.rst` lists, among them that
-  sign-off's extraction leaves out the metal fill, whose capacitance cost
-  about 35 ps of setup slack at the slow corner in the flow's own timing.
+It stays buildable by its own targets (`make synth place route gds`,
+`make handoff`, and `signoff run signoff/calamine_pex.toml`).
 
 ## RTL freeze
 
@@ -89,7 +126,11 @@ proofs, synthesis and its equivalence proof, the layout at full size
 through detailed routing and GDS, early sign-off on the placed layout,
 sign-off's layout and timing checks on the routed layout, the routed
 netlist's equivalence proof, and the project's own floorplan, scan, reset
-and fanout checks, in about 34 minutes (`doc/ci.rst`). Other targets:
+and fanout checks. For version 1.1 it then runs the patched testbench
+through the sign-off command, the ECO stage through detailed routing and
+GDS, and the equivalence proofs of its netlists, in about 38 minutes in all
+(`doc/ci.rst`). The mutants and coverage of the patched RTL run in
+`make signoff` only. Other targets:
 
 | Target | Does |
 |---|---|
@@ -104,10 +145,15 @@ and fanout checks, in about 34 minutes (`doc/ci.rst`). Other targets:
 | `make pin-order` | `doc/pin_order.rst` from the routed build |
 | `make scan-table` | `doc/scan_chains.rst` from the routed build |
 | `make crossing-probe` | the testbench with read-only probes on the clock crossings' coincidences |
-| `make stages-3` | every testbench run with the design built at `N_STAGES` = 3 |
+| `make stages-3` | every testbench run with the design built at `N_STAGES` = 3, for both versions |
 | `make mutant-proofs` | equivalence proofs of the two mutants that no test can kill |
 | `make ci-checks` | the three targets above, as CI runs them |
-| `make signoff` | every stage to GDS, the whole sign-off run, then the project's own scripts and the hand-off views (about two hours) |
+| `make eco` | version 1.1: the patched copy, its synthesis, the changed cones, the ECO stage on the routed layout of 1.0, refill, final views and GDS (`build/eco/flow/final.*`) |
+| `make eco-equiv`, `make eco-equiv-final` | equivalence of the patched netlist and of the ECO's routed netlist with the patched RTL |
+| `make eco-bench`, `make eco-bench-verilator`, `make eco-crossing-probe` | the patched testbench and its probes on the patched RTL |
+| `make eco-checks` | floorplan, fanout, scan shift, reset X-check and equivalence on the layout of version 1.1 |
+| `make eco-handoff`, `make eco-scan-table`, `make eco-pictures` | hand-off views, scan chain table and pictures of version 1.1 |
+| `make signoff` | every stage of 1.0 to GDS and the ECO of 1.1, both sign-off runs side by side, then the project's own scripts and the hand-off views of both |
 
 Make `build/` a link to a folder outside the checkout before you start.
 Every stage is redone when the content of its inputs changes.
@@ -134,5 +180,6 @@ KLayout, with the IHP SG13G2 PDK from `$PDK_ROOT`.
 | `doc/integration.rst` | hand-off views and what the chip must provide |
 | `doc/pin_order.rst` | pin order on each edge, generated from the routed DEF |
 | `doc/scan_chains.rst` | scan chains for the tester, generated from the routed build |
+| `doc/scan_chains_1_1.rst` | the same for version 1.1, with the new flop's place |
 | `doc/ci.rst` | what CI runs and how long it takes |
 | `runs/` | the run table and a record of each run that decided something |
