@@ -97,7 +97,7 @@ one passed. The whole target took 142 minutes (8,518 s)::
    Verdict: EQUIVALENT (exit 0)    (1.0 routed netlist; 1.1 patched netlist and routed netlist)
    restarts: PROBE HITS clip=13 status=0 levels=2 levels_decisive=0 saturated_status=6 saturated_clear=4 saturated_decisive=4 failures=0   (1.1)
    crossings: PROBE HITS clip=0 status=9 levels=18 levels_decisive=8 saturated_status=0 saturated_clear=0 saturated_decisive=0 failures=0   (1.1)
-   sim: 8 runs in Poppy ... total 327.1 s  0 failed          (1.1 bench, four-state)
+   total 327.1 s  0 failed                                   (1.1 bench, eight runs in the four-state simulator)
    check_views: 0 failed                                     (38 checks each, 1.0 and 1.1)
 
 The hand-off views of version 1.1 (``make eco-handoff``, into
