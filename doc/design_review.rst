@@ -296,3 +296,98 @@ the same way, against the requirements and the plan only.
        logic columns and only its wires cross the SRAM walls.
      - clock tree report: registers within 0.060 ns of the mean, SRAMs
        0.16 to 0.22 ns early (first routed layout)
+
+Version 1.2
+-----------
+
+The clock gating plan and the rule for stitching scan chains by stage
+(*Calamine-PEX specification*, section *Version 1.2*) were reviewed before
+the RTL patch and the layout changes were written, in the same way and
+against the same documents. The reviewer traced every register's loads in
+the first synthesized netlist of version 1.2 and worked the clock tree
+from the tree log of version 1.0. G1 to G8 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The fanout check names a load's column by the load's instance name,
+       while the rule moves registers into the chains of the column they
+       serve. Two bits of ``u_sched.sched_east`` next to each other in a
+       stage 1 chain give the first one loads in stage 1 and in the west
+       units (178 such pairs in the placement of version 1.1).
+     - high
+     - The chain planner follows every schedule register with a flop named
+       in its load column, and stops if it cannot.
+     - ``make v12-fanout`` with scan loads counted, on the routed netlist;
+       the same check fails on the routed netlist of version 1.1 (417
+       registers)
+   * - G2
+     - The rule is undefined for registers whose loads lie in two columns,
+       such as a stage's ``out_env``, which feeds its own hold multiplexer
+       and the next stage.
+     - medium
+     - A register whose loads lie in one column joins that column's
+       chains; any other register stays in the column of its name. Only
+       schedule registers are held to one column.
+     - the chain planner's own check of every schedule register; ``make
+       v12-fanout``
+   * - G3
+     - Chains of the column that a register serves run wherever the placer
+       left it: the forward schedule copies of stages 2 to 5 lay up to
+       1.3 mm from the stage that reads them, so scan wire grows.
+     - medium
+     - The pins are matched to chains by least cost so that each pin lies
+       over its chain, and the chains go in before the placement that
+       follows, which pulls the copies to their successors. The scan wire
+       is recorded in ``runs/power-2.rst``.
+     - floorplan check of scan pins over their chains; scan shift
+       simulation of all 16 chains; router DRC
+   * - G4
+     - With about 75 gates the root cannot take every gate branch within
+       the fanout limit of 8, and branches from trunk level 2 arrive 0.4 to
+       0.6 ns after the taps, so every group is padded to a later aim.
+     - medium
+     - Gates with more than 32 registers hang from the root as in version
+       1.0, smaller ones from the trunk's centre node. The first layout,
+       with level 2, confirmed the case (aim 2.07 ns, 506 pad buffers).
+     - clock tree log of each layout; sign-off ``clocks``; insertion delay
+       in *Calamine-PEX integration notes*
+   * - G5
+     - The enable table of the draft used a bare bar for OR, which a
+       rendered table splits into another column, so ``sum_i`` would read
+       as gated by ``flush`` alone.
+     - low
+     - Enables are written with "or" in the documents; the RTL patch is the
+       reference.
+     - eqcheck of the synthesized netlist against the RTL of version 1.2;
+       bench ``workload``
+   * - G6
+     - The draft said that every gate is closed during a compute reset. The
+       input unit's sample gate is open during reset and while ENABLE is
+       clear, because its enable contains ``!enable``.
+     - low
+     - The specification says so. The registers behind it are held by
+       their asynchronous reset while it is open in reset.
+     - ``make xcheck``; bench ``reset_compute``
+   * - G7
+     - The fanout check did not know the stage's local schedule copies
+       (``slot_cycle``, ``flush``, ``tap``, ``coef``, ``floor_level``), 335
+       bits that a wrong load would not show.
+     - low
+     - They are schedule registers of the check now (954 in all).
+     - ``make check-fanout``
+   * - G8
+     - ``scan_en`` reaches every gate's test enable, which no mode times:
+       both modes hold it constant. A gate's clock pin leads its registers
+       by up to 1.1 ns at the slow corner.
+     - low
+     - The integration notes ask for ``scan_en`` to settle low at least one
+       clock period before a capture edge.
+     - none; the tester's protocol
