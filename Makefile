@@ -32,6 +32,8 @@ include tools/netlist_sim.mk
 include tools/mutant_proofs.mk
 include eco/eco.mk
 include tools/eco_sim.mk
+include v1_2/v1_2.mk
+include tools/v1_2_sim.mk
 
 FLOW_DIR ?= $(BUILD)/flow
 PLACED_DEF ?= $(FLOW_DIR)/placed.def
@@ -93,12 +95,13 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench -j $(THREADS)
 
 # Testbench with the design built at three stages, outside sign-off
-# Both versions run, each with all eight runs at once.
+# Every version runs, each with all eight runs at once.
 STAGES3_JOBS := 8
 .PHONY: stages-3
 stages-3:
 	$(MAKE) -f tools/sim.mk sim-stages3 SIM_JOBS=$(STAGES3_JOBS)
 	$(MAKE) --no-print-directory eco-stages-3 SIM_JOBS=$(STAGES3_JOBS)
+	$(MAKE) --no-print-directory v12-stages-3 SIM_JOBS=$(STAGES3_JOBS)
 
 # Constraints on the placed layout, else on the netlist
 EARLY_INPUT = $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(NETLIST))
@@ -111,7 +114,7 @@ early: $(STAMPS)/constraints.sha $(if $(wildcard $(PLACED_DEF)),,$(NETLIST_STAMP
 # alone. Sign-off runs one at a time, each with its own output folder.
 CI_JOBS := 8
 CI_STEPS := ci-bench ci-checks ci-synth ci-layout ci-floorplan ci-early ci-layout-signoff \
-    ci-fanout ci-netsim ci-equiv ci-eco-bench ci-eco ci-eco-equiv
+    ci-fanout ci-netsim ci-equiv ci-eco-bench ci-eco ci-eco-equiv ci-v12-bench ci-v12-checks
 CI_BENCH_CHECKS := lock,design,bench,mutants,coverage
 CI_LAYOUT_CHECKS := placement,macros,grid,routing,antenna,slack,sdc,constrained,exceptions
 FINAL_DEF := $(FLOW_DIR)/final.def
@@ -133,11 +136,17 @@ ci-bench:
 # Crossing probes, three stages and the mutant proofs
 ci-checks: crossing-probe stages-3 mutant-proofs
 
-# Synthesis and its equivalence
-ci-synth: equiv
+# Synthesis and its equivalence, for versions 1.0 and 1.2 side by side
+ci-synth:
+	$(MAKE) --no-print-directory -j 2 equiv v12-equiv
 
 # Layout through detailed routing, with its final views and GDS
-ci-layout: place route gds
+# Versions 1.0 and 1.2 are laid out side by side.
+.PHONY: ci-layout-1.0
+ci-layout:
+	$(MAKE) --no-print-directory -j 2 ci-layout-1.0 v12
+
+ci-layout-1.0: place route gds
 	test -s $(FINAL_DEF) && test -s $(FINAL_NETLIST) && test -s $(FLOW_DIR)/final.gds
 
 # Floorplan and scan rules on the placed layout
@@ -180,27 +189,42 @@ ci-eco: eco
 # patched RTL
 ci-eco-equiv: eco-equiv eco-equiv-final
 
+# Testbench of version 1.2 through sign-off
+ci-v12-bench:
+	$(MAKE) --no-print-directory v12-src
+	signoff run $(V12_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci-v12 -j $(CI_JOBS)
+
+# Floorplan, scan and fanout rules, scan shift, reset from X and the
+# routed netlist's equivalence, on the layout of version 1.2
+ci-v12-checks: v12-floorplan v12-fanout v12-netsim v12-equiv-final
+
 # Sign-off from a clean checkout
 # Every stage of version 1.0 is rebuilt to GDS and the ECO of version 1.1
 # is made on it. Both sign-off runs then judge their layouts side by side,
 # and the project's own scripts cover what the runs do not measure.
 SIGNOFF_JOBS := 7
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-runs
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-runs
 
 signoff:
-	$(MAKE) --no-print-directory synth place route gds eco
+	$(MAKE) --no-print-directory synth place route gds eco v12
 	$(MAKE) --no-print-directory -j 2 signoff-runs
 	$(MAKE) --no-print-directory ci-checks ci-floorplan ci-fanout ci-netsim ci-equiv handoff
 	$(MAKE) --no-print-directory eco-crossing-probe eco-bench eco-equiv \
 	    eco-checks eco-handoff
+	$(MAKE) --no-print-directory v12-crossing-probe v12-bench v12-equiv \
+	    v12-checks v12-handoff
 
-signoff-runs: signoff-1.0 signoff-1.1
+# At most two sign-off runs at a time, for memory
+signoff-runs: signoff-1.0 signoff-1.1 signoff-1.2
 
 signoff-1.0:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 signoff-1.1:
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+signoff-1.2:
+	signoff run $(V12_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(NETLIST_STAMP) $(STAMPS)/synth-setup.sha

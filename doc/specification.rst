@@ -621,6 +621,152 @@ The ECO stage works on the routed database of version 1.0:
 3. ``eco/finish.tcl`` fills the cleared area again with the rules of
    version 1.0 and writes the final views.
 
+Version 1.2
+-----------
+
+Version 1.2 draws less power on the workload than version 1.1 and does
+the same. Its function, register map, ports, pins, pin order and outline
+are those of version 1.1 (ID still reads 0x248F0015 at five stages), so
+neither neighbour sees a change. It is laid out anew, with its own
+placement, clock tree and scan chains. Its RTL is that of version 1.1 with
+the patch ``v1_2/rtl.patch``, which ``make`` applies after
+``eco/rtl.patch`` to a copy in ``build/v1_2/src/``.
+
+Clock gates
+~~~~~~~~~~~
+
+Many registers load far less often than every cycle: a stage's sample,
+envelope, phasor, centre and result registers once a slot, the input
+unit's words once every 32 or 64 slots. Version 1.1 builds each of them as
+a flop with a hold multiplexer on the free clock, and such a flop draws
+most of its power in its clock pin, whether it loads or not
+(``runs/power-1.rst``). Version 1.2 puts each of these banks behind a
+clock gate of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 30 10
+
+   * - Unit
+     - Bank
+     - Gate enable
+     - Bits
+   * - ``pex_stage`` (each)
+     - ``sample_env``, ``sample_i``, ``sample_q`` (32 bits in stage 1)
+     - ``capture``
+     - 48
+   * - ``pex_stage``
+     - ``bypass[15:0]``, ``magnitude_clipped``
+     - ``vector_done``
+     - 17
+   * - ``pex_stage``
+     - ``bypass[47:16]``
+     - ``rotate_done``
+     - 32
+   * - ``pex_stage``
+     - ``centre``
+     - ``first_tap[2]``
+     - 48
+   * - ``pex_stage``
+     - ``out_env``, ``out_i``, ``out_q``
+     - ``last_tap[6]``
+     - 48
+   * - ``pex_stage``
+     - ``floor_level``
+     - ``sched_in.floor`` differs from it
+     - 16
+   * - ``pex_stage_mac`` (each)
+     - ``rounded``
+     - ``finish``
+     - 25
+   * - ``pex_cordic_vector`` (each)
+     - ``magnitude``, ``magnitude_clip``, ``angle`` (20 bits in stages 2 to 5)
+     - ``finish``
+     - 37
+   * - ``pex_cordic_rotate`` (each)
+     - ``out_i``, ``out_q``
+     - ``finish``
+     - 32
+   * - ``pex_input``
+     - ``read_word``
+     - ``read_load``
+     - 128
+   * - ``pex_input``
+     - ``write_word``
+     - ``write_issue``
+     - 64
+   * - ``pex_input``
+     - ``even_i``, ``even_q``
+     - ``store`` and not ``position_now[0]``
+     - 32
+   * - ``pex_input``
+     - ``sample_i``, ``sample_q``
+     - ``restart`` or ``begun_deliver``
+     - 32
+   * - ``pex_interp``
+     - ``sum_i``, ``sum_q``, ``sum_level``
+     - ``flush`` or ``acc_valid``
+     - 87
+   * - ``pex_interp``
+     - ``out_i``, ``out_q``
+     - ``flush`` or the level-5 result
+     - 32
+   * - ``pex_output``
+     - ``sample_scaled``, ``sample_clip``
+     - ``sum_is_sample``
+     - 17
+   * - ``pex_output``
+     - ``result_env``, ``result_phase``
+     - the result cycle
+     - 32
+   * - ``pex_output``
+     - ``floor``, ``carrier``, ``operand_carrier``
+     - a copy differs from its source
+     - 48
+
+With the 16 gates of version 1.0, the block has 81 gates. Every gate is a
+``pex_clock_gate`` with its test enable on ``scan_en``, so that every flop
+shifts in scan mode. A gate's enable is exactly the condition under which
+its bank's ``always_ff`` assigns, and the assignment keeps that condition,
+so each register's next state is that of version 1.1 in every cycle. The
+FLOOR and CARRIER copies loaded their source on every clock; their gates
+open when any copy differs from its source, which again leaves every value
+as it was. The forward copy in ``sched_out`` stays on the free clock,
+because a compare with its own output would give a schedule register loads
+in two stages.
+
+The enables come from ``clk`` registers, so the gates are timed like any
+other path (the clock gating checks of the gate cell), at every corner and
+in both modes. No gate and no gated register is part of a clock-domain
+crossing. During a compute reset the enables' source registers are held at
+0, so the gates are closed, except the input unit's sample gate: its enable
+contains ``restart``, which is high while ENABLE is low, so it is open
+during reset and whenever ENABLE is clear. The registers behind it are held
+by their asynchronous reset meanwhile. After a compute reset the FLOOR and
+CARRIER copies differ from the broadcast's reset values, so their gates
+open until the copies have loaded them.
+
+Clock tree and scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each gate's clock pin hangs on a branch of its own, as in version 1.0, and
+the registers behind a gate get a leaf tree from the gate's output. The
+root cannot take 81 branches within the fanout limit of 8, so gates with
+more than 32 registers behind them hang from the root and smaller ones from
+the trunk's centre node (*Calamine-PEX floorplan*, section *Version 1.2*).
+
+The scan chains are stitched by stage, so that no register drives a scan
+input in another stage. Stages 1 to 5 get two chains each, the units
+outside the stages five, and the ``apb_pclk`` registers one. A register
+whose functional loads all lie in one column (a stage, the west units or
+the output unit) joins that column's chains, and any other register the
+chains of the column that its name gives. So the forward schedule copy of
+stage k, which only stage k+1 reads, shifts in stage k+1's chains. Every
+schedule register is followed in its chain by a flop of its load column,
+and the fanout check counts scan inputs like other loads. No chain ends on
+a schedule register or a synchronizer's first stage.
+``doc/scan_chains_1_2.rst`` lists the chains.
+
 Test
 ----
 

@@ -132,6 +132,29 @@ for {set level 1} {$level <= $levels} {incr level} {
 }
 puts "cts: trunk of $levels levels, [llength $trunk_cells] buffers"
 
+# Choose the trunk level that feeds a clock gate
+# gate_feed_by_size lists pairs of a register count and a trunk level, in
+# rising count. A gate with at most that many registers behind it starts
+# its branch at that level, since its own tree is shallower; a larger one
+# starts at gate_feed_level.
+proc gate_level {inst} {
+    if {[llength $::gate_feed_by_size] == 0} {
+        return $::gate_feed_level
+    }
+    set sinks 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            incr sinks [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+        }
+    }
+    foreach {most level} $::gate_feed_by_size {
+        if {$sinks <= $most} {
+            return $level
+        }
+    }
+    return $::gate_feed_level
+}
+
 # Hang each register on the tap of its slice
 # Clock gates and SRAMs wait for branches of their own, from the root or
 # from the trunk node of their level that covers them.
@@ -147,7 +170,7 @@ foreach iterm [$clock_net getITerms] {
     if {[[$inst getMaster] isBlock]} {
         set level $sram_feed_level
     } elseif {[lsearch -exact $scan_clock_gate_cells [[$inst getMaster] getName]] >= 0} {
-        set level $gate_feed_level
+        set level [gate_level $inst]
     } else {
         $iterm connect $node_net($levels,$tap)
         continue

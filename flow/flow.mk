@@ -4,8 +4,11 @@ FLOW_DIR ?= $(BUILD)/flow
 FLOW_NETLIST ?= $(NETLIST)
 FLOW_SDC ?= $(FUNC_SDC)
 FLOW_PICTURE ?= doc/images/calamine_pex_placed.png
-FLOW_COMMON := flow/settings.tcl flow/load.tcl
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
+FLOW_SETTINGS ?=
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(FLOW_SETTINGS)
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_SETTINGS=$(FLOW_SETTINGS)
+SCAN_CHAIN_SCRIPT ?= flow/scan_chains.py
+SCAN_CHAIN_OPTIONS ?=
 
 # Content stamps of each stage's script and the common settings
 $(STAMPS)/flow-%.sha: FORCE
@@ -47,9 +50,13 @@ $(FLOW_DIR)/3_grid.odb: $(STAMPS)/flow-power_grid.sha $(FLOW_DIR)/2_scan.odb
 $(FLOW_DIR)/4_global.odb: $(STAMPS)/flow-global_place.sha $(FLOW_DIR)/3_grid.odb
 	$(call FLOW_STAGE,flow/global_place.tcl,4_global)
 
-$(FLOW_DIR)/scan_chains.tcl: $(STAMPS)/flow-scan_chains.sha $(FLOW_DIR)/4_global.odb
-	python3 flow/scan_chains.py --flops $(FLOW_DIR)/4_scan_flops.csv --tcl $@ \
-	    --csv $(FLOW_DIR)/scan_chains.csv 2>&1 | tee $(FLOW_DIR)/logs/4_chains.log
+# The chain planner is that of version 1.0 unless a version names its own.
+$(STAMPS)/scan-chains.sha: FORCE
+	@$(STAMP) $@ $(SCAN_CHAIN_SCRIPT) $(FLOW_COMMON) flow/settings.py
+
+$(FLOW_DIR)/scan_chains.tcl: $(STAMPS)/scan-chains.sha $(FLOW_DIR)/4_global.odb
+	$(FLOW_ENV) python3 $(SCAN_CHAIN_SCRIPT) --flops $(FLOW_DIR)/4_scan_flops.csv --tcl $@ \
+	    --csv $(FLOW_DIR)/scan_chains.csv $(SCAN_CHAIN_OPTIONS) 2>&1 | tee $(FLOW_DIR)/logs/4_chains.log
 
 # Chains stitched by location
 $(FLOW_DIR)/5_stitch.odb: $(STAMPS)/flow-scan_stitch.sha $(FLOW_DIR)/scan_chains.tcl

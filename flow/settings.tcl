@@ -121,3 +121,9 @@ set place_seed 1
 set repair_setup_margin 0.0
 set repair_max_utilization 85
 set slew_buffer_cell sg13g2_buf_2
+
+# Settings of a later version
+# A version laid out anew names a file of its own settings, read last.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}

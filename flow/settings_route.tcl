@@ -39,6 +39,7 @@ set split_buffer_cell sg13g2_buf_8
 # and its address and data inputs have a negative setup time, so its clock
 # is aimed 0.2 ns early, below the 0.3 ns allowed.
 set gate_feed_level root
+set gate_feed_by_size {}
 set sram_feed_level 3
 set branch_buffer_cell sg13g2_buf_8
 set pad_buffer_cell sg13g2_buf_2
@@ -137,4 +138,9 @@ proc report_corner_slacks {stage} {
     }
     report_tns -max
     report_tns -min
+}
+
+# Settings of a later version
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
 }

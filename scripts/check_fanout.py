@@ -11,7 +11,8 @@ from gate_netlist import load, progress
 TOOL = "check_fanout"
 
 # Kit scan pins: the scan path is stitched by location and crosses stages
-# by design, so it is listed but not held to the rule.
+# by design, so it is listed but not held to the rule. Chains stitched by
+# stage are held to it with --count-scan.
 SCAN_PINS = {"SCD", "SCE"}
 
 # schedule registers by instance name, with or without a cell suffix
@@ -19,6 +20,7 @@ SCHEDULE = [
     re.compile(r"^u_sched\.(strobe|cycle|tap|coef_read|floor|carrier|pending_floor|"
                r"pending_carrier|sched_west|sched_east)(\[\d+\])?(\$|$)"),
     re.compile(r"^(g_stage_\d\.)?u_stage_\d\.(schedule|sched_out)(\[\d+\])?(\$|$)"),
+    re.compile(r"^(g_stage_\d\.)?u_stage_\d\.(slot_cycle|flush|tap|coef|floor_level)(\[\d+\])?(\$|$)"),
     re.compile(r"^u_output\.(slot_cycle|flush|floor|carrier)(\[\d+\])?(\$|$)"),
 ]
 
@@ -131,6 +133,8 @@ def main():
     parser.add_argument("--liberty", help="standard-cell Liberty for pin directions")
     parser.add_argument("--stages", type=int, default=5)
     parser.add_argument("--verbose", action="store_true", help="list every register bit")
+    parser.add_argument("--count-scan", action="store_true",
+                        help="count scan inputs and scan outputs like every other load")
     args = parser.parse_args()
     start = time.time()
 
@@ -170,7 +174,13 @@ def main():
                 for key, value in sub_scan.items():
                     scan.setdefault(key, value)
         own = column(instance.name)
-        foreign_scan = [key for key in scan if key != own]
+        if args.count_scan:
+            home = set(loads) or {own}
+            foreign_scan = [key for key in scan if key not in home]
+            for key, value in scan.items():
+                loads.setdefault(key, value)
+        else:
+            foreign_scan = [key for key in scan if key != own]
         scan_hops += bool(foreign_scan)
         group = groups.setdefault(register_group(instance.name),
                                   {"column": own, "bits": 0, "worst": 0, "reached": set()})
@@ -201,8 +211,14 @@ def main():
             print(f"{stage:8s} {name:34s} {group['bits']:5d} {group['worst']:6d}  {reached}")
         print(f"{stage:8s} {'(all)':34s} {bits:5d} {stage_worst:6d}")
         print()
-    print(f"{TOOL}: {scan_hops} schedule registers feed a scan input in another stage "
-          f"(scan path, not counted)")
+    if args.count_scan:
+        print(f"{TOOL}: {scan_hops} schedule registers reach another column through a scan input "
+              f"(scan loads counted)")
+    else:
+        print(f"{TOOL}: {scan_hops} schedule registers feed a scan input in another stage "
+              f"(scan path, not counted)")
+    scan_note = (f", {scan_hops} reach another column through a scan input"
+                 if args.count_scan else "")
 
     # verdict
     if violations:
@@ -212,11 +228,11 @@ def main():
         if len(violations) > 20:
             print(f"{TOOL}: ... and {len(violations) - 20} more")
         print(f"{TOOL}: FAIL {len(violations)} of {len(registers)} schedule registers drive loads "
-              f"in more than one stage")
+              f"in more than one stage{scan_note}")
         return 1
     worst = max(group["worst"] for group in groups.values())
     print(f"{TOOL}: PASS {len(registers)} schedule registers, each drives loads in at most "
-          f"{worst} stage ({time.time() - start:.1f} s)")
+          f"{worst} stage{scan_note} ({time.time() - start:.1f} s)")
     return 0
 
 

@@ -4,13 +4,14 @@ SHELL := /bin/bash
 
 NETLIST ?= build/synth/calamine_pex.v
 CHECKS_DIR ?= build/checks
+FANOUT_OPTIONS ?=
 
 .PHONY: check-fanout
 
 # schedule register fan-out, one stage a register
 check-fanout:
 	@mkdir -p $(CHECKS_DIR)
-	set -o pipefail; python3 scripts/check_fanout.py $(NETLIST) 2>&1 \
+	set -o pipefail; python3 scripts/check_fanout.py $(NETLIST) $(FANOUT_OPTIONS) 2>&1 \
 	    | tee $(CHECKS_DIR)/fanout_$(basename $(notdir $(NETLIST))).log
 
 .PHONY: crossing-probe
