@@ -354,9 +354,9 @@ from the tree log of version 1.0. G1 to G8 are the findings.
        the fanout limit of 8, and branches from trunk level 2 arrive 0.4 to
        0.6 ns after the taps, so every group is padded to a later aim.
      - medium
-     - Gates with more than 32 registers hang from the root as in version
+     - Gates with more than 25 registers hang from the root as in version
        1.0, smaller ones from the trunk's centre node. The first layout,
-       with level 2, confirmed the case (aim 2.07 ns, 506 pad buffers).
+       with level 2, confirmed the case (aim 2.07 ns, 507 pad buffers).
      - clock tree log of each layout; sign-off ``clocks``; insertion delay
        in *Calamine-PEX integration notes*
    * - G5

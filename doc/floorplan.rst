@@ -365,6 +365,78 @@ Every run uses 8 threads and a fixed placement seed, so two runs of the
 same netlist give the same placement. The logs are in ``build/flow/logs/``.
 All settings, by stage, are in ``flow/settings.tcl``.
 
+Version 1.2
+-----------
+
+Version 1.2 keeps the outline, the SRAMs, the pins and the grid of
+version 1.0, and the same flow lays it out from the floorplan on. Its own
+settings are in ``v1_2/settings.tcl``, which every stage reads after
+``flow/settings.tcl`` (``FLOW_SETTINGS``), and its chains are planned by
+``v1_2/scan_chains.py``. ``make v12`` runs every stage in
+``build/v1_2/flow/``.
+
+Clock gates on the tree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Version 1.2 has 88 clock gates. Each still gets a branch of its own
+through a hub, but the root can drive at most 8 loads, so the gates are
+shared out by the size of the tree behind them:
+
+================================  ==================  ======
+Gates                             Branch starts at    Gates
+================================  ==================  ======
+more than 25 registers behind     the root            52
+25 registers or fewer             trunk centre node   36
+================================  ==================  ======
+
+The root then drives the drop to the centre and 7 hubs, and the centre
+node its two trunk children and 5 hubs, so neither passes the fanout limit
+of 8. A small gate's tree is one level shallower, which the centre node's
+extra buffer and 560 um of wire make up. A deeper feed was tried and set a later
+aim for every group (``runs/power-2.rst``). Hubs are ``sg13g2_buf_8`` and
+branch buffers ``sg13g2_buf_2``, since a branch buffer stands beside the one
+clock pin that it drives. Leaf clusters may span 200 um instead of 60 um,
+because the taps' registers lie sparser once the gated banks have trees of
+their own, and a leaf buffer then still fills up to 8 registers.
+
+Scan chains by stage
+~~~~~~~~~~~~~~~~~~~~
+
+Each stage has two chains and the units outside the stages five, so that no
+register drives a scan input in another stage. A register joins the group
+of the column that its loads serve (*Calamine-PEX specification*, section
+*Version 1.2*), so each stage group holds its own registers, less those
+that only the next stage reads, plus those of the stage before that only
+it reads:
+
+=================  ======  =================  ======  ===============
+Group              Flops   Joined by loads    Chains  Flops a chain
+=================  ======  =================  ======  ===============
+stage 1            1,133   84                 2       562, 571
+stage 2            1,132   84                 2       578, 554
+stage 3            1,132   84                 2       571, 561
+stage 4            1,132   84                 2       563, 569
+stage 5            1,131   83                 2       584, 547
+other ``clk``      2,391   51                 5       590 to 355
+``apb_pclk``       248     0                  1       248
+=================  ======  =================  ======  ===============
+
+A stage group of 1,132 flops in two chains gives 566 on the mean, 5.4%
+above the 537 of version 1.0. The other group is cut into five chains of
+at most 590 flops, 9.9% above, so that each chain is a compact region over
+its pins, and the shortest of them hold 355 and 361 flops. Within a group
+the flops are cut into chains by location and ordered as in version 1.0,
+and every schedule register is joined to a flop of its load column that
+follows it. The scan pins stay where version 1.0 put them, so the chains
+are matched to pins by least cost, and every pin lies over its chain's
+flops. ``doc/scan_chains_1_2.rst`` gives the chains for the tester.
+
+The chains cost more wire than in version 1.0. At the first placement,
+before the chains pull their flops together, the links of the stage 4 and
+stage 5 groups add up to 28 and 35 mm, because the forward schedule copies
+lie near the stage that drives them and must each be followed by a flop of
+the stage that reads them.
+
 Checking the floorplan
 ----------------------
 

@@ -675,6 +675,10 @@ clock gate of its own:
      - ``floor_level``
      - ``sched_in.floor`` differs from it
      - 16
+   * - ``pex_stage``
+     - ``pointer``
+     - ``write``
+     - 8
    * - ``pex_stage_mac`` (each)
      - ``rounded``
      - ``finish``
@@ -686,6 +690,14 @@ clock gate of its own:
    * - ``pex_cordic_rotate`` (each)
      - ``out_i``, ``out_q``
      - ``finish``
+     - 32
+   * - ``pex_sched``
+     - ``pending_floor``, ``pending_carrier``
+     - ``config_valid``
+     - 32
+   * - ``pex_sched``
+     - ``floor``, ``carrier``
+     - ``apply``
      - 32
    * - ``pex_input``
      - ``read_word``
@@ -724,14 +736,16 @@ clock gate of its own:
      - a copy differs from its source
      - 48
 
-With the 16 gates of version 1.0, the block has 81 gates. Every gate is a
+With the 16 gates of version 1.0, the block has 88 gates. Every gate is a
 ``pex_clock_gate`` with its test enable on ``scan_en``, so that every flop
 shifts in scan mode. A gate's enable is exactly the condition under which
 its bank's ``always_ff`` assigns, and the assignment keeps that condition,
 so each register's next state is that of version 1.1 in every cycle. The
-FLOOR and CARRIER copies loaded their source on every clock; their gates
-open when any copy differs from its source, which again leaves every value
-as it was. The forward copy in ``sched_out`` stays on the free clock,
+level registers of ``pex_sched`` load ``floor_next``, which holds them
+unless a pair is applied. The FLOOR and CARRIER copies of the stages and
+the output unit loaded their source on every clock; their gates open when
+any copy differs from its source, which again leaves every value as it
+was. The forward copy in ``sched_out`` stays on the free clock,
 because a compare with its own output would give a schedule register loads
 in two stages.
 
@@ -751,8 +765,8 @@ Clock tree and scan chains
 
 Each gate's clock pin hangs on a branch of its own, as in version 1.0, and
 the registers behind a gate get a leaf tree from the gate's output. The
-root cannot take 81 branches within the fanout limit of 8, so gates with
-more than 32 registers behind them hang from the root and smaller ones from
+root cannot take 88 branches within the fanout limit of 8, so gates with
+more than 25 registers behind them hang from the root and smaller ones from
 the trunk's centre node (*Calamine-PEX floorplan*, section *Version 1.2*).
 
 The scan chains are stitched by stage, so that no register drives a scan

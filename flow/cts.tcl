@@ -200,7 +200,7 @@ dict for {node sinks} $branch_sinks {
         set chunk [lrange $sinks $first [expr {$first + $clock_cluster_size - 1}]]
         set middle [expr {([lindex $chunk 0 0] + [lindex $chunk end 0]) / 2}]
         lassign [free_spot $middle $core_middle x] hub_x hub_y
-        set hub [add_clock_buffer clock_hub_$hub_count $trunk_buffer_cell $hub_x $hub_y $node_net($level,$index)]
+        set hub [add_clock_buffer clock_hub_$hub_count $hub_buffer_cell $hub_x $hub_y $node_net($level,$index)]
         incr hub_count
         foreach item $chunk {
             set iterm [lindex $item 1]

@@ -41,6 +41,7 @@ set split_buffer_cell sg13g2_buf_8
 set gate_feed_level root
 set gate_feed_by_size {}
 set sram_feed_level 3
+set hub_buffer_cell sg13g2_buf_16
 set branch_buffer_cell sg13g2_buf_8
 set pad_buffer_cell sg13g2_buf_2
 set pad_delay 0.11
