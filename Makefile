@@ -113,13 +113,13 @@ early: $(STAMPS)/constraints.sha $(if $(wildcard $(PLACED_DEF)),,$(NETLIST_STAMP
 # Each step is a target of its own, so that a failed one can be run again
 # alone. Sign-off runs one at a time, each with its own output folder.
 CI_JOBS := 8
-CI_STEPS := ci-bench ci-checks ci-synth ci-layout ci-floorplan ci-early ci-layout-signoff \
+CI_STEPS := ci-sim ci-synth ci-layout ci-floorplan ci-early ci-layout-signoff \
     ci-fanout ci-netsim ci-equiv ci-eco-bench ci-eco ci-eco-equiv ci-v12-bench ci-v12-checks
 CI_BENCH_CHECKS := lock,design,bench,mutants,coverage
 CI_LAYOUT_CHECKS := placement,macros,grid,routing,antenna,slack,sdc,constrained,exceptions
 FINAL_DEF := $(FLOW_DIR)/final.def
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci $(CI_STEPS) ci-bench ci-checks
 ci:
 	@for step in $(CI_STEPS); do \
 	    echo "ci: $$step started $$(date +%T)"; \
@@ -128,6 +128,10 @@ ci:
 	    echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
 	done
 	@echo "ci: all steps passed"
+
+# Testbench runs through sign-off beside the project's own
+ci-sim:
+	$(MAKE) --no-print-directory -j 2 ci-bench ci-checks
 
 # Testbench, lock, mutants and coverage
 ci-bench:
