@@ -29,3 +29,18 @@ calamine_pex_1_1,setup_slack_ns,0.320034
 calamine_pex_1_1,synth_cells,65187
 calamine_pex_1_1,timed_endpoints,43636
 calamine_pex_1_1,wire_length_um,2.75629e+06
+calamine_pex_1_2,bench_cycles_per_sample,100
+calamine_pex_1_2,bench_latency_samples,9359
+calamine_pex_1_2,cell_area_um2,1.21491e+06
+calamine_pex_1_2,core_area_um2,3.15674e+06
+calamine_pex_1_2,die_area_um2,3.2425e+06
+calamine_pex_1_2,excepted_endpoints,9020
+calamine_pex_1_2,exceptions,16
+calamine_pex_1_2,hold_slack_ns,0.053938
+calamine_pex_1_2,max_delays_ns,6.45
+calamine_pex_1_2,period_ns,6.45
+calamine_pex_1_2,power_mw,119.686
+calamine_pex_1_2,setup_slack_ns,0.19967
+calamine_pex_1_2,synth_cells,65544
+calamine_pex_1_2,timed_endpoints,43780
+calamine_pex_1_2,wire_length_um,2.88155e+06
