@@ -4,7 +4,7 @@ power-2: the layouts of version 1.2 and their power
 Version 1.2 was laid out seven times from the floorplan, and its clock tree
 was built twelve more times on the placement of the fifth layout. Each
 layout took about five minutes with ``make v12`` or the same stages by
-hand. Power was measured twice by sign-off's own ``power`` check on the
+hand. Power was measured three times by sign-off's own ``power`` check on the
 routed layout (``signoff run signoff/calamine_pex_1_2.toml --only power``,
 about 28 minutes each, nearly all of it the workload run on the final
 netlist), and otherwise estimated from the clock tree at the clock tree
@@ -24,9 +24,9 @@ Layout   Change                                              Aim (ns)  Pads   Re
          node
 4        measure B with the forward copies in ``sched_out``  1.834     290    fanout check fails
 5        measure B without them                              2.012     452    clock tree trials below
-6        measure C; hub and branch buffers and clusters of   1.780     250    centre node drives 9
-         the best trial
-7        gates over 25 registers from the root               1.778     284    see below
+6        measure C; hub and branch buffers and clusters of   1.780     250    119.48 mW (sign-off);
+         the best trial                                                       centre node drives 9
+7        gates over 25 registers from the root               1.778     284    119.69 mW (sign-off)
 =======  ==================================================  ========  =====  ==========================
 
 "Aim" is the latest group's clock arrival before padding at the slow
@@ -137,3 +137,78 @@ two children and 5 hubs (36 gates). The flow's own timing at the end read
 +0.237 ns of setup at the slow corner and +0.124 ns of hold at the fast
 one, with no limit violation but the SRAM read-data pins whose Liberty
 limit no load meets.
+
+Result
+------
+
+Layout 7 is version 1.2. The run of every check but the DRC, LVS and
+function checks, with ``--record`` (``build/v1_2/signoff-record``),
+measured it::
+
+   PASS  power        4 of 4 items passed
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: ... power_mw=119.69 ... setup_slack_ns=0.19967 hold_slack_ns=0.053938 ...
+
+Version 1.2 draws 119.69 mW, 17.11 mW (12.5%) below version 1.1 and
+3.31 mW under the goal. By sign-off's own groups:
+
+=====================  ============  ============  ==========
+Group                  1.1 (mW)      1.2 (mW)      Difference
+=====================  ============  ============  ==========
+Clock                  22.71         19.13         -3.58
+Sequential             46.50         32.97         -13.53
+Combinational          11.46         11.46         0.00
+Macro                  56.13         56.13         0.00
+Internal               117.92        102.72        -15.20
+Switching              18.85         16.95         -1.90
+Leakage                0.017         0.018         +0.001
+Total                  136.79        119.69        -17.11
+=====================  ============  ============  ==========
+
+By unit, flops and clock gates (``scripts/power_breakdown.py``), summed
+over the five stages where a row names ``u_stage_k``:
+
+=========================  ========  ========  ==========
+Unit                       1.1 (mW)  1.2 (mW)  Difference
+=========================  ========  ========  ==========
+``u_stage_k``              15.26     9.03      -6.23
+``u_stage_k.u_mac_*``      18.40     16.16     -2.24
+``u_stage_k.u_rotate``     1.82      0.85      -0.97
+``u_stage_k.u_vector``     1.53      0.87      -0.66
+``u_input``                2.15      0.62      -1.53
+``u_interp``               2.97      2.24      -0.73
+``u_output``, its CORDIC   1.77      1.15      -0.62
+``u_sched``                1.55      1.25      -0.30
+APB, crossings, resets     1.05      1.04      -0.01
+Total                      46.50     33.21     -13.29
+=========================  ========  ========  ==========
+
+The flops that change on under 1% of cycles now draw 6.84 mW instead of
+20.37 mW. Against the prediction of ``runs/power-1.rst`` (120.8 mW for
+measures A and B), the flops came out as predicted, and the clock tree
+only after the changes of layouts 6 and 7: its leaf buffers under the taps
+fell from 12.53 to 9.91 mW (1,137 to 579 buffers), the levels above them
+from 6.28 to 3.77 mW, while hubs, branches and pads rose from 1.14 to
+2.27 mW.
+
+The price in timing is small. Setup slack at the slow corner is +0.200 ns
+(+0.320 ns in 1.1), hold slack at the fast corner +0.054 ns (+0.071 ns),
+both in the functional mode and on the same SRAM paths as before. The mean
+register clock arrival at the slow corner is 1.814 ns (1.735 ns), clock
+skew 0.334 ns (0.224 ns), and the port register skew 0.181 ns, within the
+0.5 ns that sign-off allows with SRAMs. Static IR drop is 0.31% on VDD
+(0.28%). The routed wire grew by 4.5% (2.88 m) and the cell area by 1.8%,
+mostly hold buffers on the scan paths between chains' flops on different
+clock branches.
+
+Not done
+~~~~~~~~
+
+- The MAC pipelines and the SRAM accesses, which the filter needs on 96 of
+  100 cycles, and the interpolator's pipeline registers (about 1.3 mW),
+  which would need a change of what they hold between valid values
+  (``runs/power-1.rst``).
+- The forward FLOOR and CARRIER copies in ``sched_out`` (about 1.1 mW),
+  which the fanout rule keeps on the free clock.
+- The clock tree trials were estimated on placement parasitics, not
+  measured; only layouts 3, 6 and 7 were measured by sign-off.
