@@ -67,6 +67,55 @@ load still takes 537 shift cycles, since chain 15 stays the shortest. Scan
 patterns of version 1.0 do not fit version 1.1, and must be made again from
 its netlist.
 
+Version 1.2
+-----------
+
+Version 1.2 draws 119.7 mW on the workload instead of 136.8 mW, because
+banks that load once a slot or less are clock gated (*Calamine-PEX
+specification*, section *Version 1.2*). Its function, registers, ports,
+pins and outline are those of version 1.1, and ID still reads 0x248F0015.
+It is laid out anew, so its placement, clock trees and scan chains differ
+from both earlier versions. Its views are written by ``make v12-handoff``
+into ``build/v1_2/handoff/``, with the same files and checks as below.
+
+The [frozen] checks of its sign-off compared it with the routed DEF of
+version 1.1 and found the ports, the pin shapes, the pin order on every
+edge and the die and core unchanged. You can swap its views for those of
+1.1 without touching the floorplan, but the routing over the block must be
+checked again, since TopMetal2 was not held. The figures that the chip sees
+move as follows (sign-off runs signoff-7 and release-1.2):
+
+=====================================  ==================  ==================
+Figure                                 Version 1.1         Version 1.2
+=====================================  ==================  ==================
+Power, workload, typical corner        136.8 mW            119.7 mW
+Of which clock tree                    22.7 mW             19.1 mW
+Of which SRAMs                         56.1 mW             56.1 mW
+Leakage at the typical corner          0.017 mW            0.018 mW
+Static IR drop, VDD and VSS            0.28%, 0.28%        0.31%, 0.29%
+Setup slack, worst                     +0.320 ns           +0.200 ns
+Hold slack, worst                      +0.071 ns           +0.054 ns
+``clk`` mean register arrival, slow    1.735 ns            1.814 ns
+``clk`` mean register arrival, typ.    1.135 ns            1.187 ns
+``clk`` mean register arrival, fast    0.794 ns            0.834 ns
+``apb_pclk`` mean arrival, slow        0.518 ns            0.550 ns
+Port register skew, ``clk``, slow      0.106 ns            0.181 ns
+Longest scan chain                     537 flops           590 flops
+=====================================  ==================  ==================
+
+The clock arrivals are sign-off's own, on its wires. The 88 clock gates
+(``sg13g2_slgcp_1``) take their test enable from ``scan_en``, so every flop
+shifts with ``scan_en`` at 1. A gate's clock pin leads the registers behind
+it by up to about 1.1 ns at the slow corner, and no mode of the constraints
+times ``scan_en`` into the gates, since both hold it constant. So let
+``scan_en`` settle low at least one ``clk`` period before a capture edge.
+
+The chains are stitched by stage (*Calamine-PEX scan chains* of version
+1.2, ``doc/scan_chains_1_2.rst``, written by ``make v12-scan-table``): two
+a stage, five for the other ``clk`` units and one for ``apb_pclk``. Chain 15
+keeps its 248 flops, the longest chain holds 590, so a full load takes 590
+shift cycles, and scan patterns of the earlier versions do not fit.
+
 Hand-off views
 --------------
 
