@@ -109,9 +109,10 @@ cycle after the release waits for ``apb_pready`` and completes normally.
 Register map
 ~~~~~~~~~~~~
 
-This map is that of version 1.1. Version 1.0 lacks ID and STATUS.SATURATED,
-so in version 1.0 offset 0x0C answers with ``apb_pslverr`` high like any
-other unmapped offset, and STATUS[3] reads 0.
+This map is that of versions 1.1 and 1.2, which have the same registers,
+resets and outcomes at every port. Version 1.0 lacks ID and
+STATUS.SATURATED, so in version 1.0 offset 0x0C answers with
+``apb_pslverr`` high like any other unmapped offset, and STATUS[3] reads 0.
 
 =======  ================  ======  ==========  =======================================
 Offset   Register          Access  Reset       Fields
