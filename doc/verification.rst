@@ -583,3 +583,123 @@ Listed weaknesses of version 1.1
   missed, and a reused net could differ from the one it stands for in a
   pattern that was not drawn. Either would show as a failed equivalence
   proof of the ECO's routed netlist, which passed.
+
+Version 1.2
+-----------
+
+Version 1.2 puts 72 banks of registers behind clock gates
+(``v1_2/rtl.patch``, applied after ``eco/rtl.patch`` to a copy in
+``build/v1_2/src/``) and is laid out anew with its chains stitched by stage.
+The bench, its cases and ``eco/tb.patch`` are locked as those of version
+1.1, so every run below is the bench of 1.1 on the RTL of 1.2.
+
+==============================  ======================================================
+Target                          Runs
+==============================  ======================================================
+``make v12-bench-verilator``    every run in Verilator, patched RTL and testbench
+``make v12-bench``              every run in the four-state simulator
+``make v12-stages-3``           every run with the design at ``N_STAGES`` = 3
+``make v12-crossing-probe``     ``restarts`` and ``crossings`` with the patched probes
+``make ci-v12-bench``           sign-off's lock, design and bench checks on 1.2
+==============================  ======================================================
+
+All five passed on commit ``f03e70e``: eight runs of eight in each simulator
+and at three stages, and the probes with the hit counts of version 1.1.
+
+Sign-off
+~~~~~~~~
+
+The figures come from run signoff-7 (``runs/signoff-7.rst``), the full
+sign-off run of 1.2 on a clean clone.
+
+=========================  ======================  ======================  ==========
+Figure                     Version 1.1             Version 1.2             Bar
+=========================  ======================  ======================  ==========
+Mutants, all               28 of 30                **25 of 30**            26
+Mutants, control           18 of 20                19 of 20                14
+Lines                      99.25% (1,065/1,073)    99.27%                  90%
+Branches                   98.54% (406/412)        94.24%                  90%
+=========================  ======================  ======================  ==========
+
+The mutant bar is **missed** by one. The bench may not change, so the miss
+stands in ``tb/pending`` and sign-off gives SIGNOFF OPEN, and the release
+run, which allows nothing open, fails on it. The draw follows the text of
+each expression, and the patch rewrote the blocks that it gates, so the
+draw of 1.2 differs from that of 1.1. The five survivors, with the reason
+each escapes:
+
+- ``pex_input.sv:339: u_input.read_wait is never reset`` and
+  ``pex_cordic_vector.sv:96: u_stage_1.u_vector.y[15] stuck at 1 in
+  'y >= 0'`` are the two survivors of version 1.0, which ``make
+  mutant-proofs`` proves equivalent on the RTL of 1.0. Those proofs were not
+  run again on the RTL of 1.2.
+- ``pex_stage.sv:129: u_stage_2.floor_level is never reset``. The FLOOR copy
+  is clocked whenever the schedule's FLOOR differs from it, in reset too, so
+  with or without its reset it holds the schedule's value from the first
+  edge after reset, and only a valid sample reads it. Argued, not proved.
+- ``pex_stage.sv:254: g_stage_5.u_stage_5.pointer is never reset``. Every
+  address is relative to the pointer, so its value shows only through the
+  history written before a reset. After a reset the stages see invalid
+  samples for far longer than the 256 slots that a window holds, so that
+  history is rewritten before a valid sample reads it. Argued, not proved.
+- ``pex_output.sv:74: u_output.slot_cycle[6] stuck at 0``. Cycles 76 and 77
+  of a slot then look like 12 and 13: the vectoring CORDIC starts again and
+  the sample is scaled again, but cycle 12 of the next slot starts both
+  afresh before cycle 40 takes the result. What differs is that
+  ``idle_env`` keeps its value one cycle longer after cycle 79, so an early
+  strobe in the next cycle, just after a LEVELS change, would carry the old
+  scaled FLOOR. No run writes LEVELS at that cycle. This one is a weakness
+  of the bench, not a redundant piece of logic.
+
+The control draw's survivor ``pex_config_cdc.sv:55: u_config_cdc.settled
+stuck at 1`` does not move that bar.
+
+Coverage loses the ``else`` arms of some gated blocks: inside a gated
+block, the arm taken when the enable is low can't be reached in the
+functional mode, because the gate then gives the block no edge.
+
+Project checks of version 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make ci-v12-checks`` runs the checks of version 1.0 on the layout of
+version 1.2. The fanout check counts scan loads there.
+
+===============================================  ==================================================  ==============================
+Check                                            What it holds                                       Seen to fail on
+===============================================  ==================================================  ==============================
+``make v12-floorplan``                           the floorplan and scan rules on the placed and      as for version 1.0
+                                                 routed DEFs of 1.2
+``make v12-fanout``                              no schedule register drives a load in another       the routed netlist of 1.1,
+                                                 stage, scan inputs counted (954 registers,          417 registers with a scan
+                                                 the stages' local copies included)                  load in another stage
+``tests/broken/v1_2/fanout_local_copy.py``       a local copy named as the check expects that        caught: the check fails
+                                                 drives another stage
+``make v12-netsim``                              all 16 chains shift, and no control output is       as for version 1.0
+                                                 unknown after reset
+``make v12-equiv``, ``make v12-equiv-final``     the synthesized and routed netlists equal to the    as for version 1.0
+                                                 RTL of 1.2, scan held off
+===============================================  ==================================================  ==============================
+
+All passed on a clean clone of commit ``f03e70e``, whose layouts are
+byte for byte those of signoff-7.
+
+Listed weaknesses of version 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The mutant bar is missed with the locked bench (above), and
+  ``slot_cycle[6]`` stuck at 0 is a real gap: no run changes LEVELS at the
+  cycle that would show it.
+- ``scan_en`` reaches the test enable of every clock gate, and no mode
+  times it against a capture edge: the shift mode holds it at 1 and the
+  functional mode at 0.
+- Inside a gated block, the arm for a low enable can't be reached in the
+  functional mode, and a mutant of such a redundant inner enable can't be
+  caught.
+- The clock tree trials of ``runs/power-2.rst`` were judged by estimated
+  power at the clock tree stage; only layouts 3, 6 and 7 were measured by
+  sign-off.
+- The chains by stage need more scan wire than the serpentine chains of
+  1.0 (``doc/scan_chains_1_2.rst``).
+- The interpolator's pipeline and the forward copies in ``sched_out`` stay
+  on the free clock.
+- ``make signoff`` was run in its parts, not as one command.

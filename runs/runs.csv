@@ -41,3 +41,5 @@ power-2-layout-3,final,0.238,0.000,0.136,0,0,2124410
 power-2-layout-6,final,0.193,0.000,0.138,0,0,
 power-2-layout-7,final,0.237,0.000,0.124,0,0,2109771
 power-2-record,signoff,0.200,0.000,0.054,0,,3156740
+signoff-7-1.2,signoff,0.200,0.000,0.054,0,0,3156740
+release-1.2,signoff,0.200,0.000,0.054,0,0,3156740

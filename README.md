@@ -13,43 +13,81 @@ an APB register file on its own clock.
 
 ## Status
 
-Version **1.1** is **signed off**. It adds the ID register and
-STATUS.SATURATED and was made as an ECO on the released layout of version
-1.0. `make signoff` on a clean clone of commit `926b878` rebuilt version 1.0
-unchanged, made the ECO on it, and gave SIGNOFF PASS for both sign-off
-configurations (`signoff/calamine_pex.toml` and
-`signoff/calamine_pex_1_1.toml`), with the [frozen] checks of version 1.1
-passing. The release run of version 1.1 (`signoff run --release`) on the
-same build gave SIGNOFF PASS, and the project's own scripts and both
-hand-offs passed (`runs/signoff-6.rst`, `runs/release-1.1.rst`,
-`runs/eco-1.rst`).
+Version **1.2** is **not signed off**: its sign-off run gives SIGNOFF
+OPEN, with one open item. It is version 1.1 with clock gates on the banks
+that load once a slot or less, laid out anew with scan chains stitched by
+stage, and draws 119.7 mW on the workload instead of 136.8 mW, within the
+goal of 123 mW. On a clean clone of the main branch the flow rebuilt
+versions 1.0 and 1.1 byte for byte and built 1.2, and every check of its
+sign-off run passed, the [frozen] checks of ports, pins, pin order and
+outline against 1.1 among them, except the mutant bar: the locked bench of
+1.1 catches 25 of the 30 mutants drawn on the RTL of 1.2, against 26. The
+bench may not change, so the miss stands in `tb/pending`, and the release
+run of 1.2, which allows nothing open, fails on it alone
+(`runs/signoff-7.rst`, `runs/release-1.2.rst`, `runs/power-2.rst`,
+*Calamine-PEX verification*, section *Version 1.2*).
 
-Version **1.0** stays signed off as released from commit `5c7e682`
-(`runs/signoff-5.rst`, `runs/release-1.0.rst`). Its column below keeps the
-figures of those runs. `runs/runs.csv` lists every run.
+Versions **1.0** and **1.1** stay signed off: the installed sign-off
+command gave SIGNOFF PASS for both again on layouts with the same hashes
+(`runs/signoff-7.rst`). Their columns keep the figures of signoff-5 and
+signoff-6, with which the new runs agree within 0.2 ps and 0.1%.
+`runs/runs.csv` lists every run.
 
-| Target | Limit | 1.0 (signoff-5, `5c7e682`) | 1.1 (signoff-6, `926b878`) | Source |
-|---|---|---|---|---|
-| Compute clock, setup at the slow corner (1.08 V, 125 C) | 6.45 ns with 0.19 ns uncertainty and 5% OCV | +0.320 ns worst slack, both modes, three corners | +0.320 ns (+0.320034) | sign-off slack |
-| Hold, all corners including fast | met with 0.05 ns uncertainty | +0.071 ns (fast, shift mode) | +0.071 ns (+0.070846, fast, shift mode) | sign-off slack |
-| APB clock | 20 ns, asynchronous | met; crossings bounded at 6.45 ns | met; crossings bounded at 6.45 ns | sign-off slack, crossings |
-| Port budgets and port register skew | as locked | met; port skew 0.106 ns | met | sign-off clocks |
-| Throughput | at most 100 cycles a polar sample | 100 | 100 | testbench workload |
-| Latency L | constant over three resets, at most 9,500 | 9,359 at every start, reset and underrun restart | 9,359, equal to ID's L field | testbench workload, restarts, underrun |
-| Power | workload at the typical corner, functional mode | 136.8 mW (leakage 0.017 mW) | 136.8 mW (leakage 0.017 mW) | sign-off power |
-| Static IR drop | 3% a rail | 0.28% (VDD), 0.28% (VSS) | 0.28% (VDD), 0.28% (VSS) | sign-off ir |
-| DRC with density, LVS | clean | 0 markers with the kit's density rules on the filled GDS; LVS clean | 0 markers with the kit's density rules (862 rules) on the refilled GDS; LVS clean | sign-off drc, lvs |
-| Router DRC, antennas | none | 0, 0 | 0, 0 | sign-off routing, antenna |
-| Size | estimate 103,000 cells; the planned size is the count at `N_STAGES` = 5, the top of the accepted range; ceiling 206,000 | 65,241 cells at `N_STAGES` = 5, which is the planned size | 65,187 synthesized from the patched RTL; the layout keeps 1.0's cells and adds 99 | sign-off size, frozen |
-| Outline | die 3,242,000 to 3,243,000 um2, frozen | die 2,831.04 x 1,145.34 um (3,242,503 um2), core 2,811.84 x 1,122.66 um | unchanged | sign-off goals, frozen |
-| ECO size | goals of `signoff/calamine_pex_1_1.toml`: at most 110 cells added, 40 removed, 0 resized or moved, 500 nets rerouted | | 99 added, 37 removed, 0 resized, 0 moved, 401 nets rerouted | sign-off frozen, goals |
-| Frozen | ports, pins, pin order, outline, placement and clock tree of 1.0 kept, apart from the listed exceptions | | kept; TopMetal2 and TopVia2 unchanged | sign-off frozen |
-| Per-stage schedule fanout | one stage a register | 619 schedule registers, each within one stage | the same | fanout check on the final netlist |
-| Scan | 16 chains, 15 on `clk`, 1 on `apb_pclk` | 16 chains (15 of 536 to 537 flops, 1 of 247) shift correctly | chain 15 holds 248 flops; all 16 shift correctly | scan shift on the final netlist |
-| Equivalence | final netlist equal to the RTL | proved | proved against the patched RTL | equivalence, sign-off equiv and rtl |
-| Coverage | 90% of lines and branches | 99.3% and 98.5% | 99.3% and 98.5% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors proved equivalent, one argued | 28 of 30, 18 of 20; the survivors of 1.0 and an unreset `flush` of stage 3, argued | sign-off mutants, mutant proofs |
-| Hand-off views | stand-alone and checked | 38 of 38 view checks | 38 of 38 view checks for the views of 1.1 | make handoff, make eco-handoff |
+| Target | Limit | 1.0 (signoff-5, `5c7e682`) | 1.1 (signoff-6, `926b878`) | 1.2 (signoff-7, `efc74bc`) | Source |
+|---|---|---|---|---|---|
+| Compute clock, setup at the slow corner (1.08 V, 125 C) | 6.45 ns with 0.19 ns uncertainty and 5% OCV | +0.320 ns worst slack, both modes, three corners | +0.320 ns (+0.320034) | +0.200 ns (+0.19967) | sign-off slack |
+| Hold, all corners including fast | met with 0.05 ns uncertainty | +0.071 ns (fast, shift mode) | +0.071 ns (+0.070846, fast, shift mode) | +0.054 ns (+0.053938, fast, functional mode) | sign-off slack |
+| APB clock | 20 ns, asynchronous | met; crossings bounded at 6.45 ns | met; crossings bounded at 6.45 ns | met; crossings bounded at 6.45 ns | sign-off slack, crossings |
+| Port budgets and port register skew | as locked | met; port skew 0.106 ns | met | met; port skew 0.181 ns (limit 0.5 ns) | sign-off clocks |
+| Throughput | at most 100 cycles a polar sample | 100 | 100 | 100 | testbench workload |
+| Latency L | constant over three resets, at most 9,500 | 9,359 at every start, reset and underrun restart | 9,359, equal to ID's L field | 9,359, equal to ID's L field | testbench workload, restarts, underrun |
+| Power | workload at the typical corner, functional mode; goal of 1.2 at most 123 mW | 136.8 mW (leakage 0.017 mW) | 136.8 mW (leakage 0.017 mW) | 119.7 mW (119.69), clock tree 19.1 mW | sign-off power, goals |
+| Static IR drop | 3% a rail | 0.28% (VDD), 0.28% (VSS) | 0.28% (VDD), 0.28% (VSS) | 0.31% (VDD), 0.29% (VSS) | sign-off ir |
+| DRC with density, LVS | clean | 0 markers with the kit's density rules on the filled GDS; LVS clean | 0 markers with the kit's density rules (862 rules) on the refilled GDS; LVS clean | 0 markers with the kit's density rules on the filled GDS; LVS clean | sign-off drc, lvs |
+| Router DRC, antennas | none | 0, 0 | 0, 0 | 0, 0 | sign-off routing, antenna |
+| Size | estimate 103,000 cells; the planned size is the count at `N_STAGES` = 5, the top of the accepted range; ceiling 206,000 | 65,241 cells at `N_STAGES` = 5, which is the planned size | 65,187 synthesized from the patched RTL; the layout keeps 1.0's cells and adds 99 | 65,544 synthesized, 88 of them clock gates | sign-off size, frozen |
+| Outline | die 3,242,000 to 3,243,000 um2, frozen | die 2,831.04 x 1,145.34 um (3,242,503 um2), core 2,811.84 x 1,122.66 um | unchanged | unchanged | sign-off goals, frozen |
+| ECO size | goals of `signoff/calamine_pex_1_1.toml`: at most 110 cells added, 40 removed, 0 resized or moved, 500 nets rerouted | | 99 added, 37 removed, 0 resized, 0 moved, 401 nets rerouted | | sign-off frozen, goals |
+| Frozen | 1.1: ports, pins, pin order, outline, placement and clock tree of 1.0, apart from the listed exceptions; 1.2: ports, pins, pin order and outline of 1.1 | | kept; TopMetal2 and TopVia2 unchanged | kept | sign-off frozen |
+| Per-stage schedule fanout | one stage a register | 619 schedule registers, each within one stage | the same | 954 schedule registers (the stages' local copies now included), each within one stage, scan inputs counted | fanout check on the final netlist |
+| Scan | 16 chains, 15 on `clk`, 1 on `apb_pclk`; 1.2: chains within one stage, longest within 10% of 537 | 16 chains (15 of 536 to 537 flops, 1 of 247) shift correctly | chain 15 holds 248 flops; all 16 shift correctly | two chains a stage, five for the other units, longest 590; all 16 shift correctly | scan shift on the final netlist |
+| Equivalence | final netlist equal to the RTL | proved | proved against the patched RTL | synthesized and routed netlists proved against the RTL of 1.2 | equivalence, sign-off equiv and rtl |
+| Coverage | 90% of lines and branches | 99.3% and 98.5% | 99.3% and 98.5% | 99.3% and 94.2% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors proved equivalent, one argued | 28 of 30, 18 of 20; the survivors of 1.0 and an unreset `flush` of stage 3, argued | **25 of 30 (missed, bar 26)**, 19 of 20; listed in `tb/pending` | sign-off mutants, mutant proofs |
+| Hand-off views | stand-alone and checked | 38 of 38 view checks | 38 of 38 view checks for the views of 1.1 | 38 of 38 view checks on commit `f03e70e`; not repeated for signoff-7 | make handoff, make eco-handoff, make v12-handoff |
+
+## Version 1.2
+
+Version 1.2 (*Calamine-PEX specification*, section *Version 1.2*) keeps
+the function, registers, ports, pins, pin order and outline of 1.1, and
+ID still reads 0x248F0015. Its RTL is that of 1.1 with `v1_2/rtl.patch`,
+which puts 72 banks of registers behind clock gates of their own: the
+stages' sample, envelope, phasor, centre, result, pointer and FLOOR
+registers, the MAC and CORDIC results, the input unit's words, the
+interpolator's sums and outputs, the output unit's results, and the
+schedule's levels. Each gate's enable is the condition under which its
+registers load, so every register's next state is that of 1.1. `make v12`
+lays it out with the flow of 1.0, its own settings (`v1_2/settings.tcl`:
+gate branches by size, smaller hub and branch buffers, leaf clusters of
+200 um) and its own chain planner (`v1_2/scan_chains.py`).
+`runs/power-1.rst` reads the power of 1.1 apart and predicts the gains,
+and `runs/power-2.rst` records the seven layouts and the clock tree trials
+that led to 119.7 mW: the flops draw 13.5 mW less and the clock tree
+3.6 mW less.
+
+Still open in version 1.2:
+
+- The mutant bar: 25 of 30 caught with the locked bench, against 26
+  (`tb/pending`). Four survivors are redundant resets and logic, and one,
+  bit 6 of the output unit's slot counter stuck at 0, shows only for a
+  LEVELS change at a cycle that no run reaches.
+- The pin order is that of 1.0 and still **not agreed** with the
+  neighbours.
+- Scan patterns of the earlier versions do not fit, since the chains
+  changed, and `scan_en` must settle before a capture edge, which no mode
+  of the constraints times (*Calamine-PEX integration notes*, section
+  *Version 1.2*).
+- The weaknesses that `doc/verification.rst` lists for 1.2.
 
 ## Version 1.1
 
@@ -128,7 +166,10 @@ sign-off's layout and timing checks on the routed layout, the routed
 netlist's equivalence proof, and the project's own floorplan, scan, reset
 and fanout checks. For version 1.1 it then runs the patched testbench
 through the sign-off command, the ECO stage through detailed routing and
-GDS, and the equivalence proofs of its netlists, in about 38 minutes in all
+GDS, and the equivalence proofs of its netlists. For version 1.2 it runs
+the testbench on its RTL through the sign-off command, its synthesis and
+layout through detailed routing and GDS beside those of 1.0, and its
+floorplan, fanout, scan and equivalence checks, in about 32 minutes in all
 (`doc/ci.rst`). The mutants and coverage of the patched RTL run in
 `make signoff` only. Other targets:
 
@@ -145,7 +186,7 @@ GDS, and the equivalence proofs of its netlists, in about 38 minutes in all
 | `make pin-order` | `doc/pin_order.rst` from the routed build |
 | `make scan-table` | `doc/scan_chains.rst` from the routed build |
 | `make crossing-probe` | the testbench with read-only probes on the clock crossings' coincidences |
-| `make stages-3` | every testbench run with the design built at `N_STAGES` = 3, for both versions |
+| `make stages-3` | every testbench run with the design built at `N_STAGES` = 3, for every version |
 | `make mutant-proofs` | equivalence proofs of the two mutants that no test can kill |
 | `make ci-checks` | the three targets above, as CI runs them |
 | `make eco` | version 1.1: the patched copy, its synthesis, the changed cones, the ECO stage on the routed layout of 1.0, refill, final views and GDS (`build/eco/flow/final.*`) |
@@ -153,7 +194,12 @@ GDS, and the equivalence proofs of its netlists, in about 38 minutes in all
 | `make eco-bench`, `make eco-bench-verilator`, `make eco-crossing-probe` | the patched testbench and its probes on the patched RTL |
 | `make eco-checks` | floorplan, fanout, scan shift, reset X-check and equivalence on the layout of version 1.1 |
 | `make eco-handoff`, `make eco-scan-table`, `make eco-pictures` | hand-off views, scan chain table and pictures of version 1.1 |
-| `make signoff` | every stage of 1.0 to GDS and the ECO of 1.1, both sign-off runs side by side, then the project's own scripts and the hand-off views of both |
+| `make v12` | version 1.2: the patched copy, its synthesis and its layout through GDS (`build/v1_2/flow/final.*`) |
+| `make v12-equiv`, `make v12-equiv-final` | equivalence of the synthesized and the routed netlist of 1.2 with its RTL |
+| `make v12-bench`, `make v12-bench-verilator`, `make v12-stages-3`, `make v12-crossing-probe` | the testbench and its probes on the RTL of 1.2 |
+| `make v12-checks` | floorplan, fanout with scan loads counted, scan shift, reset X-check and equivalence on the layout of 1.2 |
+| `make v12-handoff`, `make v12-scan-table`, `make v12-pictures` | hand-off views, scan chain table and pictures of 1.2 |
+| `make signoff` | every stage of 1.0 to GDS, the ECO of 1.1 and the layout of 1.2, the three sign-off runs two at a time, then the project's own scripts and the hand-off views of all three |
 
 Make `build/` a link to a folder outside the checkout before you start.
 Every stage is redone when the content of its inputs changes.
@@ -181,5 +227,6 @@ KLayout, with the IHP SG13G2 PDK from `$PDK_ROOT`.
 | `doc/pin_order.rst` | pin order on each edge, generated from the routed DEF |
 | `doc/scan_chains.rst` | scan chains for the tester, generated from the routed build |
 | `doc/scan_chains_1_1.rst` | the same for version 1.1, with the new flop's place |
+| `doc/scan_chains_1_2.rst` | the same for version 1.2, chains by stage |
 | `doc/ci.rst` | what CI runs and how long it takes |
 | `runs/` | the run table and a record of each run that decided something |
