@@ -703,3 +703,6 @@ Listed weaknesses of version 1.2
 - The interpolator's pipeline and the forward copies in ``sched_out`` stay
   on the free clock.
 - ``make signoff`` was run in its parts, not as one command.
+- ``make v12-handoff`` fails 2 of its 38 checks: on the views' SPEF the
+  scan ports' worst hold slack at the fast corner reads 0.199 ns, against
+  0.139 ns in sign-off (``runs/signoff-7.rst``).

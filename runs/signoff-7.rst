@@ -72,5 +72,15 @@ Every other check passed, DRC with density and LVS among them. Coverage
 reached 99.27% of lines and 94.24% of branches, and the control mutants
 19 of 20. The survivors and their reasons are in *Calamine-PEX
 verification*, section *Version 1.2*. Version 1.2 is therefore **not signed
-off**. ``make v12-handoff`` was not repeated on this run before the session
-ended; on the clean clone of ``f03e70e`` it passed 38 of 38 view checks.
+off**. ``make v12-handoff`` then took 6 min 11 s on this run's report and
+**failed 2 of its 38 checks**::
+
+   FAIL  func hold port slacks on the hand-off wires: worst of each group at
+   fast within its tolerance: ... test 0.199 against 0.139 ns, off in ['test']
+   FAIL  shift hold port slacks on the hand-off wires: ... test 0.198 against
+   0.139 ns, off in ['test']
+
+On sign-off's own wires the same ports agree within 10.9 ps, so the gap
+lies in the views' SPEF, the flow's nominal extraction, which reads the
+scan ports' hold at the fast corner 60 ps better than sign-off, where 50 ps
+are allowed. Its cause was not found before the session ended.

@@ -54,7 +54,7 @@ signoff-6, with which the new runs agree within 0.2 ps and 0.1%.
 | Equivalence | final netlist equal to the RTL | proved | proved against the patched RTL | synthesized and routed netlists proved against the RTL of 1.2 | equivalence, sign-off equiv and rtl |
 | Coverage | 90% of lines and branches | 99.3% and 98.5% | 99.3% and 98.5% | 99.3% and 94.2% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors proved equivalent, one argued | 28 of 30, 18 of 20; the survivors of 1.0 and an unreset `flush` of stage 3, argued | **25 of 30 (missed, bar 26)**, 19 of 20; listed in `tb/pending` | sign-off mutants, mutant proofs |
-| Hand-off views | stand-alone and checked | 38 of 38 view checks | 38 of 38 view checks for the views of 1.1 | 38 of 38 view checks on commit `f03e70e`; not repeated for signoff-7 | make handoff, make eco-handoff, make v12-handoff |
+| Hand-off views | stand-alone and checked | 38 of 38 view checks | 38 of 38 view checks for the views of 1.1 | **36 of 38**: hold of the scan ports at the fast corner on the hand-off SPEF reads 0.199 ns against sign-off's 0.139 ns, beyond the 50 ps tolerance | make handoff, make eco-handoff, make v12-handoff |
 
 ## Version 1.2
 
@@ -77,6 +77,11 @@ that led to 119.7 mW: the flops draw 13.5 mW less and the clock tree
 
 Still open in version 1.2:
 
+- The hand-off views: `make v12-handoff` fails 2 of its 38 checks. On the
+  flow's own extraction, which the views carry, the worst hold slack of the
+  scan ports at the fast corner is 0.199 ns in both modes, against 0.139 ns
+  in sign-off, 60 ps apart where 50 are allowed. The views' SPEF is thus
+  optimistic for those ports; the cause is not yet found.
 - The mutant bar: 25 of 30 caught with the locked bench, against 26
   (`tb/pending`). Four survivors are redundant resets and logic, and one,
   bit 6 of the output unit's slot counter stuck at 0, shows only for a
