@@ -303,8 +303,8 @@ Version 1.2
 The clock gating plan and the rule for stitching scan chains by stage
 (*Calamine-PEX specification*, section *Version 1.2*) were reviewed before
 the RTL patch and the layout changes were written, in the same way and
-against the same documents. The reviewer traced every register's loads in
-the first synthesized netlist of version 1.2 and worked the clock tree
+against the same documents. Every register's loads were traced in the
+first synthesized netlist of version 1.2, and the clock tree was worked
 from the tree log of version 1.0. G1 to G8 are the findings.
 
 .. list-table::
@@ -366,7 +366,8 @@ from the tree log of version 1.0. G1 to G8 are the findings.
      - low
      - Enables are written with "or" in the documents; the RTL patch is the
        reference.
-     - eqcheck of the synthesized netlist against the RTL of version 1.2;
+     - equivalence proof of the synthesized netlist against the RTL of
+       version 1.2;
        bench ``workload``
    * - G6
      - The draft said that every gate is closed during a compute reset. The
