@@ -130,7 +130,11 @@ File                        Contents
 ``calamine_pex.lef``        abstract: outline, signal pins with their
                             antenna values, supply pins and blockages
 ``calamine_pex.v``          routed netlist, without fill cells
-``calamine_pex.spef``       parasitics extracted from the routed wires
+``calamine_pex_slow.spef``  parasitics of the routed wires at the slow
+                            corner (maximum capacitance)
+``calamine_pex_typ.spef``   parasitics at the typical corner (nominal)
+``calamine_pex_fast.spef``  parasitics at the fast corner (minimum
+                            capacitance)
 ``calamine_pex_slow.lib``   timing model at the slow corner
 ``calamine_pex_typ.lib``    timing model at the typical corner
 ``calamine_pex_fast.lib``   timing model at the fast corner
@@ -141,8 +145,9 @@ File                        Contents
 ==========================  =================================================
 
 Use the LEF and one Liberty file a corner to place and time the block as
-a macro. For flat timing of the chip, read the netlist and the SPEF with the
-kit's own Liberty and the stand-alone constraints instead.
+a macro. For flat timing of the chip, read the netlist and each corner's
+SPEF with the kit's own Liberty of that corner and the stand-alone
+constraints instead.
 
 Building the views
 ------------------
@@ -155,8 +160,8 @@ same layout, so you build and sign off first::
 ``make signoff`` ends with ``make handoff``. You can call the hand-off
 target again on its own once ``build/signoff/calamine_pex/report.json``
 exists. It reads the routed layout as it stands and never routes it again.
-It copies the GDS and the netlist, writes the LEF and the SPEF in one
-session each, writes each timing model in a session of its own with only
+It copies the GDS and the netlist, writes the LEF in one session and the
+three SPEFs from one extraction in another, writes each timing model in a session of its own with only
 that corner's Liberty loaded, finds the clock references of each mode on
 the layout and writes the stand-alone constraints. Every stage is redone
 when the content of its inputs changes. A full run took 12.5 minutes in
@@ -202,8 +207,10 @@ LEF supply and blockages      VDD and VSS lie on TopMetal2 with the DEF's
                               die, and TopMetal2 is not
 netlist                       ports equal the DEF's pins, and no fill cell is
                               left
-SPEF                          design and ports equal the netlist's, and the
-                              timer finds every driver annotated
+SPEF                          design, ports and nets of the three SPEFs equal
+                              the netlist's, their capacitance units rise
+                              from fast to slow, and the timer finds every
+                              driver annotated
 Liberty                       each model reads back in OpenSTA with the
                               netlist's pins and directions, at its own
                               corner's voltage and temperature
@@ -220,7 +227,8 @@ without the helper            each copy reads in a plain OpenSTA session, in
 port slacks, sign-off wires   with sign-off's own SPEF of each corner, every
                               port path's slack lies within 15 ps of the one
                               that sign-off reports
-port slacks, hand-off wires   with the hand-off SPEF, the worst slack of each
+port slacks, hand-off wires   with the hand-off SPEF of each corner, the worst
+                              slack of each
                               port group lies within 50 ps of sign-off's
                               (150 ps for the reset inputs)
 clock and leakage report      the insertion delay of both clocks and the
@@ -234,17 +242,17 @@ GDS                           one top cell, ``calamine_pex``, as large as the
 The tolerances follow from the views. With sign-off's wires, only the
 reference differs: one pin for all corners against sign-off's pick at each
 corner, whose arrivals lay within 8.1 ps of each other on the release
-build; the largest port slack difference was 8.5 ps. The hand-off SPEF is
-one nominal extraction, while sign-off extracts with its own rules and
-scales the capacitance by 1.12 at the slow corner and by 0.88 at the fast
-one, so ``clk`` reaches the registers 86 ps earlier at the slow corner and
-37 ps earlier at the fast one on the hand-off wires. That mostly cancels
-between the launching register and the reference, so each group's worst
-slack moved by at most 40 ps (hold of the test pins); the reset inputs,
-bounded by ``set_max_delay -ignore_clock_latency``, keep the whole latency
-difference and get 150 ps (they moved by 39 ps). Hold slack at the fast
-corner reads up to 40 ps better on the hand-off SPEF than in sign-off, so
-keep that much margin on the port paths when you time the chip with it. The check was seen to fail on a copy that still
+build; the largest port slack difference was 8.5 ps. The hand-off SPEFs
+are extracted in OpenROAD from the routed DEF with the technology LEF's
+cut resistances and the flow's rules, as sign-off extracts its own, and
+carry the capacitance of each corner that sign-off times: 1.12 times the
+nominal at the slow corner and 0.88 times at the fast one, as a scaled
+capacitance unit. On version 1.2 each hand-off SPEF equalled sign-off's of
+the same corner line for line below its header (``runs/views-1.rst``), so
+the 50 ps and 150 ps tolerances are now a check of the copy rather than a
+measure of a known gap. Before that fix one nominal extraction served
+every corner, and the hold slack of the scan ports at the fast corner read
+60 ps better on it than in sign-off. The check was seen to fail on a copy that still
 sourced the helper (``FAIL ... the constraints read another file``) and on
 one with the polar strobe moved by 50 ps (``largest 44.7 ps ... off``).
 
@@ -466,9 +474,6 @@ section *Ports*, specifies them:
 What is not provided
 --------------------
 
-* One SPEF a corner. The kit's extraction rules hold a single model, so
-  ``calamine_pex.spef`` is the nominal extraction and serves every corner.
-  Sign-off scales it by 1.12 and 0.88 at the slow and fast corners.
 * Timing models of the shift mode. Time the shift mode on the netlist and
   SPEF with ``calamine_pex_shift.sdc``.
 * Power views and UPF (see *Power* above).

@@ -5,7 +5,8 @@ HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODEL_SDC := $(HANDOFF_WORK)/$(TOP)_func_model.sdc
 HANDOFF_SDC := $(addprefix $(HANDOFF_DIR)/,$(notdir $(FUNC_SDC) $(SHIFT_SDC)))
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .spef) \
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v) $(HANDOFF_SPEF) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) $(HANDOFF_SDC)
 HANDOFF_ENV = FLOW_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_MODEL_SDC)
 HANDOFF_REFERENCES := $(patsubst %.sdc,$(HANDOFF_WORK)/%_references.txt,$(notdir $(FUNC_SDC) $(SHIFT_SDC)))
@@ -70,7 +71,7 @@ $(HANDOFF_DIR)/$(TOP).v: $(STAMPS)/handoff-netlist.sha
 
 # Clock references of each mode, as sign-off's helper picks them on the layout
 # The helper is resolved in OpenROAD, where sign-off runs it.
-$(HANDOFF_REFERENCES): $(HANDOFF_WORK)/%_references.txt: $(HANDOFF_DIR)/$(TOP).spef \
+$(HANDOFF_REFERENCES): $(HANDOFF_WORK)/%_references.txt: $(HANDOFF_SPEF) \
         $(STAMPS)/handoff-def.sha $(STAMPS)/handoff-script.sha $(STAMPS)/handoff-sdc.sha
 	@mkdir -p $(@D)
 	$(HANDOFF_ENV) HANDOFF_VIEW=references HANDOFF_MODE=$(patsubst $(TOP)_%,%,$*) \
@@ -82,7 +83,7 @@ $(HANDOFF_REFERENCES): $(HANDOFF_WORK)/%_references.txt: $(HANDOFF_DIR)/$(TOP).s
 $(HANDOFF_SDC): $(HANDOFF_DIR)/%.sdc: $(HANDOFF_WORK)/%_references.txt $(STAMPS)/handoff-sdc.sha \
         $(STAMPS)/handoff-generator.sha $(STAMPS)/handoff-odb.sha
 	python3 scripts/handoff_sdc.py --source constraints/$*.sdc --references $< \
-	    --layout $(FLOW_DIR)/final.odb --def $(FLOW_DIR)/final.def --spef $(HANDOFF_DIR)/$(TOP).spef --out $@
+	    --layout $(FLOW_DIR)/final.odb --def $(FLOW_DIR)/final.def $(addprefix --spef ,$(HANDOFF_SPEF)) --out $@
 
 # Functional constraints for the timing models, without input drivers
 $(HANDOFF_MODEL_SDC): $(STAMPS)/handoff-sdc.sha
@@ -93,12 +94,14 @@ $(HANDOFF_MODEL_SDC): $(STAMPS)/handoff-sdc.sha
 $(HANDOFF_DIR)/$(TOP).lef: $(STAMPS)/handoff-odb.sha $(STAMPS)/handoff-script.sha
 	$(call HANDOFF_SESSION,abstract,)
 
-# Extracted wires
-$(HANDOFF_DIR)/$(TOP).spef: $(STAMPS)/handoff-odb.sha $(STAMPS)/handoff-script.sha
-	$(call HANDOFF_SESSION,parasitics,)
+# Extracted wires of each corner, from one extraction in OpenROAD
+$(HANDOFF_SPEF) &: $(STAMPS)/handoff-def.sha $(STAMPS)/handoff-script.sha
+	@mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_ENV) HANDOFF_VIEW=parasitics $(HANDOFF_TIMER) flow/handoff.tcl 2>&1 | tee $(HANDOFF_WORK)/parasitics.log
+	@for spef in $(HANDOFF_SPEF); do test -s $$spef; done
 
 # Timing model of each corner, one session a corner
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_MODEL_SDC) \
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_MODEL_SDC) \
         $(STAMPS)/handoff-odb.sha $(STAMPS)/handoff-script.sha
 	$(call HANDOFF_SESSION,timing,$*)
 

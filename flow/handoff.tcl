@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] settings_route.tcl]
 set handoff_dir [setting_from_env HANDOFF_DIR build/handoff]
 set view [setting_from_env HANDOFF_VIEW abstract]
-set spef_file $handoff_dir/$design_top.spef
 set typ_libs [list \
     $kit_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $kit_dir/lib/${stage_sram}_typ_1p20V_25C.lib \
@@ -47,8 +46,17 @@ switch $view {
     }
 
     parasitics {
-        read_libraries
-        read_db $flow_dir/final.odb
+        # Read the routed DEF on the kit's LEFs
+        # The extraction runs in OpenROAD, as sign-off's does, because the
+        # router's own extraction finds up to a third more capacitance on the
+        # same wires. The DEF also keeps the LEF's cut resistances, where the
+        # router's database holds the flow's estimate, a tenth of them.
+        read_lef $tech_lef
+        read_lef $cell_lef
+        foreach lef $sram_lefs {
+            read_lef $lef
+        }
+        read_def $flow_dir/final.def
 
         # Extract with the rules' nominal model
         set rules [open $extraction_rules r]
@@ -57,8 +65,32 @@ switch $view {
         puts "handoff: $models extraction model(s) in $extraction_rules"
         define_process_corner -ext_model_index 0 nominal
         extract_parasitics -ext_model_file $extraction_rules
-        write_spef $spef_file
-        puts "handoff: wrote $spef_file"
+        set nominal $handoff_dir/work/${design_top}_nominal.spef
+        write_spef $nominal
+
+        # Write a copy for each corner with its capacitance scale
+        # Sign-off times the slow corner with maximum and the fast corner with
+        # minimum capacitance, 12% either side of nominal, and the rules hold
+        # one model, so each copy scales the unit.
+        set scales [dict create slow 1.12 typ 1.00 fast 0.88]
+        dict for {corner scale} $scales {
+            set source [open $nominal r]
+            set target [open $handoff_dir/${design_top}_$corner.spef w]
+            set found 0
+            while {[gets $source line] >= 0} {
+                if {!$found && [regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+                    set line "*C_UNIT $scale PF"
+                    set found 1
+                }
+                puts $target $line
+            }
+            close $source
+            close $target
+            if {!$found} {
+                error "handoff: $nominal has no C_UNIT of 1 PF to scale"
+            }
+            puts "handoff: wrote $handoff_dir/${design_top}_$corner.spef with C_UNIT $scale PF"
+        }
     }
 
     timing {
@@ -82,7 +114,7 @@ switch $view {
         # would count the clock port's driver into every arc.
         set clock_tree_built 1
         read_sdc [setting_from_env HANDOFF_SDC $handoff_dir/work/${design_top}_func_model.sdc]
-        read_spef $spef_file
+        read_spef $handoff_dir/${design_top}_$corner.spef
         report_checks -path_delay max -group_path_count 1 -digits 3 -format end
         report_checks -path_delay min -group_path_count 1 -digits 3 -format end
 
@@ -113,12 +145,10 @@ switch $view {
         }
         read_def $flow_dir/final.def
 
-        # Read the wires for each corner by name
-        # Read once without a corner, they time the slow corner as here, but
-        # the typical and fast clock arrivals come out about 10 ps early.
+        # Read each corner's wires by name
         proc read_wires {} {
             foreach corner [dict keys $::corner_libs] {
-                read_spef -corner $corner $::spef_file
+                read_spef -corner $corner $::handoff_dir/${::design_top}_$corner.spef
             }
         }
         read_wires

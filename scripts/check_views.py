@@ -41,10 +41,10 @@ PORT_GROUPS = [("west", re.compile(r"comp_")), ("east", re.compile(r"polar_")),
 # On sign-off's own wires the copy differs from the source only in the
 # reference register, which sign-off picks at each corner and the copy once
 # for all corners, so each port must lie within a few picoseconds. On the
-# hand-off SPEF the extraction differs too, so only each group's worst
-# slack is held, and more loosely. The resets are bound without clock
-# latency, so nothing cancels the difference on their way through the
-# reset tree, and they get more room.
+# hand-off SPEFs a difference of extraction would add to that, so only each
+# group's worst slack is held, and more loosely. The resets are bound
+# without clock latency, so nothing cancels such a difference on their way
+# through the reset tree, and they get more room.
 SIGNOFF_WIRES_TOLERANCE = 0.015
 HANDOFF_WIRES_TOLERANCE = {"reset": 0.15}
 HANDOFF_WIRES_DEFAULT = 0.05
@@ -526,7 +526,7 @@ def register_mean(session, clock, srams):
     return sum(pins) / len(pins) if pins else None
 
 
-def check_constraints(args, report, views, work, netlist_path, spef_path):
+def check_constraints(args, report, views, work, netlist_path, spef_paths):
     """Read each hand-off SDC in plain timer sessions and compare its port slacks with sign-off's."""
     values, libraries = corner_libraries(args, work)
     srams = {values["stage_sram"], values["input_sram"]}
@@ -588,7 +588,7 @@ def check_constraints(args, report, views, work, netlist_path, spef_path):
     for mode, copy in copies.items():
         for corner in ("slow", "typ", "fast") if mode == "func" else ("slow", "fast"):
             common = {"top": TOP, "libraries": " ".join(libraries[corner]), "netlist": netlist_path, "sdc": copy}
-            jobs[(mode, corner, "hand-off")] = {**common, "spef": spef_path}
+            jobs[(mode, corner, "hand-off")] = {**common, "spef": spef_paths[corner]}
             if corner in wires:
                 jobs[(mode, corner, "sign-off")] = {**common, "spef": wires[corner]}
     print(f"check_views: {len(jobs)} timer sessions without the helper, {args.jobs} at a time", flush=True)
@@ -647,10 +647,10 @@ def check_constraints(args, report, views, work, netlist_path, spef_path):
             shifts.append(f"{(register_mean(theirs, 'clk', srams) - register_mean(ours, 'clk', srams)) * 1000:.0f} ps "
                           f"at {corner}")
     print(f"info  tolerance on the hand-off wires: {HANDOFF_WIRES_DEFAULT * 1000:.0f} ps on each group's worst "
-          "slack. The hand-off SPEF is one nominal extraction with the flow's rules, while sign-off extracts with "
-          "its own rules and via resistances and scales capacitance by "
+          "slack. The hand-off SPEFs come from the same extraction as sign-off's, with the same rules and cut "
+          "resistances, and sign-off scales capacitance by "
           + " and ".join(f"{match.group(1) if match else '?'} at {corner}" for corner, match in sorted(scales.items()))
-          + ". On sign-off's wires the mean clk arrival at the registers is later by " + " and ".join(shifts)
+          + ", as the hand-off copies of those corners do. On sign-off's wires the mean clk arrival at the registers is later by " + " and ".join(shifts)
           + ", which mostly cancels between the launching register and the reference. The reset group gets "
           + f"{HANDOFF_WIRES_TOLERANCE['reset'] * 1000:.0f} ps, because set_max_delay -ignore_clock_latency bounds "
           "it and no clock latency cancels there.", flush=True)
@@ -784,25 +784,44 @@ def main():
     report.check("netlist ports", not wrong, f"{len(ports)} ports" + (f", differ {wrong[:4]}" if wrong else ""))
     report.check("netlist without fill", fills == 0, f"{fills} fill cells")
 
-    # Compare the extracted wires with the ports
-    spef_path = views / f"{TOP}.spef"
-    print(f"check_views: reading {spef_path}", flush=True)
-    design, spef_ports, nets, section = None, {}, 0, None
-    with open(spef_path) as spef:
-        for line in spef:
-            if line.startswith("*DESIGN "):
-                design = line.split('"')[1]
-            elif line.startswith("*D_NET"):
-                nets += 1
-                section = None
-            elif line.startswith("*PORTS"):
-                section = "ports"
-            elif section == "ports" and line.strip() and not line.startswith("*"):
-                name, kind = line.split()[:2]
-                spef_ports[name] = {"I": "INPUT", "O": "OUTPUT", "B": "INOUT"}[kind]
-    wrong = sorted(name for name in ports if spef_ports.get(name) != ports[name])
-    report.check("SPEF design and ports", design == TOP and not wrong and len(spef_ports) == len(ports),
-                 f"{design}, {len(spef_ports)} ports, {nets} nets" + (f", differ {wrong[:4]}" if wrong else ""))
+    # Compare each corner's extracted wires with the ports
+    spef_paths = {corner: views / f"{TOP}_{corner}.spef" for corner in CORNERS}
+    headers, problems = {}, []
+    for corner, spef_path in spef_paths.items():
+        print(f"check_views: reading {spef_path}", flush=True)
+        if not spef_path.exists():
+            problems.append(f"{spef_path.name} missing")
+            continue
+        design, scale, spef_ports, nets, section = None, None, {}, 0, None
+        with open(spef_path) as spef:
+            for line in spef:
+                if line.startswith("*DESIGN "):
+                    design = line.split('"')[1]
+                elif line.startswith("*C_UNIT"):
+                    words = line.split()
+                    scale = float(words[1]) * {"PF": 1.0, "FF": 1e-3}.get(words[2].upper(), float("nan"))
+                elif line.startswith("*D_NET"):
+                    nets += 1
+                    section = None
+                elif line.startswith("*PORTS"):
+                    section = "ports"
+                elif section == "ports" and line.strip() and not line.startswith("*"):
+                    name, kind = line.split()[:2]
+                    spef_ports[name] = {"I": "INPUT", "O": "OUTPUT", "B": "INOUT"}[kind]
+        wrong = sorted(name for name in ports if spef_ports.get(name) != ports[name])
+        if design != TOP or wrong or len(spef_ports) != len(ports):
+            problems.append(f"{spef_path.name}: {design}, {len(spef_ports)} ports" + (f", differ {wrong[:4]}" if wrong else ""))
+        headers[corner] = (nets, scale)
+    if len(headers) == len(CORNERS):
+        if len({nets for nets, _ in headers.values()}) != 1:
+            problems.append("net counts differ " + ", ".join(f"{corner} {nets}" for corner, (nets, _) in headers.items()))
+        if not (headers["fast"][1] or 0) < (headers["typ"][1] or 0) < (headers["slow"][1] or 0):
+            problems.append("capacitance units not fast below typ below slow")
+    report.check("SPEF design and ports", not problems,
+                 f"{TOP}, {len(ports)} ports, " + ", ".join(
+                     f"{corner} {nets} nets at {scale * 1000 if scale else float('nan'):.0f} fF a unit"
+                     for corner, (nets, scale) in headers.items())
+                 + (f", {problems[:3]}" if problems else ""))
 
     # Read each timing model back in the timer
     libraries = {corner: views / f"{TOP}_{corner}.lib" for corner in CORNERS}
@@ -862,7 +881,7 @@ foreach edge {{rise fall}} {{
 link_design {TOP}
 set clock_tree_built 1
 read_sdc {args.model_sdc}
-read_spef {spef_path}
+read_spef {spef_paths["slow"]}
 unset_timing_derate
 report_parasitic_annotation
 {queries}
@@ -890,13 +909,13 @@ report_parasitic_annotation
                  + (f", {wrong[:4]}" if wrong else ""))
 
     # Read the hand-off constraints without the helper and compare with sign-off
-    checked = check_constraints(args, report, views, work, netlist_path, spef_path)
+    checked = check_constraints(args, report, views, work, netlist_path, spef_paths)
 
     # Write the clock and leakage report
     if checked and len(checked[0]) == 3:
         sessions, libraries, srams = checked
         build = {"def": str(args.def_path), "def_sha256": digest(args.def_path), "netlist": str(netlist_path),
-                 "spef": str(spef_path), "sdc": str(views / Path(args.sdc_source[0]).name)}
+                 "spef": " ".join(str(path) for path in spef_paths.values()), "sdc": str(views / Path(args.sdc_source[0]).name)}
         text, figures = clock_power_report(sessions, libraries, srams, build)
         reports = Path(args.reports) if args.reports else views / "reports"
         reports.mkdir(parents=True, exist_ok=True)
