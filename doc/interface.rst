@@ -82,11 +82,31 @@ polar sample m at any edge after E(m) + 1 up to and including E(m+1) + 1; a
 neighbor that samples at the edge on which it raises strobe m + 1 gets polar
 sample m.
 
-``polar_valid`` is high for a sample of the stream. When it is low
-``polar_env`` carries FLOOR scaled by CARRIER (rounded and saturated as in
-the specification) and ``polar_phase`` is 0. A strobe that arrives fewer than
-100 cycles after the one before is an error: the sample it carries has
-``polar_valid`` low, STATUS.STROBE is set, and the stream restarts.
+``polar_valid`` is high for a sample of the stream. When it is low,
+``polar_phase`` is 0 and ``polar_env`` carries FLOOR scaled by CARRIER,
+``sat_u16(rnd(FLOOR * CARRIER, 15))`` as in the specification. For polar
+sample m the pair is the one in use in the slot of strobe k, the last
+strobe with E(k) <= E(m) - 17. This holds at every strobe interval, early
+strobes included, and at intervals of 17 cycles or more k is m - 1. The
+pair in use in a slot is the last one that took effect at or before its
+slot start. If no strobe since a reset of ``rst_n`` meets the condition,
+or no pair has taken effect since that reset, the sample carries the reset
+pair (below). So when a new pair takes effect at the slot start of strobe
+a (see *Where requests meet*), the samples of strobes 1 to 16 cycles after
+E(a) still carry the pair before it, and from the first strobe 17 or more
+cycles after E(a) on, every invalid sample carries the new pair until the
+next pair takes effect. FLOOR and CARRIER change together, so a sample
+never mixes two pairs.
+
+After a reset of ``rst_n`` the port registers hold 0 until the first strobe,
+and the pair in use is the reset value of LEVELS (FLOOR 0x0200, CARRIER
+0x8000, so ``polar_env`` is 0x0200), whatever LEVELS holds, until a pair
+takes effect. A strobe at one of the first 12 rising edges of ``clk`` after
+``rst_n`` rises may carry 0 instead.
+
+A strobe that arrives fewer than 100 cycles after the one before is an
+error: the sample it carries has ``polar_valid`` low, STATUS.STROBE is set,
+and the stream restarts.
 
 Polar sample 0 is carried by the first strobe at the pin in the same cycle
 as, or after, the cycle in which composite sample 0 is transferred at the
@@ -175,6 +195,11 @@ LEVELS written during a configuration round         the round carries the value 
                                                      write's cycle; the next round carries the
                                                      new value. The pair reaches the datapath at
                                                      one of two successive slot starts.
+New LEVELS pair, then strobes within 16 cycles      if the pair takes effect at the slot start
+                                                     of strobe a, the samples of strobes 1 to 16
+                                                     cycles after E(a) carry the pair before it;
+                                                     the first strobe 17 or more cycles after
+                                                     E(a) carries the new pair
 Clip event in the cycle of a counter clear          the counter reads 1 afterwards: the clear
                                                      acts first and the event is counted
 Clip event at a counter of 255                      the counter stays at 255
