@@ -24,10 +24,11 @@ INPUT_WORK := $(MUTANT_DIR)/input
 # Sources under rtl/ come from the copy $(1), the others from the project
 mutant_files = $(addprefix $(1)/,$(filter rtl/%,$(2))) $(filter-out rtl/%,$(2))
 
-# $(1) copy folder, $(2) patch or nothing
+# $(1) copy folder, $(2) patch or nothing, $(3) folder that holds the RTL
+# to copy, the project if empty
 define MUTANT_COPY
 mkdir -p $(1)
-cp -r rtl $(1)/rtl
+cp -r $(if $(3),$(3)/)rtl $(1)/rtl
 $(if $(2),patch -p1 -d $(1) < $(2))
 endef
 
@@ -39,9 +40,10 @@ real=$$(cd $(2) && pwd -P) && cd $$real && /usr/bin/time -f "mutants: wall %e s"
     $(EQUIV_TOOL) --config job.yaml 2>&1 | tee run.log
 endef
 
-# $(1) top, $(2) copy folder, $(3) sources, $(4) reference file
+# $(1) top, $(2) copy folder, $(3) sources, $(4) reference file, $(5) top
+# parameters as -G words
 define MUTANT_REF
-$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(EQUIV_LIBERTY),--lib $(lib)) --threads $(MUTANT_THREADS) \
+$(SYNTH_TOOL) ref --top $(1)$(if $(5), $(5)) $(foreach lib,$(EQUIV_LIBERTY),--lib $(lib)) --threads $(MUTANT_THREADS) \
     --findings $(4).findings -o $(4) $(call mutant_files,$(2),$(3)) 2>&1 | tee $(4).log
 endef
 
