@@ -34,6 +34,7 @@ include eco/eco.mk
 include tools/eco_sim.mk
 include v1_2/v1_2.mk
 include tools/v1_2_sim.mk
+include tools/v1_2_mutant_proofs.mk
 
 FLOW_DIR ?= $(BUILD)/flow
 PLACED_DEF ?= $(FLOW_DIR)/placed.def
@@ -137,8 +138,8 @@ ci-sim:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_BENCH_CHECKS) --out $(BUILD)/signoff-ci -j $(CI_JOBS)
 
-# Crossing probes, three stages and the mutant proofs
-ci-checks: crossing-probe stages-3 mutant-proofs
+# Crossing probes, three stages and the mutant proofs of versions 1.0 and 1.2
+ci-checks: crossing-probe stages-3 mutant-proofs v12-mutant-proofs
 
 # Synthesis and its equivalence, for versions 1.0 and 1.2 side by side
 ci-synth:

@@ -29,8 +29,8 @@ Target                 Runs                                                     
                        sign-off's lock, design, bench, mutants and coverage
                        checks (``build/signoff-ci``), and ``make
                        crossing-probe``, ``make stages-3`` (every bench run at
-                       three stages, for all three versions) and ``make
-                       mutant-proofs``
+                       three stages, for all three versions), ``make
+                       mutant-proofs`` and ``make v12-mutant-proofs``
 ``ci-synth``           synthesis of versions 1.0 and 1.2 side by side, each with      28 s
                        its equivalence with its RTL
 ``ci-layout``          ``make place route gds`` of version 1.0 beside ``make         153 s

@@ -165,11 +165,11 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the testbench, its mutants and coverage through the sign-off
 command, the crossing probes, the bench at three stages and the mutant
-proofs, synthesis and its equivalence proof, the layout at full size
-through detailed routing and GDS, early sign-off on the placed layout,
-sign-off's layout and timing checks on the routed layout, the routed
-netlist's equivalence proof, and the project's own floorplan, scan, reset
-and fanout checks. For version 1.1 it then runs the patched testbench
+proofs of 1.0 and 1.2, synthesis and its equivalence proof, the layout at
+full size through detailed routing and GDS, early sign-off on the placed
+layout, sign-off's layout and timing checks on the routed layout, the
+routed netlist's equivalence proof, and the project's own floorplan, scan,
+reset and fanout checks. For version 1.1 it then runs the patched testbench
 through the sign-off command, the ECO stage through detailed routing and
 GDS, and the equivalence proofs of its netlists. For version 1.2 it runs
 the testbench on its RTL through the sign-off command, its synthesis and
@@ -193,7 +193,8 @@ floorplan, fanout, scan and equivalence checks, in about 32 minutes in all
 | `make crossing-probe` | the testbench with read-only probes on the clock crossings' coincidences |
 | `make stages-3` | every testbench run with the design built at `N_STAGES` = 3, for every version |
 | `make mutant-proofs` | equivalence proofs of the two mutants that no test can kill |
-| `make ci-checks` | the three targets above, as CI runs them |
+| `make v12-mutant-proofs` | the same two proofs on the RTL of 1.2 |
+| `make ci-checks` | the four targets above, as CI runs them |
 | `make eco` | version 1.1: the patched copy, its synthesis, the changed cones, the ECO stage on the routed layout of 1.0, refill, final views and GDS (`build/eco/flow/final.*`) |
 | `make eco-equiv`, `make eco-equiv-final` | equivalence of the patched netlist and of the ECO's routed netlist with the patched RTL |
 | `make eco-bench`, `make eco-bench-verilator`, `make eco-crossing-probe` | the patched testbench and its probes on the patched RTL |
@@ -202,6 +203,7 @@ floorplan, fanout, scan and equivalence checks, in about 32 minutes in all
 | `make v12` | version 1.2: the patched copy, its synthesis and its layout through GDS (`build/v1_2/flow/final.*`) |
 | `make v12-equiv`, `make v12-equiv-final` | equivalence of the synthesized and the routed netlist of 1.2 with its RTL |
 | `make v12-bench`, `make v12-bench-verilator`, `make v12-stages-3`, `make v12-crossing-probe` | the testbench and its probes on the RTL of 1.2 |
+| `make v12-mutant-attempts` | proofs from reset of the two unreset registers of `pex_stage` that survive on 1.2; neither passes, so it fails |
 | `make v12-checks` | floorplan, fanout with scan loads counted, scan shift, reset X-check and equivalence on the layout of 1.2 |
 | `make v12-handoff`, `make v12-scan-table`, `make v12-pictures` | hand-off views, scan chain table and pictures of 1.2 |
 | `make signoff` | every stage of 1.0 to GDS, the ECO of 1.1 and the layout of 1.2, the three sign-off runs two at a time, then the project's own scripts and the hand-off views of all three |
