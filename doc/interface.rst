@@ -86,15 +86,18 @@ sample m.
 ``polar_phase`` is 0 and ``polar_env`` carries FLOOR scaled by CARRIER,
 ``sat_u16(rnd(FLOOR * CARRIER, 15))`` as in the specification. For polar
 sample m the pair is the one in use in the slot of strobe k, the last
-strobe with E(k) <= E(m) - 17. This holds at every strobe interval, early
-strobes included, and at intervals of 17 cycles or more k is m - 1. The
+strobe with E(k) <= E(m) - D, where D = 2 x ``N_STAGES`` + 7 cycles, 17 at
+five stages, because the strobe passes one register in each stage column
+on its way west and the pair one on its way east. This holds at every
+strobe interval, early strobes included, and at intervals of D cycles or
+more k is m - 1. The
 pair in use in a slot is the last one that took effect at or before its
 slot start. If no strobe since a reset of ``rst_n`` meets the condition,
 or no pair has taken effect since that reset, the sample carries the reset
 pair (below). So when a new pair takes effect at the slot start of strobe
-a (see *Where requests meet*), the samples of strobes 1 to 16 cycles after
-E(a) still carry the pair before it, and from the first strobe 17 or more
-cycles after E(a) on, every invalid sample carries the new pair until the
+a (see *Where requests meet*), the samples of strobes 1 to D - 1 cycles
+after E(a) still carry the pair before it, and from the first strobe D or
+more cycles after E(a) on, every invalid sample carries the new pair until the
 next pair takes effect. FLOOR and CARRIER change together, so a sample
 never mixes two pairs.
 
@@ -194,12 +197,16 @@ LEVELS written during a configuration round         the round carries the value 
                                                      write if its copy is taken in or before the
                                                      write's cycle; the next round carries the
                                                      new value. The pair reaches the datapath at
-                                                     one of two successive slot starts.
-New LEVELS pair, then strobes within 16 cycles      if the pair takes effect at the slot start
-                                                     of strobe a, the samples of strobes 1 to 16
-                                                     cycles after E(a) carry the pair before it;
-                                                     the first strobe 17 or more cycles after
-                                                     E(a) carries the new pair
+                                                     the first slot start after the round
+                                                     captures it, which at strobe intervals of
+                                                     100 cycles or more is one of two successive
+                                                     slot starts.
+New LEVELS pair, then strobes within D cycles       if the pair takes effect at the slot start
+                                                     of strobe a, the samples of strobes 1 to
+                                                     D - 1 cycles after E(a) carry the pair
+                                                     before it; the first strobe D or more cycles
+                                                     after E(a) carries the new pair (D is 17 at
+                                                     five stages, see *East polar port*)
 Clip event in the cycle of a counter clear          the counter reads 1 afterwards: the clear
                                                      acts first and the event is counted
 Clip event at a counter of 255                      the counter stays at 255

@@ -263,10 +263,11 @@ The output unit takes stage 5's sample and computes:
 
 For an invalid sample the output is ``polar_env = sat_u16(rnd(FLOOR *
 CARRIER, 15))``, ``polar_phase = 0`` and ``polar_valid = 0``, and no clip
-is counted. The pair is that of the slot of the last strobe at least 17
-cycles before the sample's own strobe: slot m - 1 for polar sample m at
-strobe intervals of 17 cycles or more, an earlier slot after an early
-strobe (see the interface document).
+is counted. The pair is that of the slot of the last strobe at least
+2 x ``N_STAGES`` + 7 cycles (17 at five stages) before the sample's own
+strobe, which is slot m - 1 for polar sample m at strobe intervals of 100
+cycles, and an earlier slot after an early strobe (*Calamine-PEX
+interface*, section *East polar port*).
 
 Clip events
 ~~~~~~~~~~~

@@ -65,7 +65,9 @@
       "+test=reset_register",
       "+test=errors",
       "+test=underrun",
-      "+test=crossings"
+      "+test=crossings",
+      "+test=levels_slot",
+      "+test=long_slots"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,7 +4,7 @@ V12_DIR := $(BUILD)/v1_2
 V12_SRC := $(V12_DIR)/src
 V12_STAMPS := $(V12_DIR)/stamps
 V12_DESIGN := v1_2/design.json
-V12_PATCHES := eco/rtl.patch v1_2/rtl.patch eco/tb.patch
+V12_PATCHES := eco/rtl.patch v1_2/rtl.patch eco/tb.patch v1_2/tb.patch
 V12_RTL := $(addprefix $(V12_SRC)/,$(RTL))
 V12_SIGNOFF_CONFIG := signoff/$(TOP)_1_2.toml
 V12_SYNTH_DIR := $(V12_DIR)/synth
@@ -23,7 +23,8 @@ V12_HANDOFF := $(V12_DIR)/handoff
 ifndef V12_SUBMAKE
 
 # Patched copy of the RTL and the bench
-# The patches of version 1.1 apply first, then that of version 1.2.
+# Each patch of version 1.1 applies before the one of version 1.2 to the
+# same file, so the bench of 1.2 is that of 1.1 with two more runs.
 $(V12_STAMPS)/src.sha: FORCE
 	@$(STAMP) $@ $(RTL) $(wildcard tb/*.sv) $(V12_PATCHES)
 
