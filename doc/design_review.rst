@@ -305,7 +305,8 @@ The clock gating plan and the rule for stitching scan chains by stage
 the RTL patch and the layout changes were written, in the same way and
 against the same documents. Every register's loads were traced in the
 first synthesized netlist of version 1.2, and the clock tree was worked
-from the tree log of version 1.0. G1 to G8 are the findings.
+from the tree log of version 1.0. G1 to G8 are the findings. G9 came later,
+from the mutant check of the first sign-off run of 1.2 (signoff-7).
 
 .. list-table::
    :header-rows: 1
@@ -392,3 +393,16 @@ from the tree log of version 1.0. G1 to G8 are the findings.
      - The integration notes ask for ``scan_en`` to settle low at least one
        clock period before a capture edge.
      - none; the tester's protocol
+   * - G9
+     - The only run with slots longer than 104 cycles (``offsets``) has no
+       output clip, so bit 6 of the output unit's slot counter held at 0
+       survived: cycle 104 then looks like cycle 40, and the unit takes its
+       result a second time, which shows only as a second clip count. The
+       interface also did not say in which cycle an invalid sample starts
+       to carry a new LEVELS pair.
+     - medium
+     - The interface gives the pair delay, 2 x ``N_STAGES`` + 7 cycles,
+       and ``v1_2/tb.patch`` adds two runs to the bench of 1.2.
+     - bench ``long_slots`` (strobes 105 and 130 cycles apart, the output
+       clip count against the model) and ``levels_slot`` (a pair taking
+       effect at every slot position, every offset after it)

@@ -83,7 +83,7 @@ version 1.1 and found the ports, the pin shapes, the pin order on every
 edge and the die and core unchanged. You can swap its views for those of
 1.1 without touching the floorplan, but the routing over the block must be
 checked again, since TopMetal2 was not held. The figures that the chip sees
-move as follows (sign-off runs signoff-7 and release-1.2):
+move as follows (sign-off runs signoff-8 and release-1.2):
 
 =====================================  ==================  ==================
 Figure                                 Version 1.1         Version 1.2

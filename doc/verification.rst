@@ -591,7 +591,32 @@ Version 1.2 puts 72 banks of registers behind clock gates
 (``v1_2/rtl.patch``, applied after ``eco/rtl.patch`` to a copy in
 ``build/v1_2/src/``) and is laid out anew with its chains stitched by stage.
 The bench, its cases and ``eco/tb.patch`` are locked as those of version
-1.1, so every run below is the bench of 1.1 on the RTL of 1.2.
+1.1. ``v1_2/tb.patch`` adds two runs to 1.2's copy of the bench, after
+``eco/tb.patch``, and only adds lines, so the eight runs of 1.1 and the
+workload that sign-off's power reads are unchanged.
+
+==================  ==================================================================
+Run                 What it checks
+==================  ==================================================================
+``levels_slot``     ENABLE clear, 1,615 LEVELS pairs that take effect at every slot
+                    position from 1 to 130 cycles, each followed by a strobe at every
+                    offset from 1 to 130 cycles; every sample and every cycle between
+                    loads against the pair rule of *Calamine-PEX interface*, section
+                    *East polar port* (the pair of the last strobe at least
+                    2 x ``N_STAGES`` + 7 cycles before), with one hypothesis for each
+                    slot start that can take the pair (``runs/bench-2.rst``)
+``long_slots``      start 2 of the workload case, which clips in every unit, with
+                    strobes 105 and 130 cycles apart in turn; every polar sample from
+                    8,631 to 9,730, L and the seven clip counters against the model,
+                    so that the output unit's slot runs past cycle 104 while the
+                    output clips (``runs/bench-3.rst``)
+==================  ==================================================================
+
+Both runs pass on the RTL of 1.1 (the ECO's patched RTL) and on that of
+1.2. ``long_slots`` fails on 1.2 with bit 6 of the output unit's slot
+counter stuck at 0 (``BENCH FAIL clip counter 6 reads 210 at slot 9724,
+model 105``), and ``levels_slot`` does not, because that fault never changes
+an invalid sample.
 
 ==============================  ======================================================
 Target                          Runs
@@ -603,53 +628,69 @@ Target                          Runs
 ``make ci-v12-bench``           sign-off's lock, design and bench checks on 1.2
 ==============================  ======================================================
 
-All five passed on commit ``f03e70e``: eight runs of eight in each simulator
-and at three stages, and the probes with the hit counts of version 1.1.
+``make v12-bench`` passed ten runs of ten in 188.6 s of CPU time on commit
+``3c998c9``. The record of the full sign-off run (``runs/signoff-8.rst``)
+gives the others.
 
 Sign-off
 ~~~~~~~~
 
-The figures come from run signoff-7 (``runs/signoff-7.rst``), the full
-sign-off run of 1.2 on a clean clone.
+The figures come from sign-off's bench, coverage and mutant checks on the
+RTL of 1.2 with both added runs (``runs/bench-3.rst``). The run of
+``make signoff`` in ``runs/signoff-8.rst`` gave the same.
 
 =========================  ======================  ======================  ==========
 Figure                     Version 1.1             Version 1.2             Bar
 =========================  ======================  ======================  ==========
-Mutants, all               28 of 30                **25 of 30**            26
+Mutants, all               28 of 30                26 of 30                26
 Mutants, control           18 of 20                19 of 20                14
-Lines                      99.25% (1,065/1,073)    99.27%                  90%
-Branches                   98.54% (406/412)        94.24%                  90%
+Lines                      99.25% (1,065/1,073)    99.27% (1,089/1,097)    90%
+Branches                   98.54% (406/412)        94.24% (409/434)        90%
+Bench runs, CPU            53 s and 55 s           57 s (ten runs)         40 s (aim)
 =========================  ======================  ======================  ==========
 
-The mutant bar is **missed** by one. The bench may not change, so the miss
-stands in ``tb/pending`` and sign-off gives SIGNOFF OPEN, and the release
-run, which allows nothing open, fails on it. The draw follows the text of
-each expression, and the patch rewrote the blocks that it gates, so the
-draw of 1.2 differs from that of 1.1. The five survivors, with the reason
-each escapes:
+The mutant bar is met, with no margin. The draw follows the text of each
+expression, and the patch rewrote the blocks that it gates, so the draw of
+1.2 differs from that of 1.1. The four survivors, with the reason each
+escapes:
 
 - ``pex_input.sv:339: u_input.read_wait is never reset`` and
   ``pex_cordic_vector.sv:96: u_stage_1.u_vector.y[15] stuck at 1 in
-  'y >= 0'`` are the two survivors of version 1.0, which ``make
-  mutant-proofs`` proves equivalent on the RTL of 1.0. Those proofs were not
-  run again on the RTL of 1.2.
-- ``pex_stage.sv:129: u_stage_2.floor_level is never reset``. The FLOOR copy
-  is clocked whenever the schedule's FLOOR differs from it, in reset too, so
-  with or without its reset it holds the schedule's value from the first
-  edge after reset, and only a valid sample reads it. Argued, not proved.
+  'y >= 0'`` are the two survivors of version 1.0. ``make
+  v12-mutant-proofs`` proves both equivalent on the RTL of 1.2 in about
+  40 s, in the same two ways as ``make mutant-proofs`` does on 1.0
+  (``runs/mutants-1.rst``). The input buffer is taken behind the
+  synchronizer with ``test_mode`` at 0, and ``scan_en`` is left free. The
+  proofs fail on bit 21 stuck and on ``comp_ready`` without its reset
+  (``tests/mutants/v1_2/failing/``), and they run in CI with ``ci-checks``.
+- ``pex_stage.sv:129: u_stage_2.floor_level is never reset``. The FLOOR
+  copy is clocked whenever the schedule's FLOOR differs from it, in reset
+  too, so with or without its reset it holds the schedule's value from the
+  first edge after reset. The floor of ``bypass`` reads it only while
+  ``vector_done`` is high, which the same reset clears. Argued, not proved.
+  ``make v12-mutant-attempts`` compares stage 2 with and without the reset,
+  from reset behind the synchronizer, and the equivalence checker gives no
+  answer when its 600 s budget is spent. While the stage is held in reset
+  the two copies differ, and the relation that holds (the copies equal, or
+  ``vector_done`` low) is not one that the checker finds.
 - ``pex_stage.sv:254: g_stage_5.u_stage_5.pointer is never reset``. Every
   address is relative to the pointer, so its value shows only through the
   history written before a reset. After a reset the stages see invalid
   samples for far longer than the 256 slots that a window holds, so that
   history is rewritten before a valid sample reads it. Argued, not proved.
-- ``pex_output.sv:74: u_output.slot_cycle[6] stuck at 0``. Cycles 76 and 77
-  of a slot then look like 12 and 13: the vectoring CORDIC starts again and
-  the sample is scaled again, but cycle 12 of the next slot starts both
-  afresh before cycle 40 takes the result. What differs is that
-  ``idle_env`` keeps its value one cycle longer after cycle 79, so an early
-  strobe in the next cycle, just after a LEVELS change, would carry the old
-  scaled FLOOR. No run writes LEVELS at that cycle. This one is a weakness
-  of the bench, not a redundant piece of logic.
+  On stage 5 alone the mutant is not equivalent: the same proof finds the
+  addresses of SRAM A apart from the first write after reset, and the stage
+  loads its outputs in invalid slots too. A proof at the block needs the
+  SRAM contents and all five stages.
+
+``pex_output.sv:74: u_output.slot_cycle[6] stuck at 0``, the fifth survivor
+of signoff-7, is caught by ``long_slots``. With the bit held, cycle 104 of
+a slot looks like cycle 40, so in a slot of 105 cycles or more the output
+unit takes its result a second time and counts a second clip. The earlier
+reading of this record, that the fault shows in an invalid sample just
+after a LEVELS change, was wrong: the local FLOOR copy changes only at a
+slot start, so the extra hold of the scaled FLOOR that the fault adds never
+changes a sample, as ``levels_slot`` confirms.
 
 The control draw's survivor ``pex_config_cdc.sv:55: u_config_cdc.settled
 stuck at 1`` does not move that bar.
@@ -678,17 +719,35 @@ Check                                            What it holds                  
                                                  unknown after reset
 ``make v12-equiv``, ``make v12-equiv-final``     the synthesized and routed netlists equal to the    as for version 1.0
                                                  RTL of 1.2, scan held off
+``make v12-mutant-proofs``                       the two survivors of 1.0 equal to the RTL of 1.2    bit 21 stuck in ``y >= 0``,
+                                                                                                     ``comp_ready`` without reset
+``make v12-handoff``                             the 38 view checks of ``doc/integration.rst`` on    a copy that sources the
+                                                 the views of 1.2                                    helper; one nominal SPEF
+                                                                                                     (``runs/views-1.rst``)
 ===============================================  ==================================================  ==============================
 
-All passed on a clean clone of commit ``f03e70e``, whose layouts are
-byte for byte those of signoff-7.
+The record of ``make signoff`` (``runs/signoff-8.rst``) gives the outcome
+of each on the clean clone.
 
 Listed weaknesses of version 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The mutant bar is missed with the locked bench (above), and
-  ``slot_cycle[6]`` stuck at 0 is a real gap: no run changes LEVELS at the
-  cycle that would show it.
+- The mutant bar is met with no margin, 26 of 30, and two of the four
+  survivors, the lost resets of stage 2's FLOOR copy and stage 5's
+  pointer, are argued and not proved (above).
+- ``levels_slot`` leaves the envelope of the first two samples after
+  ``rst_n`` unchecked. The bench holds ``rst_n`` low from time zero, so in
+  Verilator a register behind a clock gate that stays closed in reset,
+  such as the schedule's LEVELS pair, keeps its random start value until
+  its gate opens, and 1.2 then loads another envelope than 1.1 there. The
+  four-state simulator, and silicon, reset such a register on the level of
+  ``rst_n``, and both versions then load 0x0200 (``runs/bench-2.rst``).
+- ``levels_slot`` cannot place a write before a chosen slot start below
+  position 64, because the configuration round's phase is not given at the
+  ports. It retries, and checks that every position was seen.
+- The ten runs take 57 s of CPU time under load, above the bench's aim of
+  40 s, which slows the netlist and mutant runs of sign-off. ``long_slots``
+  needs the 8,640-slot pre-roll of a stream and adds about 6 s.
 - ``scan_en`` reaches the test enable of every clock gate, and no mode
   times it against a capture edge: the shift mode holds it at 1 and the
   functional mode at 0.
@@ -702,7 +761,3 @@ Listed weaknesses of version 1.2
   1.0 (``doc/scan_chains_1_2.rst``).
 - The interpolator's pipeline and the forward copies in ``sched_out`` stay
   on the free clock.
-- ``make signoff`` was run in its parts, not as one command.
-- ``make v12-handoff`` fails 2 of its 38 checks: on the views' SPEF the
-  scan ports' worst hold slack at the fast corner reads 0.199 ns, against
-  0.139 ns in sign-off (``runs/signoff-7.rst``).
