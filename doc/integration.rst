@@ -328,37 +328,38 @@ Clock insertion delay
 ---------------------
 
 Your clock trees must allow for the block's own. The arrivals below are
-taken on the routed netlist and the hand-off SPEF at each corner, from the
-clock pin to every sink, by ``make handoff`` in the release run
-(``build/handoff/reports/clocks_power.txt``):
+taken on the routed netlist and the hand-off SPEF of each corner, from the
+clock pin to every sink, by ``make handoff`` in ``make signoff`` on commit
+``3c998c9`` (run signoff-8, ``build/handoff/reports/clocks_power.txt``):
 
 =========  =========  =======  =====  ======  ======  ======
 Clock      Sinks      Corner   Pins   Min     Mean    Max
 =========  =========  =======  =====  ======  ======  ======
-clk        registers  slow     8,051  1.442   1.649   1.789
-clk        SRAMs      slow     12     1.363   1.477   1.622
-apb_pclk   registers  slow     247    0.476   0.506   0.536
-clk        registers  typical  8,051  0.946   1.082   1.172
-clk        SRAMs      typical  12     0.895   0.967   1.062
-apb_pclk   registers  typical  247    0.303   0.322   0.342
-clk        registers  fast     8,051  0.658   0.757   0.840
-clk        SRAMs      fast     12     0.632   0.682   0.748
-apb_pclk   registers  fast     247    0.203   0.217   0.230
+clk        registers  slow     8,051  1.499   1.735   1.893
+clk        SRAMs      slow     12     1.447   1.563   1.715
+apb_pclk   registers  slow     247    0.488   0.518   0.551
+clk        registers  typical  8,051  0.978   1.135   1.261
+clk        SRAMs      typical  12     0.950   1.022   1.120
+apb_pclk   registers  typical  247    0.308   0.329   0.352
+clk        registers  fast     8,051  0.679   0.794   0.907
+clk        SRAMs      fast     12     0.668   0.719   0.787
+apb_pclk   registers  fast     247    0.207   0.223   0.239
 =========  =========  =======  =====  ======  ======  ======
 
 Times are in ns, with the constraints' 5% derates; min is the earliest
 early arrival, max the latest late arrival and mean the mean of each pin's
-midpoint, as the port budgets count it. On sign-off's own wires the mean
-register arrival of ``clk`` is 1.735 ns at the slow, 1.135 ns at the
-typical and 0.794 ns at the fast corner, and that of ``apb_pclk`` 0.518,
-0.329 and 0.223 ns (sign-off ``clocks``, release run).
+midpoint, as the port budgets count it. The mean register arrivals equal
+sign-off's own (sign-off ``clocks``), since the hand-off SPEFs are
+extracted as sign-off's are. Before run views-1 the views carried one
+nominal extraction, on which ``clk`` reached the registers 86 ps earlier at
+the slow corner and 37 ps earlier at the fast one.
 
 The SRAMs of ``clk`` are clocked about 0.17 ns before its registers on
 purpose, since their read path binds. The timing models carry the latency
-as their clock tree path arcs (``clk`` 1.360 to 1.648 ns, ``apb_pclk``
-0.374 to 0.395 ns at the slow corner). The stand-alone constraints count
+as their clock tree path arcs (``clk`` 1.449 to 1.750 ns, ``apb_pclk``
+0.386 to 0.409 ns at the slow corner). The stand-alone constraints count
 every port budget from the arrival at their reference pin, so a chip-level
-timer that reads them, the netlist and the SPEF needs no latency of its own
+timer that reads them, the netlist and the SPEFs needs no latency of its own
 for the block.
 
 Timing views

@@ -43,3 +43,8 @@ power-2-layout-7,final,0.237,0.000,0.124,0,0,2109771
 power-2-record,signoff,0.200,0.000,0.054,0,,3156740
 signoff-7-1.2,signoff,0.200,0.000,0.054,0,0,3156740
 release-1.2,signoff,0.200,0.000,0.054,0,0,3156740
+views-1,handoff,0.200,0.000,0.054,0,,
+signoff-8-1.0,signoff,0.320,0.000,0.071,0,0,3156740
+signoff-8-1.1,signoff,0.320,0.000,0.071,0,0,3156740
+signoff-8-1.2,signoff,0.200,0.000,0.054,0,0,3156740
+release-1.2-3c998c9,signoff,0.200,0.000,0.054,0,0,3156740

@@ -13,27 +13,33 @@ an APB register file on its own clock.
 
 ## Status
 
-Version **1.2** is **not signed off**: its sign-off run gives SIGNOFF
-OPEN, with one open item. It is version 1.1 with clock gates on the banks
-that load once a slot or less, laid out anew with scan chains stitched by
-stage, and draws 119.7 mW on the workload instead of 136.8 mW, within the
-goal of 123 mW. On a clean clone of the main branch the flow rebuilt
-versions 1.0 and 1.1 byte for byte and built 1.2, and every check of its
-sign-off run passed, the [frozen] checks of ports, pins, pin order and
-outline against 1.1 among them, except the mutant bar: the locked bench of
-1.1 catches 25 of the 30 mutants drawn on the RTL of 1.2, against 26. The
-bench may not change, so the miss stands in `tb/pending`, and the release
-run of 1.2, which allows nothing open, fails on it alone
-(`runs/signoff-7.rst`, `runs/release-1.2.rst`, `runs/power-2.rst`,
-*Calamine-PEX verification*, section *Version 1.2*).
+Version **1.2** is **signed off and released**. It is version 1.1 with
+clock gates on the banks that load once a slot or less, laid out anew with
+scan chains stitched by stage, and draws 119.7 mW on the workload instead
+of 136.8 mW, within the goal of 123 mW. `make signoff`, run as one command
+on a clean clone of commit `3c998c9` with an empty build folder, rebuilt
+versions 1.0 and 1.1 byte for byte, built 1.2, gave SIGNOFF PASS for all
+three, and passed every project script and the 38 view checks of each
+version's hand-off views. The release run of 1.2 from another clean clone
+of the same commit gave SIGNOFF PASS with nothing open
+(`runs/signoff-8.rst`, `runs/release-1.2.rst`, `runs/power-2.rst`).
+
+Two runs added to the bench of 1.2 (`v1_2/tb.patch`) lift its mutant
+score to the bar of 26 of 30: `long_slots` runs a clipping stream with
+strobes 105 and 130 cycles apart, and `levels_slot` holds every invalid
+sample to the LEVELS pair rule that *Calamine-PEX interface*, section
+*East polar port*, now gives. The hand-off views now carry one SPEF a
+corner, extracted as sign-off extracts, which brought the hold of the
+scan ports at the fast corner within 2 ps of sign-off's
+(`runs/views-1.rst`).
 
 Versions **1.0** and **1.1** stay signed off: the installed sign-off
 command gave SIGNOFF PASS for both again on layouts with the same hashes
-(`runs/signoff-7.rst`). Their columns keep the figures of signoff-5 and
+(`runs/signoff-8.rst`). Their columns keep the figures of signoff-5 and
 signoff-6, with which the new runs agree within 0.2 ps and 0.1%.
 `runs/runs.csv` lists every run.
 
-| Target | Limit | 1.0 (signoff-5, `5c7e682`) | 1.1 (signoff-6, `926b878`) | 1.2 (signoff-7, `efc74bc`) | Source |
+| Target | Limit | 1.0 (signoff-5, `5c7e682`) | 1.1 (signoff-6, `926b878`) | 1.2 (signoff-8, `3c998c9`) | Source |
 |---|---|---|---|---|---|
 | Compute clock, setup at the slow corner (1.08 V, 125 C) | 6.45 ns with 0.19 ns uncertainty and 5% OCV | +0.320 ns worst slack, both modes, three corners | +0.320 ns (+0.320034) | +0.200 ns (+0.19967) | sign-off slack |
 | Hold, all corners including fast | met with 0.05 ns uncertainty | +0.071 ns (fast, shift mode) | +0.071 ns (+0.070846, fast, shift mode) | +0.054 ns (+0.053938, fast, functional mode) | sign-off slack |
@@ -53,8 +59,8 @@ signoff-6, with which the new runs agree within 0.2 ps and 0.1%.
 | Scan | 16 chains, 15 on `clk`, 1 on `apb_pclk`; 1.2: chains within one stage, longest within 10% of 537 | 16 chains (15 of 536 to 537 flops, 1 of 247) shift correctly | chain 15 holds 248 flops; all 16 shift correctly | two chains a stage, five for the other units, longest 590; all 16 shift correctly | scan shift on the final netlist |
 | Equivalence | final netlist equal to the RTL | proved | proved against the patched RTL | synthesized and routed netlists proved against the RTL of 1.2 | equivalence, sign-off equiv and rtl |
 | Coverage | 90% of lines and branches | 99.3% and 98.5% | 99.3% and 98.5% | 99.3% and 94.2% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors proved equivalent, one argued | 28 of 30, 18 of 20; the survivors of 1.0 and an unreset `flush` of stage 3, argued | **25 of 30 (missed, bar 26)**, 19 of 20; listed in `tb/pending` | sign-off mutants, mutant proofs |
-| Hand-off views | stand-alone and checked | 38 of 38 view checks | 38 of 38 view checks for the views of 1.1 | **36 of 38**: hold of the scan ports at the fast corner on the hand-off SPEF reads 0.199 ns against sign-off's 0.139 ns, beyond the 50 ps tolerance | make handoff, make eco-handoff, make v12-handoff |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors proved equivalent, one argued | 28 of 30, 18 of 20; the survivors of 1.0 and an unreset `flush` of stage 3, argued | 26 of 30, 19 of 20; the two survivors of 1.0 proved equivalent, two lost resets argued | sign-off mutants, mutant proofs |
+| Hand-off views | stand-alone and checked | 38 of 38 view checks | 38 of 38 view checks for the views of 1.1 | 38 of 38 view checks, with one SPEF a corner (scan ports' hold at fast 0.137 ns against sign-off's 0.139 ns) | make handoff, make eco-handoff, make v12-handoff |
 
 ## Version 1.2
 
@@ -77,21 +83,16 @@ that led to 119.7 mW: the flops draw 13.5 mW less and the clock tree
 
 Still open in version 1.2:
 
-- The hand-off views: `make v12-handoff` fails 2 of its 38 checks. On the
-  flow's own extraction, which the views carry, the worst hold slack of the
-  scan ports at the fast corner is 0.199 ns in both modes, against 0.139 ns
-  in sign-off, 60 ps apart where 50 are allowed. The views' SPEF is thus
-  optimistic for those ports; the cause is not yet found.
-- The mutant bar: 25 of 30 caught with the locked bench, against 26
-  (`tb/pending`). Four survivors are redundant resets and logic, and one,
-  bit 6 of the output unit's slot counter stuck at 0, shows only for a
-  LEVELS change at a cycle that no run reaches.
 - The pin order is that of 1.0 and still **not agreed** with the
   neighbours.
 - Scan patterns of the earlier versions do not fit, since the chains
   changed, and `scan_en` must settle before a capture edge, which no mode
   of the constraints times (*Calamine-PEX integration notes*, section
   *Version 1.2*).
+- The mutant bar is met with no margin, and two of the four survivors, the
+  lost resets of stage 2's FLOOR copy and stage 5's pointer, are argued
+  and not proved (`runs/mutants-1.rst`).
+- The ten bench runs take 57 s of CPU time, above the aim of 40 s.
 - The weaknesses that `doc/verification.rst` lists for 1.2.
 
 ## Version 1.1
@@ -141,8 +142,9 @@ Version 1.0 is the block as released from commit `5c7e682`:
 - the constraints of the functional and scan shift modes, and the flow that
   builds the filled, routed block from them on the frozen outline;
 - the hand-off views that `make handoff` writes and checks (GDS, LEF,
-  Liberty at three corners, routed netlist, SPEF, and stand-alone SDC of
-  both modes), described in `doc/integration.rst`;
+  Liberty at three corners, routed netlist, SPEF, one a corner since run
+  views-1, and stand-alone SDC of both modes), described in
+  `doc/integration.rst`;
 - the pin order (`doc/pin_order.rst`) and the scan chain table
   (`doc/scan_chains.rst`), both generated from the release build.
 
@@ -172,11 +174,12 @@ routed netlist's equivalence proof, and the project's own floorplan, scan,
 reset and fanout checks. For version 1.1 it then runs the patched testbench
 through the sign-off command, the ECO stage through detailed routing and
 GDS, and the equivalence proofs of its netlists. For version 1.2 it runs
-the testbench on its RTL through the sign-off command, its synthesis and
-layout through detailed routing and GDS beside those of 1.0, and its
-floorplan, fanout, scan and equivalence checks, in about 32 minutes in all
-(`doc/ci.rst`). The mutants and coverage of the patched RTL run in
-`make signoff` only. Other targets:
+the ten testbench runs on its RTL (the eight of 1.1 and the two of
+`v1_2/tb.patch`) through the sign-off command, its synthesis and layout
+through detailed routing and GDS beside those of 1.0, and its floorplan,
+fanout, scan and equivalence checks, in about 20 minutes in all
+(`doc/ci.rst`). The mutants and coverage of the patched RTL of 1.1 and of
+1.2 run in `make signoff` only. Other targets:
 
 | Target | Does |
 |---|---|
@@ -187,7 +190,7 @@ floorplan, fanout, scan and equivalence checks, in about 32 minutes in all
 | `make bench` | the testbench through the sign-off command |
 | `make check-floorplan` | floorplan and scan rules on the placed layout |
 | `make early` | early sign-off on the placed layout |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and stand-alone SDC in `build/handoff/`, checked against sign-off's report |
+| `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlist and stand-alone SDC in `build/handoff/`, checked against sign-off's report |
 | `make pin-order` | `doc/pin_order.rst` from the routed build |
 | `make scan-table` | `doc/scan_chains.rst` from the routed build |
 | `make crossing-probe` | the testbench with read-only probes on the clock crossings' coincidences |
