@@ -72,8 +72,9 @@ version 1.2, ``levels_slot`` and ``long_slots`` among them, and
 version 1.2 add about 6 minutes: its synthesis and layout run beside those
 of version 1.0, and the bench runs of ``make stages-3`` beside sign-off's
 bench check. The mutants and the coverage of versions 1.1 and 1.2 are left
-to ``make signoff``, which runs the whole sign-off of each version. A run
-should stay under 45 minutes.
+to ``make signoff``, which runs the whole sign-off of each version. A
+second run, on commit ``fd57f4f`` with the machine otherwise idle, passed
+in 15 minutes 58 seconds. A run should stay under 45 minutes.
 
 Every sign-off run in CI uses 8 jobs, and only one runs at a time. Its
 verdict decides the step. SIGNOFF FAIL exits with 1 and stops CI, while
