@@ -94,10 +94,15 @@ def snap(value, grid):
     return round(round(value / grid) * grid, 4)
 
 
-def gap_places(names, spans, length, start, middle, grid):
-    """Put pins in the gaps between supply straps nearest to a point, in order."""
+def gap_places(names, spans, length, start, middle, grid, blocked=()):
+    """Put pins in the gaps between supply straps nearest to a point, in order, clear of mesh straps."""
     edges = [0.0] + [value for span in spans for value in span] + [length]
     centres = [start + (low + high) / 2 for low, high in zip(edges[::2], edges[1::2]) if high > low]
+    straps = [(start + low, start + high) for low, high in spans]
+    kept = [(low, high, reach) for low, high, reach in blocked
+            if not any(low - reach < top and high + reach > bottom for bottom, top in straps)]
+    centres = [y for y in centres if not any(low - reach < snap(y, grid) < high + reach
+                                             for low, high, reach in kept)]
     chosen = sorted(sorted(centres, key=lambda y: abs(y - middle))[:len(names)])
     if len(chosen) < len(names):
         raise SystemExit(f"floorplan: {len(names)} side pins but only {len(chosen)} strap gaps")
@@ -289,10 +294,26 @@ def main():
     lefs = flow_settings.words(values, "sram_lefs")
     middle = (die[1] + die[3]) / 2
     track = number("track_pitch_y")
-    for name, y in gap_places(west, supply_spans(lefs, input_sram), input_length, input_y, middle, track):
+
+    # Keep the side pins off the Metal5 mesh
+    # The mesh has a VSS strap at the offset and a VDD strap one width and
+    # spacing above it. The grid builder drops a mesh strap over an SRAM
+    # where it would come within the clearance of the SRAM's own straps,
+    # and keeps it across the SRAM elsewhere.
+    half, clearance = number("metal5_width") / 2, number("metal5_clearance")
+    mesh = []
+    for first in (number("metal5_offset"), number("metal5_offset") + number("metal5_width")
+                  + number("metal5_spacing")):
+        y = y0 + first
+        while y < core[3]:
+            mesh.append((round(y - half, 4), round(y + half, 4), clearance))
+            y += number("mesh_pitch")
+    for name, y in gap_places(west, supply_spans(lefs, input_sram), input_length, input_y, middle, track,
+                              mesh):
         pins.append((name, values["pin_layer_west"], die[0], y))
         side_of[name] = "west"
-    for name, y in gap_places(east, supply_spans(lefs, stage_sram), stage_length, stage_y, middle, track):
+    for name, y in gap_places(east, supply_spans(lefs, stage_sram), stage_length, stage_y, middle, track,
+                              mesh):
         pins.append((name, values["pin_layer_east"], die[2], y))
         side_of[name] = "east"
     column_centre = x0 + input_depth + number("input_column") / 2
@@ -300,8 +321,8 @@ def main():
         pins.append((name, values["pin_layer_north"], x, die[3]))
         side_of[name] = "north"
 
-    # Put the clock root over the middle channel
-    clock_channel = north_channels[int(number("clock_channel_stage")) - 1]
+    # Put the clock root over the channel nearest the middle
+    clock_channel = min(north_channels, key=lambda x: abs(x - (die[0] + die[2]) / 2))
     clock_pins = spread(clock, clock_channel, 4 * number("pin_pitch_test"))
     for name, x in clock_pins:
         pins.append((name, values["pin_layer_north"], x, die[3]))

@@ -67,7 +67,6 @@ set macro_halo 3.0
 set pin_layer_west Metal5
 set pin_layer_east Metal5
 set pin_layer_north Metal4
-set clock_channel_stage 2
 set pin_pitch_north 1.92
 set pin_pitch_test 1.44
 set pin_clearance 10.0

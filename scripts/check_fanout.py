@@ -131,7 +131,7 @@ def main():
                                                  "in more than one stage.")
     parser.add_argument("netlist")
     parser.add_argument("--liberty", help="standard-cell Liberty for pin directions")
-    parser.add_argument("--stages", type=int, default=5)
+    parser.add_argument("--stages", type=int, help="stage count, by default that of the netlist")
     parser.add_argument("--verbose", action="store_true", help="list every register bit")
     parser.add_argument("--count-scan", action="store_true",
                         help="count scan inputs and scan outputs like every other load")
@@ -150,6 +150,16 @@ def main():
                 registers.append(instance)
                 break
     progress(TOOL, f"{len(registers)} schedule register bits found")
+
+    # Count the stages by their instances
+    if args.stages is None:
+        numbers = {int(match.group(1)) for name in netlist.instances
+                   if (match := re.search(r"(?:^|\.)u_stage_(\d+)\.", name))}
+        args.stages = len(numbers)
+        if numbers != set(range(1, args.stages + 1)):
+            progress(TOOL, f"FAIL stage instances are not numbered 1 to {args.stages}: {sorted(numbers)}")
+            return 2
+        progress(TOOL, f"{args.stages} stages in the netlist")
 
     units = ["u_sched"] + [f"u_stage_{k}" for k in range(1, args.stages + 1)] + ["u_output"]
     found = {register_group(instance.name).split(".")[0] for instance in registers}

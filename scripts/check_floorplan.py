@@ -11,6 +11,8 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "flow"))
 import settings as flow_settings  # noqa: E402
 
+LENGTH_GOAL = 1.10
+
 STAGE_SRAM = re.compile(r"(?:^|[./])u_stage_(\d+)[./]u_sram_([ab])[./]u_macro$")
 INPUT_SRAM = re.compile(r"(?:^|[./])u_input[./]u_sram_([01])[./]u_macro$")
 
@@ -338,6 +340,19 @@ def main():
                  f"core {width:.2f} x {height:.2f} um, {aspect:.2f}:1, "
                  f"allowed {values['aspect_ratio_min']} to {values['aspect_ratio_max']}")
 
+    # Outline
+    # A version with a fixed outline must keep it, and the die must be the
+    # core with its margins.
+    margin_x, margin_y = number("die_margin_x"), number("die_margin_y")
+    frozen = [float(word) for word in values.get("frozen_core", "").split()]
+    planned = [margin_x, margin_y] + ([round(margin_x + frozen[0], 4), round(margin_y + frozen[1], 4)]
+                                      if frozen else [core[2], core[3]])
+    planned_die = [0.0, 0.0, round(planned[2] + margin_x, 4), round(planned[3] + margin_y, 4)]
+    report.check("outline", all(abs(a - b) < 0.005 for a, b in zip(core + die, planned + planned_die)),
+                 f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, core {width:.2f} x {height:.2f} um at "
+                 f"({core[0]:.2f}, {core[1]:.2f})" + (f", fixed core {frozen[0]:.2f} x {frozen[1]:.2f} um"
+                                                      if frozen else ", no fixed outline"))
+
     # SRAM places and orientations
     stage_count = int(number("stage_count"))
     stage, buffers = {}, {}
@@ -548,8 +563,8 @@ def main():
 
     # Pin sides
     north_channels = [[boxes[(k, "b")][2], boxes[(k + 1, "a")][0]] for k in range(1, stage_count)]
-    clock_stage = int(number("clock_channel_stage"))
-    clock_channel = north_channels[clock_stage - 1]
+    clock_stage, clock_channel = min(enumerate(north_channels, 1),
+                                     key=lambda item: abs(sum(item[1]) / 2 - (die[0] + die[2]) / 2))
     height_mid = (die[1] + die[3]) / 2
     signal_pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
 
@@ -795,6 +810,15 @@ def check_scan(report, values, design, directions):
             problems.append(f"chain {index} ends on a first synchronizer stage {chain[-1]}")
     report.check("scan chains", not problems,
                  f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops" + (f", {problems[:4]}" if problems else ""))
+
+    # Longest chain against the mean of the main clock's chains, or of all
+    basis = values.get("scan_length_mean", "clk")
+    counted = lengths if basis == "all" else lengths[:clk_chains]
+    mean = math.ceil(sum(counted) / len(counted)) if counted else 0
+    longest = max(lengths[:clk_chains], default=0)
+    report.check("scan chain lengths", basis in ("clk", "all") and counted and longest <= math.floor(mean * LENGTH_GOAL),
+                 f"longest {longest} flops, {100 * (longest / max(mean, 1) - 1):+.1f}% on the mean of {mean} "
+                 f"over {basis} chains, at most {100 * (LENGTH_GOAL - 1):.0f}% above")
     print(f"info  {inverted} chain links invert the shifted data")
     missing = sorted(scan_flops - set(seen))
     report.check("every scan flop in a chain", not missing, f"{len(seen)} of {len(scan_flops)} stitched"

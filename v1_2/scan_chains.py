@@ -25,7 +25,6 @@ location_chains = importlib.util.module_from_spec(planner_spec)
 planner_spec.loader.exec_module(location_chains)
 
 TOOL = "scan_chains"
-STAGE_CHAINS = 2
 
 # Longest chain over an even share
 LENGTH_GOAL = 1.10
@@ -208,10 +207,6 @@ def main():
     margin = flow_settings.number(values, "scan_slice_margin")
     main_clock, apb_clock = values["scan_clock_main"], values["scan_clock_apb"]
     stages = [f"stage {k}" for k in range(1, stage_count + 1)]
-    other_chains = clk_chains - STAGE_CHAINS * stage_count
-    if other_chains < 1:
-        raise SystemExit(f"{TOOL}: {clk_chains} chains on {main_clock} leave none beside "
-                         f"{STAGE_CHAINS} a stage for {stage_count} stages")
 
     # Read the placed flops
     flops = []
@@ -253,13 +248,28 @@ def main():
             groups[flop["home"]].append(flop)
         else:
             groups["other"].append(flop)
-    counts = {name: STAGE_CHAINS for name in stages}
-    counts.update(other=other_chains, apb=apb_chains)
     clk_total = sum(len(groups[name]) for name in groups if name != "apb")
     even = math.ceil(clk_total / clk_chains)
+    progress(f"{clk_total} flops on {main_clock} in {clk_chains} chains, {even} a chain if even")
+
+    # Hold the longest chain to the mean of the main clock's chains, or of all
+    basis = values.get("scan_length_mean", "clk")
+    if basis == "all":
+        even = math.ceil(len(flops) / (clk_chains + apb_chains))
+    elif basis != "clk":
+        raise SystemExit(f"{TOOL}: scan_length_mean is '{basis}', wants clk or all")
     limit = math.floor(even * LENGTH_GOAL)
-    progress(f"{clk_total} flops on {main_clock} in {clk_chains} chains, {even} a chain if even, "
-             f"at most {limit} a chain")
+    progress(f"mean over {basis} chains {even} flops, at most {limit} a chain")
+
+    # Give every stage the fewest chains that keep its largest within the limit
+    stage_chains = max(math.ceil(len(groups[name]) / limit) for name in stages)
+    other_chains = clk_chains - stage_chains * stage_count
+    if other_chains < 1:
+        raise SystemExit(f"{TOOL}: {clk_chains} chains on {main_clock} leave none beside "
+                         f"{stage_chains} a stage for {stage_count} stages")
+    counts = {name: stage_chains for name in stages}
+    counts.update(other=other_chains, apb=apb_chains)
+    progress(f"{stage_chains} chains a stage, {other_chains} for the other units on {main_clock}")
 
     # Cut each group into compact chains
     chains = []
