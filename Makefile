@@ -35,6 +35,8 @@ include tools/eco_sim.mk
 include v1_2/v1_2.mk
 include tools/v1_2_sim.mk
 include tools/v1_2_mutant_proofs.mk
+include s3/s3.mk
+include tools/s3_sim.mk
 
 FLOW_DIR ?= $(BUILD)/flow
 PLACED_DEF ?= $(FLOW_DIR)/placed.def
@@ -115,7 +117,8 @@ early: $(STAMPS)/constraints.sha $(if $(wildcard $(PLACED_DEF)),,$(NETLIST_STAMP
 # alone. Sign-off runs one at a time, each with its own output folder.
 CI_JOBS := 8
 CI_STEPS := ci-sim ci-synth ci-layout ci-floorplan ci-early ci-layout-signoff \
-    ci-fanout ci-netsim ci-equiv ci-eco-bench ci-eco ci-eco-equiv ci-v12-bench ci-v12-checks
+    ci-fanout ci-netsim ci-equiv ci-eco-bench ci-eco ci-eco-equiv ci-v12-bench ci-v12-checks \
+    ci-s3-bench ci-s3 ci-s3-early ci-s3-checks
 CI_BENCH_CHECKS := lock,design,bench,mutants,coverage
 CI_LAYOUT_CHECKS := placement,macros,grid,routing,antenna,slack,sdc,constrained,exceptions
 FINAL_DEF := $(FLOW_DIR)/final.def
@@ -141,9 +144,9 @@ ci-bench:
 # Crossing probes, three stages and the mutant proofs of versions 1.0 and 1.2
 ci-checks: crossing-probe stages-3 mutant-proofs v12-mutant-proofs
 
-# Synthesis and its equivalence, for versions 1.0 and 1.2 side by side
+# Synthesis and its equivalence, for versions 1.0, 1.2 and S3 side by side
 ci-synth:
-	$(MAKE) --no-print-directory -j 2 equiv v12-equiv
+	$(MAKE) --no-print-directory -j 3 equiv v12-equiv s3-equiv
 
 # Layout through detailed routing, with its final views and GDS
 # Versions 1.0 and 1.2 are laid out side by side.
@@ -203,24 +206,43 @@ ci-v12-bench:
 # routed netlist's equivalence, on the layout of version 1.2
 ci-v12-checks: v12-floorplan v12-fanout v12-netsim v12-equiv-final
 
+# Testbench of S3 through sign-off
+ci-s3-bench:
+	$(MAKE) --no-print-directory s3-src
+	signoff run $(S3_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci-s3 -j $(CI_JOBS)
+
+# Layout of S3 through detailed routing and GDS
+ci-s3: s3
+
+# Constraints of S3 on its placed DEF
+ci-s3-early:
+	test -s $(S3_FLOW)/placed.def
+	signoff run $(S3_SIGNOFF_CONFIG) --early $(S3_FLOW)/placed.def --out $(BUILD)/signoff-early-s3 -j $(CI_JOBS)
+
+# Floorplan and scan rules, fanout, scan shift, reset from X and the routed
+# netlist's equivalence, on the layout of S3
+ci-s3-checks: s3-floorplan s3-fanout s3-netsim s3-equiv-final
+
 # Sign-off from a clean checkout
 # Every stage of version 1.0 is rebuilt to GDS and the ECO of version 1.1
 # is made on it. Both sign-off runs then judge their layouts side by side,
 # and the project's own scripts cover what the runs do not measure.
 SIGNOFF_JOBS := 7
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-runs
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-s3 signoff-runs
 
 signoff:
-	$(MAKE) --no-print-directory synth place route gds eco v12
+	$(MAKE) --no-print-directory synth place route gds eco v12 s3
 	$(MAKE) --no-print-directory -j 2 signoff-runs
 	$(MAKE) --no-print-directory ci-checks ci-floorplan ci-fanout ci-netsim ci-equiv handoff
 	$(MAKE) --no-print-directory eco-crossing-probe eco-bench eco-equiv \
 	    eco-checks eco-handoff
 	$(MAKE) --no-print-directory v12-crossing-probe v12-bench v12-equiv \
 	    v12-checks v12-handoff
+	$(MAKE) --no-print-directory s3-crossing-probe s3-bench s3-equiv \
+	    s3-checks s3-handoff
 
 # At most two sign-off runs at a time, for memory
-signoff-runs: signoff-1.0 signoff-1.1 signoff-1.2
+signoff-runs: signoff-1.0 signoff-1.1 signoff-1.2 signoff-s3
 
 signoff-1.0:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
@@ -230,6 +252,9 @@ signoff-1.1:
 
 signoff-1.2:
 	signoff run $(V12_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+signoff-s3:
+	signoff run $(S3_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(NETLIST_STAMP) $(STAMPS)/synth-setup.sha

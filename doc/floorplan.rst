@@ -437,6 +437,82 @@ stage 5 groups add up to 28 and 35 mm, because the forward schedule copies
 lie near the stage that drives them and must each be followed by a flop of
 the stage that reads them.
 
+Derivative S3
+-------------
+
+S3 is version 1.2 built at three stages (*Calamine-PEX specification*,
+section *Derivative S3*). It has eight SRAMs, six in the stages and two in
+the input unit, and it is laid out on an outline of its own, derived here
+from its first synthesis by the same rules as the five-stage block. Its
+settings are in ``s3/settings.tcl``, which reads those of version 1.2 and
+sets the stage count and the outline. ``make s3`` runs every stage in
+``build/s3/flow/``.
+
+Outline
+~~~~~~~
+
+=============================================  ==============
+Quantity                                       Value
+=============================================  ==============
+Cells in the netlist, without SRAMs            44,966
+Flops among them                               5,999
+Cell area at scan-flop size                    749,264 um2
+SRAM area, six 256x48 and two 256x64           611,460 um2
+Core area at 62%                               2,194,716 um2
+Width at 5:2                                   2,342.40 um
+=============================================  ==============
+
+S3 synthesizes to 44,974 cells with its SRAMs, which is its planned size.
+That is 65% of the estimate of about 68,700 cells for three stages (two
+thirds of 103,000) and 69% of the 65,544 cells of version 1.2 at five
+stages.
+
+==========================================  ============  ==========
+Part                                        Size (um)     Sum (um)
+==========================================  ============  ==========
+Input SRAMs, turned, two                    2 x 118.78    237.56
+Column between them                         100.00        337.56
+Gap to stage 1                              40.00         377.56
+Stage SRAMs, turned, six                    6 x 118.78    1,090.24
+Channels between stage columns, two         2 x 20.00     1,130.24
+Stage logic columns, three                  3 x 404.16    2,342.72
+Core width, rounded up to the site                        2,342.88
+==========================================  ============  ==========
+
+========================================  ======================
+Quantity                                  Value
+========================================  ======================
+Core height, 248 rows                     937.44 um
+Core                                      2,342.88 x 937.44 um
+Die, with the margins of version 1.0      2,362.08 x 960.12 um
+Die area                                  2.268 mm2
+Utilization at placement start            61.96%
+Core aspect ratio                         2.50:1
+========================================  ======================
+
+The input SRAMs, 784.48 um long, leave 76.5 um of rows above and below
+them, and the stage SRAMs, 596.48 um long, 170.1 um. Each stage logic
+column is 404.16 um wide, against 233.28 um in the five-stage block, so a
+stage's logic spreads wider and lower. ``s3/settings.tcl`` fixes this core
+(``frozen_core``), and the floorplan check holds the placed and routed
+DEFs to it.
+
+Pins, clock and chains
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pins keep the edges and the order of version 1.2. The 35 west pins
+stand in the gaps between the supply straps of ``u_input/u_sram_0`` and
+the 34 east pins in those over stage 3's SRAM B, the gaps nearest the
+middle, as in the five-stage block. ``clk`` and ``rst_n`` stand over the
+channel nearest the middle of the north edge, which is the channel between
+stages 1 and 2 here, and between stages 2 and 3 in the five-stage block.
+The geometry step and the floorplan check both choose it by that rule.
+
+The chain planner gives every stage the fewest chains that keep the
+largest stage group within 10% of an even share, and the other units the
+rest of the fifteen ``clk`` chains. That is two a stage in version 1.2 and
+three a stage in S3, with six for the units outside the stages.
+
 Checking the floorplan
 ----------------------
 
@@ -447,6 +523,8 @@ non-zero if any fails.
 =================================  ==============================================================
 Rule                               Passes when
 =================================  ==============================================================
+outline                            core and die as ``frozen_core`` in the settings, with the
+                                   die margins of version 1.0
 utilization at start               cells and SRAMs fill 62% of the core, within 0.5 points
 aspect ratio                       the core lies within 2.3:1 to 2.8:1
 core height                        at least the input SRAMs' length plus four rows
@@ -459,7 +537,7 @@ bit pairs level                    ``A_DOUT[i]`` of SRAM A and SRAM B of every s
                                    pins and the placed orientation
 stage columns                      equal logic columns of at least 150 um, within one site of
                                    the width that the core leaves, stages west to east with
-                                   20 um channels, stage 5's SRAM B at the east core edge
+                                   20 um channels, the last stage's SRAM B at the east core edge
 input column                       100 um column, centred, 40 um from stage 1
 SRAM supply pins                   every Metal4 supply pin shape of every SRAM carries a grid via
 grid layers                        both supply nets have straps on Metal5, TopMetal1 and
@@ -469,21 +547,26 @@ Metal5 straps on SRAM pins         every Metal4 supply pin shape lies under a Me
 free Metal5 tracks                 each SRAM keeps at least twice as many free Metal5 tracks
                                    across it as nets that must cross it, a track being free
                                    where no supply metal comes within 0.34 um of its centre
-channel blockages                  all four channels are blocked and hold no cell
-logic in data-flow order           unit register centres run input, interpolator, stages 1 to 5,
-                                   with the output unit east of stage 4
+channel blockages                  every channel between stage columns is blocked and holds
+                                   no cell
+logic in data-flow order           unit register centres run input, interpolator, then the
+                                   stages, with the output unit east of the next to last stage
 pin sides                          each port group on its edge, side groups centred and on free
                                    Metal5 tracks over the outer SRAMs, clock pins over their
                                    channel, test pins at least 10 um from the APB and clock pins
 APB pins                           79 pins 1.92 um apart, centred over the input column within
                                    one site
 scan pins                          scan_in[i] beside scan_out[i], chains 0 to 14 west to east,
-                                   each pair within 25 um of the span of its chain's flops
+                                   each pair within ``scan_slice_margin`` of the span of its
+                                   chain's flops (25 um, 50 um in S3)
 routing layers                     signal pins and layer settings on Metal2 to Metal5, pin layers
                                    of the edge's direction, no signal wire above Metal5
 scan chains                        16 chains from scan_in[i] to scan_out[i], traced through the
                                    nets, one clock per chain, no chain ending on a first
                                    synchronizer stage, every scan flop in exactly one chain
+scan chain lengths                 the longest ``clk`` chain holds at most 10% more flops than
+                                   the mean of the 15 ``clk`` chains, or of all 16 chains where
+                                   ``scan_length_mean`` is ``all`` (S3)
 =================================  ==============================================================
 
 The check also prints the placed wire length (half-perimeter, from cell

@@ -785,6 +785,56 @@ and the fanout check counts scan inputs like other loads. No chain ends on
 a schedule register or a synchronizer's first stage.
 ``doc/scan_chains_1_2.rst`` lists the chains.
 
+Derivative S3
+-------------
+
+S3 is version 1.2 built with three iteration stages, for a transmitter
+line that does not need the band limiting of five. It has the same
+throughput of one polar sample every 100 cycles and about a third less
+logic, with eight SRAMs: six 256x48 in the stages and two 256x64 in the
+input unit. Version 1.2 stays the product at five stages.
+
+The RTL of S3 is that of version 1.2 with one more patch,
+``s3/rtl.patch``, which sets the default of ``N_STAGES`` to 3. ``make``
+applies it after ``eco/rtl.patch`` and ``v1_2/rtl.patch`` to a copy in
+``build/s3/src/``. Sign-off builds the top with its parameter defaults, so
+the stage count must be the default. Every other part of the RTL is that
+of version 1.2, and every target of this specification holds unchanged.
+At three stages the following differ from version 1.2:
+
+=============================  ===================  ===================
+Quantity                       Version 1.2          S3
+=============================  ===================  ===================
+``N_STAGES``                   5                    3
+ID                             0x248F0015           0x23CF0013
+L                              9,359                9,167
+Strobe lead D                  17 cycles            13 cycles
+``CLIP_STAGE4``, ``_STAGE5``   counters             read 0
+SRAMs                          twelve               eight
+=============================  ===================  ===================
+
+S3 keeps the ports, port widths, register map and port behaviour of
+version 1.2. Its pins keep the edges and the order on each edge of
+version 1.2 (*Calamine-PEX pin order*), spread over the shorter edges of
+its own outline, so their positions differ. The 16 scan ports stay, and
+the scan chains are stitched by stage as in version 1.2, with three chains
+a stage and six for the units outside the stages. *Calamine-PEX
+floorplan*, section *Derivative S3*, derives the outline from the first
+synthesis of S3:
+
+=========================  ======================
+Quantity                   S3
+=========================  ======================
+Cells at first synthesis   44,974, with 8 SRAMs
+Die                        2,362.08 x 960.12 um
+Core                       2,342.88 x 937.44 um
+Stage logic column         404.16 um
+Utilization at the start   61.96%
+=========================  ======================
+
+Until the outline joins S3's locked limits as a die area goal, the
+floorplan check holds the placed and routed layouts to this die and core.
+
 Test
 ----
 
