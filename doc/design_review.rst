@@ -4,9 +4,10 @@ Calamine-PEX design review
 The plan was reviewed against the requirements before design work began.
 Each finding below was shown with a concrete failing case, and the plan was
 changed where the finding held. A second reading of the plan added the cases
-S1 to S4, and the closure work after the first signed-off run added C1 to
-C8. The test or run in the last column is the one that must show the
-case; the testbench runs are named by their ``+test=`` argument.
+S1 to S4, the closure work after the first signed-off run added C1 to C8,
+the floorplan change F1 to F7, version 1.2 G1 to G9 and the derivative S3
+D1 to D14. The test or run in the last column is the one that must show
+the case; the testbench runs are named by their ``+test=`` argument.
 
 First review
 ------------
@@ -406,3 +407,147 @@ from the mutant check of the first sign-off run of 1.2 (signoff-7).
      - bench ``long_slots`` (strobes 105 and 130 cycles apart, the output
        clip count against the model) and ``levels_slot`` (a pair taking
        effect at every slot position, every offset after it)
+
+Derivative S3
+-------------
+
+The plan for S3, version 1.2 at three stages on an outline of its own
+(*Calamine-PEX specification*, section *Derivative S3*), was reviewed twice
+by a reviewer who had no part in it. The first reading, before S3's limits
+were locked, gave D1 to D5 (S1 to S5 of *Calamine-PEX design review*,
+section *Derivative S3*). The second came after the outline had been
+derived from S3's first synthesis and before its layout was judged. It
+tried the SRAM columns, the pins, the schedule, the grid, the clock tree
+and the chains against the new outline, read S3's first trial layout and
+ran the floorplan and fanout checks on it, and gave D6 to D14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Sign-off builds the top at its parameter defaults and its bench may
+       not override a parameter, while the locked bench reaches three
+       stages only through the override. At the default of 5, sign-off
+       would build twelve SRAMs and the bench would expect the L of five
+       stages.
+     - high
+     - ``s3/rtl.patch`` sets the default of ``N_STAGES`` to 3, and
+       ``s3/tb.patch`` adds lines that build the dut at its default when
+       ``PEX_DUT_DEFAULTS`` is defined, while ``PEX_N_STAGES`` selects the
+       three-stage expectations.
+     - S3's sign-off bench, coverage and mutants; equivalence of S3's
+       netlists with its RTL
+   * - D2
+     - S3's limits hold no die area, so S3 laid out on the core of version
+       1.2 at about 42% would pass every sign-off check.
+     - high
+     - The floorplan document derives the outline, ``s3/settings.tcl``
+       fixes it and the floorplan check holds both DEFs to it. It joins the
+       locked limits as a die area goal at the next review.
+     - floorplan check ``outline`` on the placed and routed DEFs (seen to
+       fail on S3's DEF against the core of version 1.2)
+   * - D3
+     - The ceiling of 137,000 cells with sign-off's size ratio admits more
+       cells than the machine can sign off at 130 nm.
+     - low
+     - None. The ceiling follows the rule of the block, and S3's measured
+       count (44,974) is its planned size.
+     - sign-off ``size``
+   * - D4
+     - CI runs S3's bench but not its mutants, whose draw differs at three
+       stages, so a miss of the bar would first show in ``make signoff``.
+     - medium
+     - As for version 1.2, mutants and coverage run in ``make signoff``
+       and CI runs lock, design and bench.
+     - S3's sign-off in ``make signoff``
+   * - D5
+     - S3's side pins keep the order of version 1.2 but move on the shorter
+       edges, and no neighbour has agreed either pin order.
+     - low
+     - S3's pin order is listed open with both neighbours.
+     - README open items; ``doc/pin_order_s3.rst``
+   * - D6
+     - The outline is now fixed at 2,362.08 x 960.12 um (2,267,881 um2),
+       but the limits still hold no die area. Only the project's floorplan
+       check, which sign-off does not run, stops S3 on another outline.
+     - medium
+     - Open until the die area goal joins S3's locked limits. The README
+       states the die and core, and CI runs the floorplan check on S3.
+     - floorplan check ``outline``; S3's sign-off once the goal is locked
+   * - D7
+     - Chain 0 of the input unit has its pins 39.1 um outside its flops,
+       because the APB row and its 10 um keep-out push them west, and the
+       check allows 25 um. S3 passes only through a margin of 50 um in its
+       settings, which the floorplan document did not give. The document
+       also named stages 4 and 5 in its rules, a 2 um halo against the
+       3 um setting, and 76.5 um of rows beside the input SRAMs where the
+       row grid leaves 19 rows.
+     - low
+     - The floorplan document gives the 50 um margin with its reason, the
+       rules for any stage count, the 3 um halo and the rows.
+     - floorplan check ``scan pins over their slices``
+   * - D8
+     - S3's stage pitch is 661.72 um, above the plan's figure of about
+       620 um a cycle for schedule bits, and at the first placement the
+       schedule nets ran up to 940 um.
+     - low
+     - None for timing: a 1.3 mm wire costs about 0.4 ns against about
+       5 ns of room. The floorplan document gives the longer pitch.
+     - ``make s3-fanout``; placed, routed and sign-off slack
+   * - D9
+     - The input SRAMs leave 19 rows above and below them at the lower
+       core height, and the narrow west bands push 1,093 of the
+       interpolator's 1,426 registers into stage 1's pitch.
+     - none
+     - None. The core is 137.8 um above its minimum, placed density stays
+       at 33% to 54% in every band, and the kit has no tap cells.
+     - floorplan check; router DRC
+   * - D10
+     - The west and east edges are 960 um long, against 1,145 um at five
+       stages.
+     - none
+     - None. The side pins stand in the strap gaps of the outer SRAMs in
+       any outline, and 102 gaps stay free on the west edge and 70 on the
+       east.
+     - floorplan check pin rules
+   * - D11
+     - The grid and static IR drop at the new size and aspect ratio.
+     - none
+     - None. The supply pins keep the 75.6 um pitch, the power density is
+       about that of version 1.2 (38 mW/mm2), and a strap fed from one end
+       only would drop 0.64% against 3%.
+     - sign-off ``grid`` and ``ir``
+   * - D12
+     - ``clk`` stands over the channel of stages 1 and 2, 142 um west of
+       the die centre, and the farthest register is about 2,250 um of tree
+       wire from it.
+     - none
+     - None. The port registers' taps lay within 0.053 ns of the mean in
+       the trial tree, against 0.19 ns, and the SRAM clocks 0.22 to 0.25 ns
+       early, within 0.3 ns.
+     - sign-off ``clocks`` and ``slack``
+   * - D13
+     - The longest chain holds 412 flops, 0.4 flop under 10% above the
+       mean of 374.9 over all 16 chains.
+     - none
+     - None. The planner fills each chain up to the cap.
+     - floorplan check ``scan chain lengths``; ``make s3-netsim``
+   * - D14
+     - No target wrote S3's pin order, and ``make pin-order`` on S3's
+       build would have overwritten the document of the five-stage block.
+     - low
+     - ``make s3-pin-order`` writes ``doc/pin_order_s3.rst``.
+     - none; the document is written from the routed DEF
+
+The second reading recomputed the outline (1,360,724 um2 at 62% gives
+2,194,716 um2, a core of 2,342.88 x 937.44 um in 248 rows, 61.96% and
+2.50:1), the core height, the stage columns, the pin gaps, the schedule
+wire, the IR estimate, the port register skew of the trial tree and the
+chain lengths, and found every one to close. It did not run sign-off's
+``ir``, fast-corner timing, the scan shift simulation or the bench.

@@ -127,7 +127,7 @@ own two SRAMs in the same way.
 Each 20 um channel between two stage columns, from SRAM B of one stage to
 SRAM A of the next, is a hard placement blockage as high as the SRAMs,
 four in all. Routing may cross the channels, and the logic bands above and
-below them stay open. Rows are cut 2 um clear of every SRAM, which leaves
+below them stay open. Rows are cut 3 um clear of every SRAM (``macro_halo``), which leaves
 room for the router to reach the pins on the SRAM edge.
 
 The logic is placed without regions. Judged by the registers of each unit,
@@ -490,12 +490,24 @@ Utilization at placement start            61.96%
 Core aspect ratio                         2.50:1
 ========================================  ======================
 
-The input SRAMs, 784.48 um long, leave 76.5 um of rows above and below
-them, and the stage SRAMs, 596.48 um long, 170.1 um. Each stage logic
-column is 404.16 um wide, against 233.28 um in the five-stage block, so a
-stage's logic spreads wider and lower. ``s3/settings.tcl`` fixes this core
-(``frozen_core``), and the floorplan check holds the placed and routed
-DEFs to it.
+The input SRAMs, 784.48 um long, leave about 76.5 um above and below
+them, which holds 19 rows on each side beyond the 3 um halo. The stage
+SRAMs, 596.48 um long, leave about 170.5 um, or 44 rows. The core is
+137.8 um higher than the input SRAMs' length plus four rows, which the
+floorplan check asks for. Each stage logic column is 404.16 um wide,
+against 233.28 um in the five-stage block, so a stage's logic spreads wider
+and lower. ``s3/settings.tcl`` fixes this core (``frozen_core``), and the
+floorplan check holds the placed and routed DEFs to it.
+
+A stage is 661.72 um from the next (two SRAMs, a logic column and a
+channel), against 490.84 um at five stages, so the schedule copies of one
+stage reach the next over longer wires. The plan's figure of about 620 um a
+cycle does not hold here. At the first placement the longest schedule nets
+ran 940 um, from the scheduler to stage 1, because the narrow bands beside
+the input SRAMs push most of the interpolator's registers into stage 1's
+pitch. A 1.3 mm wire costs about 0.4 ns at the slow corner, against about
+5 ns of room in the period, and the fanout check holds every schedule
+register to the loads of one stage.
 
 Pins, clock and chains
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -511,7 +523,27 @@ The geometry step and the floorplan check both choose it by that rule.
 The chain planner gives every stage the fewest chains that keep the
 largest stage group within 10% of an even share, and the other units the
 rest of the fifteen ``clk`` chains. That is two a stage in version 1.2 and
-three a stage in S3, with six for the units outside the stages.
+three a stage in S3, with six for the units outside the stages. In S3 the
+share is the mean of all 16 chains, the APB chain included
+(``scan_length_mean``), 375 flops, so no chain may hold more than 412:
+
+=================  ======  ======  ===============
+Group              Flops   Chains  Flops a chain
+=================  ======  ======  ===============
+stage 1            1,133   3       412, 411, 310
+stage 2            1,132   3       412, 399, 321
+stage 3            1,131   3       388, 374, 369
+other ``clk``      2,379   6       338 to 412
+``apb_pclk``       224     1       224
+=================  ======  ======  ===============
+
+The chain of the input unit lies in the 100 um input column under the APB
+pins, and the test pins must keep 10 um clear of those. Its pins therefore
+stand west of the APB row, up to 39.1 um outside the span of its flops, so
+``s3/settings.tcl`` sets ``scan_slice_margin`` to 50 um instead of 25.
+``doc/scan_chains_s3.rst`` gives the chains for the tester, and
+``doc/pin_order_s3.rst`` the pins of S3 (``make s3-scan-table`` and
+``make s3-pin-order`` write them from the routed build).
 
 Checking the floorplan
 ----------------------

@@ -4,6 +4,7 @@ S3_DIR := $(BUILD)/s3
 S3_SRC := $(S3_DIR)/src
 S3_STAMPS := $(S3_DIR)/stamps
 S3_DESIGN := s3/design.json
+S3_SETTINGS := s3/settings.tcl
 S3_PATCHES := $(V12_PATCHES) s3/rtl.patch s3/tb.patch
 S3_RTL := $(addprefix $(S3_SRC)/,$(RTL))
 S3_SIGNOFF_CONFIG := signoff/$(TOP)_s3.toml
@@ -15,7 +16,7 @@ S3_CHECKS := $(S3_DIR)/checks
 S3_HANDOFF := $(S3_DIR)/handoff
 
 .PHONY: s3-src s3-synth s3-equiv s3-place s3 s3-equiv-final s3-floorplan s3-fanout \
-    s3-netsim s3-handoff s3-scan-table s3-pictures s3-checks
+    s3-netsim s3-handoff s3-scan-table s3-pin-order s3-pictures s3-checks
 
 # The synthesis and layout of S3 run in a make of their own, as those of
 # version 1.2 do, with S3's RTL, settings and outline.
@@ -42,7 +43,7 @@ s3-src: $(S3_SRC)/applied
 S3_MAKE := $(MAKE) --no-print-directory V12_SUBMAKE=1 ECO_SUBMAKE=1 \
     SYNTH_DIR=$(S3_SYNTH_DIR) SYNTH_WORK=$(S3_DIR)/synthwork STAMPS=$(S3_STAMPS) \
     RTL="$(S3_RTL)" NETLIST=$(S3_NETLIST) FLOW_DIR=$(S3_FLOW) \
-    FLOW_SETTINGS=s3/settings.tcl SCAN_CHAIN_SCRIPT=v1_2/scan_chains.py \
+    FLOW_SETTINGS=$(S3_SETTINGS) SCAN_CHAIN_SCRIPT=v1_2/scan_chains.py \
     SCAN_CHAIN_OPTIONS="--netlist $(S3_NETLIST) --liberty $(STDCELL_SLOW_LIB)" \
     FLOW_PICTURE=doc/images/calamine_pex_s3_placed.png \
     ROUTE_PICTURE=doc/images/calamine_pex_s3_routed.png
@@ -91,6 +92,12 @@ s3-scan-table:
 	python3 scripts/scan_table.py --chains $(S3_FLOW)/scan_chains.csv --flops $(S3_FLOW)/4_scan_flops.csv \
 	    --netlist $(S3_FINAL_NETLIST) --def $(S3_FLOW)/final.def \
 	    --sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) --make-target s3-scan-table --out doc/scan_chains_s3.rst
+
+# Pin order of S3
+s3-pin-order:
+	FLOW_SETTINGS=$(S3_SETTINGS) python3 scripts/pin_order.py --def $(S3_FLOW)/final.def \
+	    --netlist $(S3_FINAL_NETLIST) --sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) \
+	    --title "Calamine-PEX S3 pin order" --make-target s3-pin-order --out doc/pin_order_s3.rst
 
 # Placed and routed pictures of S3
 s3-pictures:
