@@ -44,3 +44,18 @@ calamine_pex_1_2,setup_slack_ns,0.19967
 calamine_pex_1_2,synth_cells,65544
 calamine_pex_1_2,timed_endpoints,43780
 calamine_pex_1_2,wire_length_um,2.88155e+06
+calamine_pex_s3,bench_cycles_per_sample,100
+calamine_pex_s3,bench_latency_samples,9167
+calamine_pex_s3,cell_area_um2,841669
+calamine_pex_s3,core_area_um2,2.19631e+06
+calamine_pex_s3,die_area_um2,2.26788e+06
+calamine_pex_s3,excepted_endpoints,7464
+calamine_pex_s3,exceptions,16
+calamine_pex_s3,hold_slack_ns,0.074052
+calamine_pex_s3,max_delays_ns,6.45
+calamine_pex_s3,period_ns,6.45
+calamine_pex_s3,power_mw,75.36
+calamine_pex_s3,setup_slack_ns,0.225376
+calamine_pex_s3,synth_cells,44966
+calamine_pex_s3,timed_endpoints,32516
+calamine_pex_s3,wire_length_um,2.07938e+06
