@@ -154,7 +154,7 @@ $(PROBE_BIN): $(PROBE_RTL) $(PROBE_FILES) $(BENCH_FILES) tools/sim.mk
 	@mkdir -p $(PROBE_DIR)/verilator
 	@echo "sim: building $(BENCH_TOP) with the crossing probes in Verilator"
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DPEX_PROBE \
+	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DPEX_PROBE $(addprefix -D,$(SIM_DEFINES)) \
 	    --x-initial unique --x-assign unique --top-module $(BENCH_TOP) \
 	    --Mdir $(PROBE_DIR)/verilator/obj -o $(BENCH_TOP) -j $(SIM_JOBS) \
 	    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=" \
@@ -176,6 +176,7 @@ probe-verilator-run:
 $(PROBE_POPPY_FILES): $(PROBE_RTL) $(PROBE_FILES) $(BENCH_FILES) tools/sim.mk
 	@mkdir -p $(PROBE_DIR)/poppy
 	@{ echo "+define+FUNCTIONAL"; echo "+define+UNIT_DELAY="; echo "+define+PEX_PROBE"; echo "--timescale 1ns/1ps"; \
+	   for define in $(SIM_DEFINES); do echo "+define+$$define"; done; \
 	   for file in $(SIM_MODELS) $(PROBE_RTL) $(PROBE_FILES) $(BENCH_FILES); do echo $$file; done; } > $@
 
 crossing-probe-poppy: $(PROBE_POPPY_FILES)
