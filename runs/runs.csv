@@ -48,3 +48,9 @@ signoff-8-1.0,signoff,0.320,0.000,0.071,0,0,3156740
 signoff-8-1.1,signoff,0.320,0.000,0.071,0,0,3156740
 signoff-8-1.2,signoff,0.200,0.000,0.054,0,0,3156740
 release-1.2-3c998c9,signoff,0.200,0.000,0.054,0,0,3156740
+synth-s3,synthesis,0.003,0.000,,,,1273443
+place-s3-1,placement,0.250,0.000,,,,1393804
+route-s3-1,cts,0.307,0.000,0.100,,,
+route-s3-1,global_route,0.314,0.000,0.180,0,,1453108
+route-s3-1,final,0.249,0.000,0.140,0,0,1453130
+signoff-s3-1,signoff,0.225,0.000,0.074,0,0,2196309
