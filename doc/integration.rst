@@ -116,6 +116,71 @@ a stage, five for the other ``clk`` units and one for ``apb_pclk``. Chain 15
 keeps its 248 flops, the longest chain holds 590, so a full load takes 590
 shift cycles, and scan patterns of the earlier versions do not fit.
 
+Derivative S3
+-------------
+
+S3 is version 1.2 at three stages (*Calamine-PEX specification*, section
+*Derivative S3*), for a transmitter that does not need the band limiting
+of five stages. It has the ports, registers and port behaviour of version
+1.2 on an outline of its own, so it is a different macro for the chip: ID
+reads 0x23CF0013, L is 9,167 polar samples, and ``CLIP_STAGE4`` and
+``CLIP_STAGE5`` read 0. Its views are written by ``make s3-handoff`` into
+``build/s3/handoff/``, with the same files and the same 38 checks as
+below, from its sign-off report in ``build/signoff/calamine_pex_s3/``.
+The figures below come from S3's sign-off run (``runs/s3-1.rst``) and its
+hand-off views on the routed DEF ``de0abb1defb1``.
+
+=====================================  ==================  ==================
+Figure                                 Version 1.2         S3
+=====================================  ==================  ==================
+Die                                    2,831.04 x          2,362.08 x
+                                       1,145.34 um         960.12 um
+Core                                   2,811.84 x          2,342.88 x
+                                       1,122.66 um         937.44 um
+SRAMs                                  12                  8
+Power, workload, typical corner        119.7 mW            75.4 mW
+Of which clock tree                    19.1 mW             12.6 mW
+Of which SRAMs                         56.1 mW             33.7 mW
+Leakage at the typical corner          0.018 mW            0.012 mW
+Static IR drop, VDD and VSS            0.31%, 0.29%        0.29%, 0.31%
+Setup slack, worst                     +0.200 ns           +0.225 ns
+Hold slack, worst                      +0.054 ns           +0.074 ns
+``clk`` mean register arrival, slow    1.814 ns            1.670 ns
+``clk`` mean register arrival, typ.    1.187 ns            1.081 ns
+``clk`` mean register arrival, fast    0.834 ns            0.747 ns
+``apb_pclk`` mean arrival, slow        0.550 ns            0.480 ns
+Port register skew, ``clk``, slow      0.181 ns            0.087 ns
+Longest scan chain                     590 flops           412 flops
+=====================================  ==================  ==================
+
+The pins keep the edges of version 1.2 and the order on each edge, but
+not the positions: the west and east pins stand in the gaps between the
+supply straps of ``u_input.u_sram_0.u_macro`` and of
+``u_stage_3.u_sram_b.u_macro``, centred on the shorter edges, and the
+clock pins stand over the channel between stages 1 and 2.
+*Calamine-PEX S3 pin order* (``doc/pin_order_s3.rst``, written by ``make
+s3-pin-order``) lists them, and it is not agreed with either neighbour.
+The supply pins are 12 VDD straps at y = 62.74 + 75.6 k um (k from 0 to
+11) and 13 VSS straps at y = 24.94 + 75.6 k um (k from 0 to 12) on
+TopMetal2, 12.0 um wide, from x = 9.60 to 2,352.48 um.
+
+The 5,999 scan flops lie on 16 chains: three a stage, six for the other
+``clk`` units and chain 15 of 224 ``apb_pclk`` flops. The longest chain
+holds 412 flops, so a full load takes 412 shift cycles.
+*Calamine-PEX scan chains* of S3 (``doc/scan_chains_s3.rst``, written by
+``make s3-scan-table``) gives the chains, and shift and ``scan_en`` follow
+the rules of version 1.2 above. The SRAMs are ``u_input.u_sram_0`` and
+``u_sram_1`` (RM_IHPSG13_1P_256x64_c2_bm_bist) and ``u_stage_k.u_sram_a``
+and ``u_sram_b`` for k = 1 to 3 (RM_IHPSG13_1P_256x48_c2_bm_bist), each
+with its ``u_macro``.
+
+Until S3's outline joins its locked limits, the project's floorplan check
+holds its die and core to the figures above. Leakage at the slow, typical
+and fast corners is 57.75, 12.30 and 27.49 uW, of which the SRAMs draw
+8.49, 1.29 and 3.05 uW, and ``clk`` reaches the SRAMs 0.19 ns before the
+registers on the mean at the slow corner. Sign-off ran its DRC deck
+with the density rules on the filled GDS of S3, and every rule passed.
+
 Hand-off views
 --------------
 

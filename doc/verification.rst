@@ -761,3 +761,96 @@ Listed weaknesses of version 1.2
   1.0 (``doc/scan_chains_1_2.rst``).
 - The interpolator's pipeline and the forward copies in ``sched_out`` stay
   on the free clock.
+
+Derivative S3
+-------------
+
+S3 is the RTL of version 1.2 with ``s3/rtl.patch``, which sets the
+default of ``N_STAGES`` to 3 and changes nothing else. The bench, its
+cases, ``eco/tb.patch`` and ``v1_2/tb.patch`` are locked. ``s3/tb.patch``
+adds lines only: with ``PEX_DUT_DEFAULTS`` defined, the dut is built at
+its own default instead of with ``#(.N_STAGES(...))``. S3's bench defines
+``PEX_N_STAGES=3``, which selects the three-stage expectations (L of
+9,167, ID 0x23CF0013, clip counters 4 and 5 absent), and
+``PEX_DUT_DEFAULTS``, because sign-off's bench may not override a
+parameter. S3 runs the ten runs of version 1.2 and needs no run of its
+own.
+
+==============================  ======================================================
+Target                          Runs
+==============================  ======================================================
+``make s3-bench-verilator``     every run in Verilator, S3's RTL and bench
+``make s3-bench``               every run in the four-state simulator
+``make s3-crossing-probe``      ``restarts`` and ``crossings`` with the probes
+``make ci-s3-bench``            sign-off's lock, design and bench checks on S3
+==============================  ======================================================
+
+On commit ``9e094ec`` ``make s3-bench`` passed ten runs of ten in 130.6 s
+of CPU time and ``make s3-bench-verilator`` in 60.8 s. The crossing
+probes reached 14 clip, 6 SATURATED and 4 clear coincidences in
+``restarts`` and 10 STATUS and 18 LEVELS coincidences in ``crossings``.
+
+Sign-off
+~~~~~~~~
+
+The figures come from S3's sign-off run of ``runs/s3-1.rst``, whose RTL
+and bench ``make signoff`` reran (``runs/signoff-9.rst``).
+
+=========================  ======================  ======================  ==========
+Figure                     Version 1.2             S3                      Bar
+=========================  ======================  ======================  ==========
+Mutants, all               26 of 30                27 of 30                26
+Mutants, control           19 of 20                19 of 20                14
+Lines                      99.27% (1,089/1,097)    99.27% (1,089/1,097)    90%
+Branches                   94.24% (409/434)        94.24% (409/434)        90%
+Bench runs, CPU            57 s (ten runs)         34 s (ten runs)         40 s (aim)
+=========================  ======================  ======================  ==========
+
+The three survivors are survivors of version 1.2. ``s3/rtl.patch`` only
+changes the default in ``calamine_pex.sv``, so ``pex_input.sv``,
+``pex_cordic_vector.sv`` and ``pex_stage.sv`` of S3 are byte for byte
+those of 1.2, and the arguments and proofs above carry over:
+
+- ``u_input.read_wait is never reset`` and ``u_stage_1.u_vector.y[15]
+  stuck at 1 in 'y >= 0'``: ``make v12-mutant-proofs`` proves both
+  equivalent on the units of 1.2, which S3 shares. No proof was run on
+  S3's own copy.
+- ``u_stage_2.floor_level is never reset``: argued, not proved, as for
+  1.2.
+
+The control draw's survivor is ``u_config_cdc.settled stuck at 1`` again.
+The mutants of S3 drew no stage 5 pointer, the argued survivor of 1.2.
+
+Project checks of S3
+~~~~~~~~~~~~~~~~~~~~
+
+``make ci-s3-checks`` runs the checks of version 1.2 on the layout of
+S3, with S3's settings.
+
+===============================================  ==================================================  ==============================
+Check                                            What it holds                                       Seen to fail on
+===============================================  ==================================================  ==============================
+``make s3-floorplan``                            the floorplan and scan rules on the placed and      S3's DEF against the core of
+                                                 routed DEFs of S3, with S3's outline and the        1.2 (``outline``); S3's first
+                                                 longest chain within 10% of the mean of all 16      layout, 423 flops on a mean
+                                                 chains                                              of 375 (``runs/s3-1.rst``)
+``make s3-fanout``                               no schedule register drives a load in another       as for version 1.2
+                                                 stage, scan inputs counted (654 registers),
+                                                 with the stage count read from the netlist
+``make s3-netsim``                               all 16 chains shift, and no control output is       as for version 1.0
+                                                 unknown after reset
+``make s3-equiv``, ``make s3-equiv-final``       the synthesized and routed netlists equal to the    as for version 1.0
+                                                 RTL of S3, scan held off
+``make s3-handoff``                              the 38 view checks on the views of S3               as for version 1.2
+===============================================  ==================================================  ==============================
+
+Listed weaknesses of S3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The weaknesses of version 1.2 above, apart from the bench run time,
+  which is 34 s at three stages.
+- No mutant proof runs on S3's own copy of the RTL. The two proved
+  survivors rest on the units being those of 1.2.
+- The ten runs were written for five stages. At three stages
+  ``levels_slot`` checks the pair rule with D of 13 cycles, and no run was
+  added for S3.

@@ -54,3 +54,8 @@ route-s3-1,cts,0.307,0.000,0.100,,,
 route-s3-1,global_route,0.314,0.000,0.180,0,,1453108
 route-s3-1,final,0.249,0.000,0.140,0,0,1453130
 signoff-s3-1,signoff,0.225,0.000,0.074,0,0,2196309
+release-s3-ed4597b,signoff,0.225,0.000,0.074,0,0,2196309
+signoff-9-1.0,signoff,0.320,0.000,0.071,0,0,3156740
+signoff-9-1.1,signoff,0.320,0.000,0.071,0,0,3156740
+signoff-9-1.2,signoff,0.200,0.000,0.054,0,0,3156740
+signoff-9-s3,signoff,0.225,0.000,0.074,0,0,2196309

@@ -33,34 +33,76 @@ corner, extracted as sign-off extracts, which brought the hold of the
 scan ports at the fast corner within 2 ps of sign-off's
 (`runs/views-1.rst`).
 
+The derivative **S3**, version 1.2 at three iteration stages with eight
+SRAMs on an outline of its own (2,362.08 x 960.12 um), is **signed off
+and released**. `make signoff`, run as one command on a clean clone of
+commit `9e094ec` with an empty build folder, rebuilt versions 1.0, 1.1 and
+1.2 byte for byte, built S3, gave SIGNOFF PASS for all four in 2 h 11 min,
+and passed every project script and the 38 view checks of each version's
+hand-off views. The release run of S3 from a clean clone of `ed4597b`,
+whose build inputs are those of `9e094ec`, gave SIGNOFF PASS with nothing
+open (`runs/signoff-9.rst`, `runs/release-s3.rst`, `runs/s3-1.rst`). S3
+draws 75.4 mW on the workload, with L of 9,167 polar samples. The lock
+check was not applicable in the clone of `make signoff`, which lay where
+the locked files are not beside it, and passed for all four
+configurations in the release clone (`runs/signoff-9.rst`).
+
 Versions **1.0** and **1.1** stay signed off: the installed sign-off
 command gave SIGNOFF PASS for both again on layouts with the same hashes
-(`runs/signoff-8.rst`). Their columns keep the figures of signoff-5 and
+(`runs/signoff-8.rst`, `runs/signoff-9.rst`). Their columns keep the figures of signoff-5 and
 signoff-6, with which the new runs agree within 0.2 ps and 0.1%.
 `runs/runs.csv` lists every run.
 
-| Target | Limit | 1.0 (signoff-5, `5c7e682`) | 1.1 (signoff-6, `926b878`) | 1.2 (signoff-8, `3c998c9`) | Source |
-|---|---|---|---|---|---|
-| Compute clock, setup at the slow corner (1.08 V, 125 C) | 6.45 ns with 0.19 ns uncertainty and 5% OCV | +0.320 ns worst slack, both modes, three corners | +0.320 ns (+0.320034) | +0.200 ns (+0.19967) | sign-off slack |
-| Hold, all corners including fast | met with 0.05 ns uncertainty | +0.071 ns (fast, shift mode) | +0.071 ns (+0.070846, fast, shift mode) | +0.054 ns (+0.053938, fast, functional mode) | sign-off slack |
-| APB clock | 20 ns, asynchronous | met; crossings bounded at 6.45 ns | met; crossings bounded at 6.45 ns | met; crossings bounded at 6.45 ns | sign-off slack, crossings |
-| Port budgets and port register skew | as locked | met; port skew 0.106 ns | met | met; port skew 0.181 ns (limit 0.5 ns) | sign-off clocks |
-| Throughput | at most 100 cycles a polar sample | 100 | 100 | 100 | testbench workload |
-| Latency L | constant over three resets, at most 9,500 | 9,359 at every start, reset and underrun restart | 9,359, equal to ID's L field | 9,359, equal to ID's L field | testbench workload, restarts, underrun |
-| Power | workload at the typical corner, functional mode; goal of 1.2 at most 123 mW | 136.8 mW (leakage 0.017 mW) | 136.8 mW (leakage 0.017 mW) | 119.7 mW (119.69), clock tree 19.1 mW | sign-off power, goals |
-| Static IR drop | 3% a rail | 0.28% (VDD), 0.28% (VSS) | 0.28% (VDD), 0.28% (VSS) | 0.31% (VDD), 0.29% (VSS) | sign-off ir |
-| DRC with density, LVS | clean | 0 markers with the kit's density rules on the filled GDS; LVS clean | 0 markers with the kit's density rules (862 rules) on the refilled GDS; LVS clean | 0 markers with the kit's density rules on the filled GDS; LVS clean | sign-off drc, lvs |
-| Router DRC, antennas | none | 0, 0 | 0, 0 | 0, 0 | sign-off routing, antenna |
-| Size | estimate 103,000 cells; the planned size is the count at `N_STAGES` = 5, the top of the accepted range; ceiling 206,000 | 65,241 cells at `N_STAGES` = 5, which is the planned size | 65,187 synthesized from the patched RTL; the layout keeps 1.0's cells and adds 99 | 65,544 synthesized, 88 of them clock gates | sign-off size, frozen |
-| Outline | die 3,242,000 to 3,243,000 um2, frozen | die 2,831.04 x 1,145.34 um (3,242,503 um2), core 2,811.84 x 1,122.66 um | unchanged | unchanged | sign-off goals, frozen |
-| ECO size | goals of `signoff/calamine_pex_1_1.toml`: at most 110 cells added, 40 removed, 0 resized or moved, 500 nets rerouted | | 99 added, 37 removed, 0 resized, 0 moved, 401 nets rerouted | | sign-off frozen, goals |
-| Frozen | 1.1: ports, pins, pin order, outline, placement and clock tree of 1.0, apart from the listed exceptions; 1.2: ports, pins, pin order and outline of 1.1 | | kept; TopMetal2 and TopVia2 unchanged | kept | sign-off frozen |
-| Per-stage schedule fanout | one stage a register | 619 schedule registers, each within one stage | the same | 954 schedule registers (the stages' local copies now included), each within one stage, scan inputs counted | fanout check on the final netlist |
-| Scan | 16 chains, 15 on `clk`, 1 on `apb_pclk`; 1.2: chains within one stage, longest within 10% of 537 | 16 chains (15 of 536 to 537 flops, 1 of 247) shift correctly | chain 15 holds 248 flops; all 16 shift correctly | two chains a stage, five for the other units, longest 590; all 16 shift correctly | scan shift on the final netlist |
-| Equivalence | final netlist equal to the RTL | proved | proved against the patched RTL | synthesized and routed netlists proved against the RTL of 1.2 | equivalence, sign-off equiv and rtl |
-| Coverage | 90% of lines and branches | 99.3% and 98.5% | 99.3% and 98.5% | 99.3% and 94.2% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors proved equivalent, one argued | 28 of 30, 18 of 20; the survivors of 1.0 and an unreset `flush` of stage 3, argued | 26 of 30, 19 of 20; the two survivors of 1.0 proved equivalent, two lost resets argued | sign-off mutants, mutant proofs |
-| Hand-off views | stand-alone and checked | 38 of 38 view checks | 38 of 38 view checks for the views of 1.1 | 38 of 38 view checks, with one SPEF a corner (scan ports' hold at fast 0.137 ns against sign-off's 0.139 ns) | make handoff, make eco-handoff, make v12-handoff |
+| Target | Limit | 1.0 (signoff-5, `5c7e682`) | 1.1 (signoff-6, `926b878`) | 1.2 (signoff-8, `3c998c9`) | S3 (signoff-9, `9e094ec`) | Source |
+|---|---|---|---|---|---|---|
+| Compute clock, setup at the slow corner (1.08 V, 125 C) | 6.45 ns with 0.19 ns uncertainty and 5% OCV | +0.320 ns worst slack, both modes, three corners | +0.320 ns (+0.320034) | +0.200 ns (+0.19967) | +0.225 ns (+0.225376), func, slow corner | sign-off slack |
+| Hold, all corners including fast | met with 0.05 ns uncertainty | +0.071 ns (fast, shift mode) | +0.071 ns (+0.070846, fast, shift mode) | +0.054 ns (+0.053938, fast, functional mode) | +0.074 ns (+0.074052, fast, functional mode) | sign-off slack |
+| APB clock | 20 ns, asynchronous | met; crossings bounded at 6.45 ns | met; crossings bounded at 6.45 ns | met; crossings bounded at 6.45 ns | met; crossings bounded at 6.45 ns | sign-off slack, crossings |
+| Port budgets and port register skew | as locked | met; port skew 0.106 ns | met | met; port skew 0.181 ns (limit 0.5 ns) | met; port skew 0.087 ns (limit 0.5 ns) | sign-off clocks |
+| Throughput | at most 100 cycles a polar sample | 100 | 100 | 100 | 100 | testbench workload |
+| Latency L | constant over three resets, at most 9,500 | 9,359 at every start, reset and underrun restart | 9,359, equal to ID's L field | 9,359, equal to ID's L field | 9,167 at every start, equal to ID's L field at three stages | testbench workload, restarts, underrun |
+| Power | workload at the typical corner, functional mode; goal of 1.2 at most 123 mW | 136.8 mW (leakage 0.017 mW) | 136.8 mW (leakage 0.017 mW) | 119.7 mW (119.69), clock tree 19.1 mW | 75.4 mW (75.36), clock tree 12.6 mW; no goal | sign-off power, goals |
+| Static IR drop | 3% a rail | 0.28% (VDD), 0.28% (VSS) | 0.28% (VDD), 0.28% (VSS) | 0.31% (VDD), 0.29% (VSS) | 0.29% (VDD), 0.31% (VSS) | sign-off ir |
+| DRC with density, LVS | clean | 0 markers with the kit's density rules on the filled GDS; LVS clean | 0 markers with the kit's density rules (862 rules) on the refilled GDS; LVS clean | 0 markers with the kit's density rules on the filled GDS; LVS clean | 0 markers with the kit's density rules on the filled GDS; LVS clean | sign-off drc, lvs |
+| Router DRC, antennas | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | sign-off routing, antenna |
+| Size | estimate 103,000 cells; the planned size is the count at `N_STAGES` = 5, the top of the accepted range; ceiling 206,000 | 65,241 cells at `N_STAGES` = 5, which is the planned size | 65,187 synthesized from the patched RTL; the layout keeps 1.0's cells and adds 99 | 65,544 synthesized, 88 of them clock gates | 44,974 cells at `N_STAGES` = 3 with 8 SRAMs, 65% of the estimate of 68,700, which is S3's planned size; ceiling 137,000 | sign-off size, frozen |
+| Outline | die 3,242,000 to 3,243,000 um2, frozen | die 2,831.04 x 1,145.34 um (3,242,503 um2), core 2,811.84 x 1,122.66 um | unchanged | unchanged | die 2,362.08 x 960.12 um (2,267,880 um2), core 2,342.88 x 937.44 um, held by the floorplan check; no locked goal yet | sign-off goals, frozen |
+| ECO size | goals of `signoff/calamine_pex_1_1.toml`: at most 110 cells added, 40 removed, 0 resized or moved, 500 nets rerouted | | 99 added, 37 removed, 0 resized, 0 moved, 401 nets rerouted | | | sign-off frozen, goals |
+| Frozen | 1.1: ports, pins, pin order, outline, placement and clock tree of 1.0, apart from the listed exceptions; 1.2: ports, pins, pin order and outline of 1.1 | | kept; TopMetal2 and TopVia2 unchanged | kept | none; own outline, pins in 1.2's order per edge | sign-off frozen |
+| Per-stage schedule fanout | one stage a register | 619 schedule registers, each within one stage | the same | 954 schedule registers (the stages' local copies now included), each within one stage, scan inputs counted | 654 schedule registers, each within one stage, scan inputs counted | fanout check on the final netlist |
+| Scan | 16 chains, 15 on `clk`, 1 on `apb_pclk`; 1.2: chains within one stage, longest within 10% of 537 | 16 chains (15 of 536 to 537 flops, 1 of 247) shift correctly | chain 15 holds 248 flops; all 16 shift correctly | two chains a stage, five for the other units, longest 590; all 16 shift correctly | three chains a stage, six for the other units, longest 412, within 10% of the mean of all 16 (375); all 16 shift correctly | scan shift on the final netlist |
+| Equivalence | final netlist equal to the RTL | proved | proved against the patched RTL | synthesized and routed netlists proved against the RTL of 1.2 | synthesized and routed netlists proved against the RTL of S3 | equivalence, sign-off equiv and rtl |
+| Coverage | 90% of lines and branches | 99.3% and 98.5% | 99.3% and 98.5% | 99.3% and 94.2% | 99.3% and 94.2% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors proved equivalent, one argued | 28 of 30, 18 of 20; the survivors of 1.0 and an unreset `flush` of stage 3, argued | 26 of 30, 19 of 20; the two survivors of 1.0 proved equivalent, two lost resets argued | 27 of 30, 19 of 20; the survivors are three of 1.2's | sign-off mutants, mutant proofs |
+| Hand-off views | stand-alone and checked | 38 of 38 view checks | 38 of 38 view checks for the views of 1.1 | 38 of 38 view checks, with one SPEF a corner (scan ports' hold at fast 0.137 ns against sign-off's 0.139 ns) | 38 of 38 view checks | make handoff, make eco-handoff, make v12-handoff, make s3-handoff |
+
+## Derivative S3
+
+S3 (*Calamine-PEX specification*, section *Derivative S3*) is version 1.2
+built at `N_STAGES` = 3, for a transmitter line that does not need the
+band limiting of five stages. It keeps the ports, registers and port
+behaviour of 1.2, and ID reads 0x23CF0013. Its RTL is that of 1.2 with
+`s3/rtl.patch`, which sets the default stage count to 3, and its bench
+adds `s3/tb.patch`, which builds the dut at that default. `make s3` lays
+it out with the flow of 1.2 and `s3/settings.tcl` on the outline that
+*Calamine-PEX floorplan*, section *Derivative S3*, derives from its first
+synthesis of 44,974 cells (65% of the estimate of 68,700, and 69% of the
+65,544 of 1.2): die 2,362.08 x 960.12 um, core 2,342.88 x 937.44 um at
+61.96% at the start. The scripts that assumed five stages, ten stage
+SRAMs or a fixed clock channel now find these from the netlist and the
+outline, and versions 1.0, 1.1 and 1.2 still rebuild byte for byte.
+*Calamine-PEX design review*, section *Derivative S3*, gives the review
+findings D1 to D14.
+
+Still open in S3:
+
+- The outline is not yet a locked goal: S3's limits hold no die area, and
+  only the project's floorplan check holds the die and core above (D6).
+- The pin order keeps that of 1.2 on each edge at new positions
+  (`doc/pin_order_s3.rst`) and is **not agreed** with either neighbour.
+- Two mutant survivors rest on proofs made on the units of 1.2, which S3
+  shares byte for byte, and the third (stage 2's FLOOR copy) is argued.
+- The listed weaknesses of 1.2 and of S3 in `doc/verification.rst`.
 
 ## Version 1.2
 
@@ -177,12 +219,15 @@ GDS, and the equivalence proofs of its netlists. For version 1.2 it runs
 the ten testbench runs on its RTL (the eight of 1.1 and the two of
 `v1_2/tb.patch`) through the sign-off command, its synthesis and layout
 through detailed routing and GDS beside those of 1.0, and its floorplan,
+fanout, scan and equivalence checks. For S3 it runs the same ten runs
+through the sign-off command, its synthesis, its layout through detailed
+routing and GDS, early sign-off on its placed layout and its floorplan,
 fanout, scan and equivalence checks, in about 20 minutes in all
-(`doc/ci.rst`). The mutants and coverage of the patched RTL of 1.1 and of
-1.2 run in `make signoff` only. Other targets:
+(`doc/ci.rst`). The mutants and coverage of the patched RTL of 1.1, of 1.2
+and of S3 run in `make signoff` only. Other targets:
 
 | Target | Does |
-|---|---|
+|---|---|---|
 | `make synth` | synthesis to `build/synth/calamine_pex.v` |
 | `make equiv` | equivalence of the synthesized netlist with the RTL |
 | `make place` | floorplan, scan, grid, placement (`build/flow/placed.def`) |
@@ -209,7 +254,12 @@ fanout, scan and equivalence checks, in about 20 minutes in all
 | `make v12-mutant-attempts` | proofs from reset of the two unreset registers of `pex_stage` that survive on 1.2; neither passes, so it fails |
 | `make v12-checks` | floorplan, fanout with scan loads counted, scan shift, reset X-check and equivalence on the layout of 1.2 |
 | `make v12-handoff`, `make v12-scan-table`, `make v12-pictures` | hand-off views, scan chain table and pictures of 1.2 |
-| `make signoff` | every stage of 1.0 to GDS, the ECO of 1.1 and the layout of 1.2, the three sign-off runs two at a time, then the project's own scripts and the hand-off views of all three |
+| `make s3` | S3: the patched copy, its synthesis and its layout through GDS (`build/s3/flow/final.*`) |
+| `make s3-equiv`, `make s3-equiv-final` | equivalence of the synthesized and the routed netlist of S3 with its RTL |
+| `make s3-bench`, `make s3-bench-verilator`, `make s3-crossing-probe` | the testbench and its probes on the RTL of S3 |
+| `make s3-checks` | floorplan, fanout with scan loads counted, scan shift, reset X-check and equivalence on the layout of S3 |
+| `make s3-handoff`, `make s3-pin-order`, `make s3-scan-table`, `make s3-pictures` | hand-off views, pin order, scan chain table and pictures of S3 |
+| `make signoff` | every stage of 1.0 to GDS, the ECO of 1.1 and the layouts of 1.2 and S3, the four sign-off runs two at a time, then the project's own scripts and the hand-off views of all four |
 
 Make `build/` a link to a folder outside the checkout before you start.
 Every stage is redone when the content of its inputs changes.
@@ -218,7 +268,8 @@ Every stage is redone when the content of its inputs changes.
 
 The project needs the installed sign-off command, `signoff`, which judges
 every result (`signoff/calamine_pex.toml`, with the locked limits in
-`signoff/calamine_pex.limits.toml`); only its SIGNOFF PASS counts as signed
+`signoff/calamine_pex.limits.toml`, and one configuration for each of
+versions 1.1 and 1.2 and of S3); only its SIGNOFF PASS counts as signed
 off. Synthesis, layout, simulation and equivalence use the tools that
 `tools/README.rst` lists with their versions. The layout scripts use
 OpenROAD's commands, pictures come from OpenROAD and the GDS merge from
@@ -227,7 +278,7 @@ KLayout, with the IHP SG13G2 PDK from `$PDK_ROOT`.
 ## Documents
 
 | Document | Contents |
-|---|---|
+|---|---|---|
 | `doc/specification.rst` | function, arithmetic, slot schedule, latency, size, floorplan and clocking |
 | `doc/interface.rst` | ports, protocols, register map, resets, where requests meet |
 | `doc/floorplan.rst` | the floorplan and every size and margin derived |
@@ -238,5 +289,6 @@ KLayout, with the IHP SG13G2 PDK from `$PDK_ROOT`.
 | `doc/scan_chains.rst` | scan chains for the tester, generated from the routed build |
 | `doc/scan_chains_1_1.rst` | the same for version 1.1, with the new flop's place |
 | `doc/scan_chains_1_2.rst` | the same for version 1.2, chains by stage |
+| `doc/pin_order_s3.rst`, `doc/scan_chains_s3.rst` | pin order and scan chains of S3 |
 | `doc/ci.rst` | what CI runs and how long it takes |
 | `runs/` | the run table and a record of each run that decided something |
