@@ -25,56 +25,56 @@ measured on one clean run of ``.ci/run`` on the 15-core machine.
 =====================  ==========================================================  ========
 Target                 Runs                                                        Time
 =====================  ==========================================================  ========
-``ci-sim``             ``ci-bench`` and ``ci-checks`` side by side:                  321 s
+``ci-sim``             ``ci-bench`` and ``ci-checks`` side by side:                  298 s
                        sign-off's lock, design, bench, mutants and coverage
                        checks (``build/signoff-ci``), and ``make
                        crossing-probe``, ``make stages-3`` (every bench run at
                        three stages, for all three versions), ``make
                        mutant-proofs`` and ``make v12-mutant-proofs``
-``ci-synth``           synthesis of versions 1.0 and 1.2 and of S3 side by side,      19 s
+``ci-synth``           synthesis of versions 1.0 and 1.2 and of S3 side by side,      18 s
                        each with its equivalence with its RTL
-``ci-layout``          ``make place route gds`` of version 1.0 beside ``make         102 s
+``ci-layout``          ``make place route gds`` of version 1.0 beside ``make          80 s
                        v12``: floorplan, scan, placement, clock tree, routing,
                        fill, final views and GDS of both
-``ci-floorplan``       ``make check-floorplan`` on the placed and the routed DEF      12 s
-``ci-early``           ``signoff run --early`` on the placed DEF                      38 s
+``ci-floorplan``       ``make check-floorplan`` on the placed and the routed DEF      13 s
+``ci-early``           ``signoff run --early`` on the placed DEF                      44 s
                        (``build/signoff-early``)
-``ci-layout-signoff``  sign-off's placement, macros, grid, routing, antenna,         256 s
+``ci-layout-signoff``  sign-off's placement, macros, grid, routing, antenna,         282 s
                        slack, sdc, constrained and exceptions checks on the
                        routed DEF (``build/signoff-layout``)
-``ci-fanout``          schedule fanout on the synthesized and the routed netlist       4 s
+``ci-fanout``          schedule fanout on the synthesized and the routed netlist       6 s
 ``ci-netsim``          scan shift and reset from X on the routed netlist               4 s
-``ci-equiv``           equivalence of the routed netlist with the RTL                 41 s
+``ci-equiv``           equivalence of the routed netlist with the RTL                 42 s
                        (``make equiv-final``)
-``ci-eco-bench``       the patched testbench of version 1.1 through sign-off's        16 s
+``ci-eco-bench``       the patched testbench of version 1.1 through sign-off's        18 s
                        lock, design and bench checks (``build/signoff-ci-eco``)
-``ci-eco``             ``make eco``: the patched copy, its synthesis, the             37 s
+``ci-eco``             ``make eco``: the patched copy, its synthesis, the             42 s
                        changed cones, the ECO stage on the routed layout through
                        detailed routing, refill, final views and GDS
-``ci-eco-equiv``       ``make eco-equiv eco-equiv-final``: the patched netlist        48 s
+``ci-eco-equiv``       ``make eco-equiv eco-equiv-final``: the patched netlist        54 s
                        and the ECO's routed netlist against the patched RTL
-``ci-v12-bench``       the testbench on the RTL of version 1.2 through sign-off's     26 s
+``ci-v12-bench``       the testbench on the RTL of version 1.2 through sign-off's     34 s
                        lock, design and bench checks (``build/signoff-ci-v12``)
-``ci-v12-checks``      ``make v12-floorplan v12-fanout v12-netsim                     62 s
+``ci-v12-checks``      ``make v12-floorplan v12-fanout v12-netsim                     70 s
                        v12-equiv-final``: floorplan and scan rules, fanout with
                        scan loads counted, scan shift and reset from X, and the
                        routed netlist's equivalence, on the layout of version 1.2
-``ci-s3-bench``        the testbench on the RTL of S3 through sign-off's lock,        22 s
+``ci-s3-bench``        the testbench on the RTL of S3 through sign-off's lock,        25 s
                        design and bench checks (``build/signoff-ci-s3``)
-``ci-s3``              ``make s3``: floorplan, scan, placement, clock tree,           46 s
+``ci-s3``              ``make s3``: floorplan, scan, placement, clock tree,           51 s
                        routing, fill, final views and GDS of S3
-``ci-s3-early``        ``signoff run --early`` on S3's placed DEF                     27 s
+``ci-s3-early``        ``signoff run --early`` on S3's placed DEF                     26 s
                        (``build/signoff-early-s3``)
-``ci-s3-checks``       ``make s3-floorplan s3-fanout s3-netsim s3-equiv-final``       46 s
+``ci-s3-checks``       ``make s3-floorplan s3-fanout s3-netsim s3-equiv-final``       47 s
                        on the layout of S3
-Total                                                                               1,127 s
+Total                                                                               1,154 s
 =====================  ==========================================================  ========
 
-The whole run took 18 minutes 47 seconds on commit ``06624b3``, in a
-clean clone and the environment that CI gives, with a peak of 4.6 GiB in
-one process, while S3's first sign-off run took 7 of the 15 cores
-(``runs/s3-1.rst``). The
-steps of S3 add about 2.5 minutes: its synthesis runs beside those of
+The whole run took 19 minutes 15 seconds on commit ``06e9b79``, in a
+clean clone and the environment that CI gives, with the machine otherwise
+idle and a peak of 4.6 GiB in one process. A first run with S3's steps, on
+commit ``06624b3`` beside S3's first sign-off run, took 18 minutes 47
+seconds. The steps of S3 add about 2.5 minutes: its synthesis runs beside those of
 versions 1.0 and 1.2, and its bench, layout, early sign-off and checks
 after those of 1.2. ``ci-v12-bench`` and ``ci-s3-bench`` run the ten runs
 of version 1.2, ``levels_slot`` and ``long_slots`` among them, and

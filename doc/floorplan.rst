@@ -522,8 +522,8 @@ The geometry step and the floorplan check both choose it by that rule.
 
 The chain planner gives every stage the fewest chains that keep the
 largest stage group within 10% of an even share, and the other units the
-rest of the fifteen ``clk`` chains. That is two a stage in version 1.2 and
-three a stage in S3, with six for the units outside the stages. In S3 the
+rest of the fifteen ``clk`` chains. That is two a stage and five for the
+other units in version 1.2, and three a stage and six in S3. In S3 the
 share is the mean of all 16 chains, the APB chain included
 (``scan_length_mean``), 375 flops, so no chain may hold more than 412:
 

@@ -94,6 +94,8 @@ outline, and versions 1.0, 1.1 and 1.2 still rebuild byte for byte.
 *Calamine-PEX design review*, section *Derivative S3*, gives the review
 findings D1 to D14.
 
+![Routed S3](doc/images/calamine_pex_s3_routed.png)
+
 Still open in S3:
 
 - The outline is not yet a locked goal: S3's limits hold no die area, and
