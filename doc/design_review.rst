@@ -477,9 +477,10 @@ ran the floorplan and fanout checks on it, and gave D6 to D14.
        but the limits still hold no die area. Only the project's floorplan
        check, which sign-off does not run, stops S3 on another outline.
      - medium
-     - Open until the die area goal joins S3's locked limits. The README
-       states the die and core, and CI runs the floorplan check on S3.
-     - floorplan check ``outline``; S3's sign-off once the goal is locked
+     - Closed. S3's limits now hold a ``die_area_um2`` goal of 2,267,400
+       to 2,268,400 um2, and CI still runs the floorplan check on S3.
+     - sign-off goals ``die_area_um2`` in the second release of S3
+       (``runs/release-s3.rst``, 2,267,880 um2, SIGNOFF PASS)
    * - D7
      - Chain 0 of the input unit has its pins 39.1 um outside its flops,
        because the APB row and its 10 um keep-out push them west, and the

@@ -496,8 +496,10 @@ SRAMs, 596.48 um long, leave about 170.5 um, or 44 rows. The core is
 137.8 um higher than the input SRAMs' length plus four rows, which the
 floorplan check asks for. Each stage logic column is 404.16 um wide,
 against 233.28 um in the five-stage block, so a stage's logic spreads wider
-and lower. ``s3/settings.tcl`` fixes this core (``frozen_core``), and the
-floorplan check holds the placed and routed DEFs to it.
+and lower. ``s3/settings.tcl`` fixes this core (``frozen_core``), the
+floorplan check holds the placed and routed DEFs to it, and sign-off holds
+the die to it through the ``die_area_um2`` goal of S3's limits (2,267,400
+to 2,268,400 um2).
 
 A stage is 661.72 um from the next (two SRAMs, a logic column and a
 channel), against 490.84 um at five stages, so the schedule copies of one

@@ -174,8 +174,9 @@ the rules of version 1.2 above. The SRAMs are ``u_input.u_sram_0`` and
 and ``u_sram_b`` for k = 1 to 3 (RM_IHPSG13_1P_256x48_c2_bm_bist), each
 with its ``u_macro``.
 
-Until S3's outline joins its locked limits, the project's floorplan check
-holds its die and core to the figures above. Leakage at the slow, typical
+Sign-off holds S3's die to the figures above through the
+``die_area_um2`` goal of its limits (2,267,400 to 2,268,400 um2), and the
+project's floorplan check holds its die and core. Leakage at the slow, typical
 and fast corners is 57.75, 12.30 and 27.49 uW, of which the SRAMs draw
 8.49, 1.29 and 3.05 uW, and ``clk`` reaches the SRAMs 0.19 ns before the
 registers on the mean at the slow corner. Sign-off ran its DRC deck

@@ -832,8 +832,9 @@ Stage logic column         404.16 um
 Utilization at the start   61.96%
 =========================  ======================
 
-Until the outline joins S3's locked limits as a die area goal, the
-floorplan check holds the placed and routed layouts to this die and core.
+Sign-off holds S3's die to this outline through the ``die_area_um2`` goal
+of its limits (2,267,400 to 2,268,400 um2), and the floorplan check holds
+the placed and routed layouts to this die and core.
 
 Test
 ----

@@ -59,3 +59,4 @@ signoff-9-1.0,signoff,0.320,0.000,0.071,0,0,3156740
 signoff-9-1.1,signoff,0.320,0.000,0.071,0,0,3156740
 signoff-9-1.2,signoff,0.200,0.000,0.054,0,0,3156740
 signoff-9-s3,signoff,0.225,0.000,0.074,0,0,2196309
+release-s3-440a559,signoff,0.225,0.000,0.074,0,0,2196309

@@ -114,9 +114,13 @@ Hold at the fast corner ends at the SRAM data inputs of the input unit in
 both, ``A_DIN[4]`` at +0.140 ns in the flow against +0.074 ns in
 sign-off, 66 ps apart. The flow times the routed block on its own
 estimate of the wires, while sign-off extracts them with the minimum
-capacitance at the fast corner. The same gap was seen on version 1.2, so
-the hold margin of 0.1 ns that the flow's hold repair on the routes keeps at the SRAM inputs
-(``route_hold_margin``, 0.18 ns) covers it.
+capacitance at the fast corner. The same gap was seen on version 1.2. The
+margin that covers it is ``route_hold_margin`` of 0.18 ns, which the hold
+repair on the global routes (``flow/global_route.tcl``) keeps at every
+endpoint, SRAM inputs included, so that about 0.1 ns is left once the
+wires are extracted. The ``cts_hold_margin`` of 0.1 ns applies only to the
+repair after the clock tree, on placement estimates, and is spent before
+routing.
 
 Power by group
 ~~~~~~~~~~~~~~

@@ -41,7 +41,11 @@ commit `9e094ec` with an empty build folder, rebuilt versions 1.0, 1.1 and
 and passed every project script and the 38 view checks of each version's
 hand-off views. The release run of S3 from a clean clone of `ed4597b`,
 whose build inputs are those of `9e094ec`, gave SIGNOFF PASS with nothing
-open (`runs/signoff-9.rst`, `runs/release-s3.rst`, `runs/s3-1.rst`). S3
+open (`runs/signoff-9.rst`, `runs/release-s3.rst`, `runs/s3-1.rst`).
+Its outline is now a goal of its locked limits, and a second release run
+from a clean clone of `440a559`, with the locked files beside it, gave
+SIGNOFF PASS with the die of 2,267,880 um2 within 2,267,400 to 2,268,400
+um2 and the lock check passing (`runs/release-s3.rst`). S3
 draws 75.4 mW on the workload, with L of 9,167 polar samples. The lock
 check was not applicable in the clone of `make signoff`, which lay where
 the locked files are not beside it, and passed for all four
@@ -66,7 +70,7 @@ signoff-6, with which the new runs agree within 0.2 ps and 0.1%.
 | DRC with density, LVS | clean | 0 markers with the kit's density rules on the filled GDS; LVS clean | 0 markers with the kit's density rules (862 rules) on the refilled GDS; LVS clean | 0 markers with the kit's density rules on the filled GDS; LVS clean | 0 markers with the kit's density rules on the filled GDS; LVS clean | sign-off drc, lvs |
 | Router DRC, antennas | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | sign-off routing, antenna |
 | Size | estimate 103,000 cells; the planned size is the count at `N_STAGES` = 5, the top of the accepted range; ceiling 206,000 | 65,241 cells at `N_STAGES` = 5, which is the planned size | 65,187 synthesized from the patched RTL; the layout keeps 1.0's cells and adds 99 | 65,544 synthesized, 88 of them clock gates | 44,974 cells at `N_STAGES` = 3 with 8 SRAMs, 65% of the estimate of 68,700, which is S3's planned size; ceiling 137,000 | sign-off size, frozen |
-| Outline | die 3,242,000 to 3,243,000 um2, frozen | die 2,831.04 x 1,145.34 um (3,242,503 um2), core 2,811.84 x 1,122.66 um | unchanged | unchanged | die 2,362.08 x 960.12 um (2,267,880 um2), core 2,342.88 x 937.44 um, held by the floorplan check; no locked goal yet | sign-off goals, frozen |
+| Outline | die 3,242,000 to 3,243,000 um2, frozen | die 2,831.04 x 1,145.34 um (3,242,503 um2), core 2,811.84 x 1,122.66 um | unchanged | unchanged | goal of S3's limits: die 2,267,400 to 2,268,400 um2; die 2,362.08 x 960.12 um (2,267,880 um2), core 2,342.88 x 937.44 um (second release of S3, `440a559`) | sign-off goals, frozen |
 | ECO size | goals of `signoff/calamine_pex_1_1.toml`: at most 110 cells added, 40 removed, 0 resized or moved, 500 nets rerouted | | 99 added, 37 removed, 0 resized, 0 moved, 401 nets rerouted | | | sign-off frozen, goals |
 | Frozen | 1.1: ports, pins, pin order, outline, placement and clock tree of 1.0, apart from the listed exceptions; 1.2: ports, pins, pin order and outline of 1.1 | | kept; TopMetal2 and TopVia2 unchanged | kept | none; own outline, pins in 1.2's order per edge | sign-off frozen |
 | Per-stage schedule fanout | one stage a register | 619 schedule registers, each within one stage | the same | 954 schedule registers (the stages' local copies now included), each within one stage, scan inputs counted | 654 schedule registers, each within one stage, scan inputs counted | fanout check on the final netlist |
@@ -98,8 +102,6 @@ findings D1 to D14.
 
 Still open in S3:
 
-- The outline is not yet a locked goal: S3's limits hold no die area, and
-  only the project's floorplan check holds the die and core above (D6).
 - The pin order keeps that of 1.2 on each edge at new positions
   (`doc/pin_order_s3.rst`) and is **not agreed** with either neighbour.
 - Two mutant survivors rest on proofs made on the units of 1.2, which S3
@@ -265,6 +267,12 @@ and of S3 run in `make signoff` only. Other targets:
 
 Make `build/` a link to a folder outside the checkout before you start.
 Every stage is redone when the content of its inputs changes.
+
+Run `make signoff` on a clean clone with an empty build folder, in a
+folder where the project's locked files lie beside the checkout, as in CI
+and the release runs, so that sign-off's lock check is applicable. A
+record of a run where it was not applicable says so, as
+`runs/signoff-9.rst` does.
 
 ## Tools
 
