@@ -1,9 +1,9 @@
-# Calamine-PEX scan shift mode
+# Calamine-PEX scan shift and capture mode
 
 # Clocks
-set shift_period 20.0
-create_clock -name clk -period $shift_period [get_ports clk]
-create_clock -name apb_pclk -period $shift_period [get_ports apb_pclk]
+set test_period 20.0
+create_clock -name clk -period $test_period [get_ports clk]
+create_clock -name apb_pclk -period $test_period [get_ports apb_pclk]
 set_clock_uncertainty -setup 0.19 [get_clocks {clk apb_pclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk apb_pclk}]
 
@@ -18,8 +18,8 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Hold the test pins
-set_case_analysis 1 [get_ports scan_en]   ;# every chain shifts in this mode
+# Hold test_mode
+# scan_en is left free, so that both shift and capture are timed here.
 set_case_analysis 1 [get_ports test_mode] ;# resets come straight from their pins under test
 
 # Drivers and loads
@@ -27,11 +27,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_inputs]
 set_load 0.010 [all_outputs]
 
-# Port budgets from the mean clock arrival, 40% of the shift period
+# Port budgets from the mean clock arrival, 40% of the test period
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival apb_pclk]
-set budget [expr {0.4 * $shift_period}]
+set budget [expr {0.4 * $test_period}]
 
 # Compute side ports and chains 0 to 14
 set clk_inputs [get_ports {comp_valid comp_sym_start comp_i[*] comp_q[*] polar_strobe
@@ -53,16 +53,35 @@ set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
 set_output_delay {*}$apb_outside -max $budget $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
-# Held test pins, timed like the other compute inputs
-set_input_delay {*}$clk_outside -max $budget [get_ports {scan_en test_mode}]
-set_input_delay {*}$clk_outside -min 0.0 [get_ports {scan_en test_mode}]
+# Held test pin, timed like the other compute inputs
+set_input_delay {*}$clk_outside -max $budget [get_ports test_mode]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports test_mode]
+
+# Scan enable
+# The tester changes scan_en only while both test clocks are stopped, so it
+# is bound like an asynchronous input, with no clock of its own. Timed
+# against a clock, it would make every scan flop and clock gate a register
+# on a port path, which sign-off holds within 0.6 ns of the mean clock
+# arrival here, and a gate's clock pin leads its registers by up to 1.1 ns
+# at the slow corner. With no clock, scan_en also pairs with neither
+# crossing bound below. Bound its way to every scan mux and clock gate test
+# enable to one compute period, and give up the hold check, which has no
+# edge to refer to.
+set compute_period 6.45
+set_max_delay $compute_period -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+
+# End the same bound at the scan_en input of each scan_out gate. The output
+# delays of scan_out count from a clock edge, which scan_en does not start
+# from, so the timer cuts its way to the ports at the gate.
+set_max_delay $compute_period -ignore_clock_latency -from [get_ports scan_en] \
+    -to [get_pins {scan_out_gate_*/B}]
 
 # Asynchronous resets
 # Under test_mode the resets reach every register straight from their pins,
 # with no clock of their own. Bound that way to one compute period, as in
 # functional use, and give up the hold check, which has no edge to refer to.
 set reset_inputs [get_ports {rst_n apb_presetn}]
-set compute_period 6.45
 set_max_delay $compute_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
@@ -70,10 +89,16 @@ set_false_path -hold -from $reset_inputs
 # The tester drives the two clocks apart and no chain crosses a domain, so
 # paths from clk registers to apb_pclk registers are functional crossings
 # through a synchronizer. Bound them to one compute period and drop hold.
-set_max_delay $compute_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+# The bounds name registers rather than clocks. Bounds between the clocks
+# would also take in a port timed on one clock that reaches the other's
+# registers or ports, such as scan_en into chain 15 and scan_out[15] were
+# it timed on clk.
+set clk_registers [all_registers -clock clk]
+set apb_registers [all_registers -clock apb_pclk]
+set_max_delay $compute_period -ignore_clock_latency -from $clk_registers -to $apb_registers
+set_false_path -hold -from $clk_registers -to $apb_registers
 
 # The same holds from apb_pclk registers to clk registers, which pass a
 # synchronizer or a hold register behind a synchronized request.
-set_max_delay $compute_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+set_max_delay $compute_period -ignore_clock_latency -from $apb_registers -to $clk_registers
+set_false_path -hold -from $apb_registers -to $clk_registers

@@ -52,6 +52,20 @@ to = ["u_apb_reset_sync.stage_1", "u_apb_reset_sync.stage_2"]
 modes = ["func"]
 reason = "the APB reset is asserted asynchronously and released through pex_reset_sync"
 
+# In the shift mode test_mode bypasses both reset synchronizers, and with
+# scan_en free the functional paths behind them are live in capture
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "under test_mode the compute reset bypasses pex_reset_sync and reaches every clk register straight from its pin; the tester holds it high while either test clock runs"
+
+[[crossing]]
+scheme = "other"
+from = ["apb_presetn"]
+modes = ["shift"]
+reason = "under test_mode the APB reset bypasses pex_reset_sync and reaches every apb_pclk register straight from its pin; the tester holds it high while either test clock runs"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_cdc.config_hold"]
