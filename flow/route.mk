@@ -31,9 +31,24 @@ $(FLOW_DIR)/global_route.odb: $(STAMPS)/route-global_route.sha $(FLOW_DIR)/cts.o
 $(FLOW_DIR)/detail_route.odb: $(STAMPS)/route-detail_route.sha $(FLOW_DIR)/global_route.odb
 	$(call FLOW_STAGE,flow/detail_route.tcl,10_detail_route)
 
+# Modes timed again on the routed layout
+# A version that lists MODE=SDC pairs here has its final stage fail when
+# any of those modes misses setup or hold. Each mode is timed in a session
+# of its own, as sign-off times it.
+FINAL_MODES ?=
+
+# Time one mode, $(1) as MODE=SDC
+define MODE_TIMING
+$(FLOW_ENV) FLOW_MODE=$(word 1,$(subst =, ,$(1))) FLOW_MODE_SDC=$(word 2,$(subst =, ,$(1))) \
+    $(PNR_BATCH) flow/mode_timing.tcl 2>&1 | tee $(FLOW_DIR)/logs/11_timing_$(word 1,$(subst =, ,$(1))).log
+
+endef
+
 # Fill, checks, final views and timing on extracted wires
-$(FLOW_DIR)/final.odb: $(STAMPS)/route-finish.sha $(FLOW_DIR)/detail_route.odb
+$(FLOW_DIR)/final.odb: $(STAMPS)/route-finish.sha $(FLOW_DIR)/detail_route.odb \
+        $(if $(FINAL_MODES),$(STAMPS)/route-mode_timing.sha)
 	$(call FLOW_STAGE,flow/finish.tcl,11_finish)
+	$(foreach mode,$(FINAL_MODES),$(call MODE_TIMING,$(mode)))
 
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/reports/final_timing.rpt: $(FLOW_DIR)/final.odb
 

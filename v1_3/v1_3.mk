@@ -21,7 +21,8 @@ V13_HANDOFF := $(V13_DIR)/handoff
     v13-netsim v13-handoff v13-scan-table v13-pictures v13-checks
 
 # The synthesis and layout of version 1.3 run in a make of their own, as
-# those of version 1.2 do, with its RTL, settings and shift-mode file.
+# those of version 1.2 do, with its RTL, settings and shift-mode file, and
+# its final stage times both modes.
 ifndef V12_SUBMAKE
 
 # Patched copy of the RTL and the bench
@@ -46,6 +47,7 @@ V13_MAKE := $(MAKE) --no-print-directory V12_SUBMAKE=1 ECO_SUBMAKE=1 \
     SYNTH_DIR=$(V13_SYNTH_DIR) SYNTH_WORK=$(V13_DIR)/synthwork STAMPS=$(V13_STAMPS) \
     RTL="$(V13_RTL)" NETLIST=$(V13_NETLIST) FLOW_DIR=$(V13_FLOW) \
     SHIFT_SDC=$(V13_SHIFT_SDC) SIGNOFF_CONFIG=$(V13_SIGNOFF_CONFIG) \
+    FINAL_MODES="func=$(FUNC_SDC) shift=$(V13_SHIFT_SDC)" \
     FLOW_SETTINGS=$(V13_SETTINGS) SCAN_CHAIN_SCRIPT=v1_2/scan_chains.py \
     SCAN_CHAIN_OPTIONS="--netlist $(V13_NETLIST) --liberty $(STDCELL_SLOW_LIB)" \
     FLOW_PICTURE=doc/images/calamine_pex_1_3_placed.png \
