@@ -80,9 +80,9 @@ set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[15]}]
 # scan_en reaches every scan_out through the gate that holds it low outside
 # shift. With scan_en free in the flow, this test-only path is timed against
 # the port budgets (and as a crossing for scan_out[15]) and can never meet
-# them through the scan_en buffer tree. Sign-off holds scan_en constant in
-# both modes, so the path exists in no sign-off mode and the exception is
-# for the flow alone.
+# them through the scan_en buffer tree. Sign-off's functional mode holds
+# scan_en at 0, where the path does not exist, so the exception is for the
+# flow alone. Each shift-mode file holds scan_en or bounds this path itself.
 if {![info exists ::env(SIGNOFF_MODE)]} {
     set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 }
