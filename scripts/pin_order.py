@@ -47,6 +47,9 @@ proc get_ports {args} {
     return $found
 }
 
+proc get_pins {args} { lmap pattern [concat {*}$args] { set pattern pin:$pattern } }
+proc all_registers {args} { list registers:[join $args] }
+
 proc ports_of {direction} {
     lmap name [dict keys $::ports] { if {[dict get $::ports $name] ne $direction} continue; set name port:$name }
 }
