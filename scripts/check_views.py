@@ -50,6 +50,7 @@ HANDOFF_WIRES_TOLERANCE = {"reset": 0.15}
 HANDOFF_WIRES_DEFAULT = 0.05
 MODES = ("func", "shift")
 CHECKED_SIDES = {"max": ("setup", "slow"), "min": ("hold", "fast")}
+INTERNAL_ENDPOINT = re.compile(r"^Warning 1551: .*'([^']+)' is not a valid endpoint\.$")
 HELPER_WORDS = re.compile(r"at_mean_arrival|mean_clock_arrival|::env\(|clock_tree_built|^\s*source\s", re.M)
 REFERENCE = re.compile(r"-clock\s+(\S+)\s+-reference_pin\s+\[get_pins\s+\{([^}]+)\}\]")
 
@@ -510,6 +511,29 @@ def header_of(text):
     return " ".join(line.lstrip("#").strip() for line in lines[:count]), "\n".join(lines[count:])
 
 
+def internal_endpoints(text):
+    """Return the pin patterns at which a set_max_delay of the constraints ends, joined lines and all."""
+    commands = re.sub(r"\\\n\s*", " ", text).splitlines()
+    patterns = []
+    for command in commands:
+        if re.match(r"\s*set_max_delay\s", command):
+            for names in re.findall(r"-to\s+\[get_pins\s+\{([^}]*)\}\]", command):
+                patterns += names.split()
+    return [re.compile(re.escape(pattern).replace(r"\*", "[^/]*") + "$") for pattern in patterns]
+
+
+def sdc_messages(messages, patterns):
+    """Split a session's SDC messages into the timer's notes on named internal endpoints and the rest."""
+    named, other = [], []
+    for message in messages:
+        found = INTERNAL_ENDPOINT.match(message)
+        if found and any(pattern.match(found.group(1)) for pattern in patterns):
+            named.append(found.group(1))
+        else:
+            other.append(message)
+    return sorted(set(named)), other
+
+
 def corner_libraries(args, work):
     """Return the kit's Liberty files of each corner, as the layout settings give them."""
     both = Path(work) / "check_views_settings.tcl"
@@ -610,12 +634,16 @@ def check_constraints(args, report, views, work, netlist_path, spef_paths):
                  + (f" except in {bare}" if bare else ""))
 
     # Read each copy with every source refused
+    # The timer warns of each pin that a set_max_delay -to of the copy makes
+    # an endpoint, which the copy asks for, so only those warnings may stand.
     for mode, copy in copies.items():
         keys = [key for key in jobs if key[0] == mode and key in sessions]
-        messages = sorted({message for key in keys for message in sessions[key]["sdc"]})
+        named, messages = sdc_messages(sorted({message for key in keys for message in sessions[key]["sdc"]}),
+                                       internal_endpoints(copy.read_text()))
         report.check(f"{copy.name} without the helper", bool(keys) and not messages,
                      f"read in {len(keys)} sessions with source refused, "
-                     + (f"{len(messages)} messages: {' | '.join(messages[:3])}" if messages else "no error or warning"))
+                     + (f"{len(messages)} messages: {' | '.join(messages[:3])}" if messages else "no error or warning")
+                     + (f", but the notes on {len(named)} endpoints that set_max_delay -to names" if named else ""))
 
     # Justify the tolerances from the references and the wires
     for corner in sorted(wires):
