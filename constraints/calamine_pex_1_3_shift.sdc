@@ -59,14 +59,13 @@ set_input_delay {*}$clk_outside -min 0.0 [get_ports test_mode]
 
 # Scan enable
 # The tester changes scan_en only while both test clocks are stopped, so it
-# is bound like an asynchronous input, with no clock of its own. Timed
-# against a clock, it would make every scan flop and clock gate a register
-# on a port path, which sign-off holds within 0.6 ns of the mean clock
-# arrival here, and a gate's clock pin leads its registers by up to 1.1 ns
-# at the slow corner. With no clock, scan_en also pairs with neither
-# crossing bound below. Bound its way to every scan mux and clock gate test
-# enable to one compute period, and give up the hold check, which has no
-# edge to refer to.
+# is bound like an asynchronous input, with no clock of its own. Timed on
+# clk, it would reach chain 15 and scan_out[15] as a crossing, which a bound
+# of one compute period can't hold behind an input delay of 8 ns. Timed on
+# both clocks, each cross pairing through it could only be taken out, and
+# sign-off wants every path between the clocks bounded. Bound its way to
+# every scan mux and clock gate test enable to one compute period, and give
+# up the hold check, which has no edge to refer to.
 set compute_period 6.45
 set_max_delay $compute_period -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
