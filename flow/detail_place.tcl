@@ -11,6 +11,9 @@ puts "detail_place: after global placement"
 report_worst_slack -max
 report_tns
 
+# Add the spare cells of a version that plans them
+source [file join [file dirname [info script]] spares.tcl]
+
 # Repair slew, capacitance and fanout
 repair_design
 estimate_parasitics -placement

@@ -62,8 +62,8 @@ $(FLOW_DIR)/scan_chains.tcl: $(STAMPS)/scan-chains.sha $(FLOW_DIR)/4_global.odb
 $(FLOW_DIR)/5_stitch.odb: $(STAMPS)/flow-scan_stitch.sha $(FLOW_DIR)/scan_chains.tcl
 	$(call FLOW_STAGE,flow/scan_stitch.tcl,5_stitch)
 
-# Placement, repair and legalization
-$(FLOW_DIR)/placed.odb: $(STAMPS)/flow-detail_place.sha $(FLOW_DIR)/5_stitch.odb
+# Placement, spare cells, repair and legalization
+$(FLOW_DIR)/placed.odb: $(STAMPS)/flow-detail_place.sha $(STAMPS)/flow-spares.sha $(FLOW_DIR)/5_stitch.odb
 	$(call FLOW_STAGE,flow/detail_place.tcl,6_placed)
 
 $(FLOW_DIR)/placed.def: $(FLOW_DIR)/placed.odb
