@@ -419,6 +419,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $cts_max_utilization
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $cts_max_utilization
+buffer_bare_ports
 global_connect
 
 # Legalize

@@ -61,6 +61,7 @@ report_corner_slacks global_route
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin -max_utilization $cts_max_utilization
 repair_timing -hold -hold_margin $route_hold_margin -max_utilization $cts_max_utilization
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 global_connect

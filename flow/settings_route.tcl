@@ -141,6 +141,39 @@ proc report_corner_slacks {stage} {
     report_tns -min
 }
 
+# Buffer the input ports that repair left on logic
+# Timing repair can take a port's buffer away and hang some of its loads on
+# the port itself, where sign-off wants a buffer first. Those loads get a
+# buffer of their own just inside the port.
+set port_buffer_cell sg13g2_buf_1
+proc buffer_bare_ports {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set inset [microns [expr {2 * $::row_height}]]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set bare {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {![regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend bare [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+        }
+        if {[llength $bare] == 0} continue
+        set box [$bterm getBBox]
+        set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, ([$box xMin] + [$box xMax]) / 2))}]
+        set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, ([$box yMin] + [$box yMax]) / 2))}]
+        insert_buffer -buffer_cell $::port_buffer_cell -load_pins [get_pins $bare] \
+            -location [list [expr {double($x) / [microns 1]}] [expr {double($y) / [microns 1]}]] \
+            -buffer_name port_buffer -net_name port_buffer
+        puts "buffer_bare_ports: [$bterm getName] drove [llength $bare] pins of logic, now behind a buffer"
+        incr count
+    }
+    return $count
+}
+
 # Settings of a later version
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
     source $::env(FLOW_SETTINGS)
