@@ -10,8 +10,11 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "flow"))
 import settings as flow_settings  # noqa: E402
+import spares as spare_plan  # noqa: E402
 
 LENGTH_GOAL = 1.10
+SPARE_PREFIX = "spare_"
+SPARE_NAME = re.compile(r"^spare_(\w+?_\d\d)_(\w+)$")
 
 STAGE_SRAM = re.compile(r"(?:^|[./])u_stage_(\d+)[./]u_sram_([ab])[./]u_macro$")
 INPUT_SRAM = re.compile(r"(?:^|[./])u_input[./]u_sram_([01])[./]u_macro$")
@@ -665,6 +668,7 @@ def main():
                  f"{len(design['wire_layers'])} layers routed" + (f", above Metal5: {high_wires}" if high_wires else ""))
 
     chains = check_scan(report, values, design, directions)
+    check_spares(report, values, design, sizes, directions, macros, core)
 
     # Scan pins over their own slices
     # The slices are cut after the first placement, so the floorplan can
@@ -758,7 +762,8 @@ def check_scan(report, values, design, directions):
                 found.append((inst, pin, inverted))
         return found
 
-    scan_flops = {name for name, item in components.items() if "SCD" in directions.get(item["master"], {})}
+    scan_flops = {name for name, item in components.items() if "SCD" in directions.get(item["master"], {})
+                  and not name.startswith(SPARE_PREFIX)}
     domain = {name: clock_root(net_of.get((name, "CLK"))) for name in scan_flops}
     pattern = re.compile(values["scan_first_stage_pattern"])
     ties = set(values["tie_cells"].split())
@@ -827,6 +832,119 @@ def check_scan(report, values, design, directions):
                    if re.match(r"sg13g2_df", item["master"])]
     report.check("flops replaced by scan flops", not plain_flops, f"{len(plain_flops)} plain flops left")
     return chains
+
+
+def check_spares(report, values, design, sizes, directions, macros, core):
+    """Hold the spare clusters to their plan, their ties and their reach."""
+    components = design["components"]
+    spares = {name: item for name, item in components.items() if name.startswith(SPARE_PREFIX)}
+    if "spare_cells" not in values:
+        report.check("spare cells", not spares, f"none in the settings, {len(spares)} in the DEF")
+        return
+
+    # Clusters against the tiles that the reach gives
+    reach = float(values["spare_reach"])
+    halo = float(values["macro_halo"])
+    macro_boxes = {name: box_of(item, sizes) for name, item in macros.items()}
+    blocked = [item["box"] for item in design["blockages"] if not item["soft"]]
+    planned = [label for label, _ in spare_plan.tiles(core, macro_boxes, blocked, reach, 2 * halo)]
+    clusters = {}
+    strays = []
+    for name, item in spares.items():
+        match = SPARE_NAME.match(name)
+        if match:
+            clusters.setdefault(match.group(1), {})[match.group(2)] = item
+        else:
+            strays.append(name)
+    missing = [label for label in planned if label not in clusters]
+    extra = sorted(set(clusters) - set(planned)) + strays
+    report.check("spare clusters", not missing and not extra,
+                 f"{len(clusters)} clusters, {len(planned)} planned at a reach of {reach:g} um"
+                 + (f", missing {missing[:4]}" if missing else "") + (f", not planned {extra[:4]}" if extra else ""))
+
+    # Every cluster holds the planned cells and enough ties
+    roles = dict(zip(*[iter(values["spare_cells"].split())] * 2))
+    inputs = sum(1 for master in roles.values() for kind in directions[master].values() if kind == "INPUT")
+    fanout = int(values["spare_tie_fanout"])
+    ties = math.ceil(inputs / fanout)
+    wanted = dict(roles, **{f"tie_{index}": values["spare_tie_cell"] for index in range(ties)})
+    wrong = []
+    for label, cells in sorted(clusters.items()):
+        found = {role: item["master"] for role, item in cells.items()}
+        if found != wanted:
+            differ = sorted(role for role in set(found) | set(wanted) if found.get(role) != wanted.get(role))
+            wrong.append(f"{label} {', '.join(f'{role} {found.get(role)}' for role in differ[:3])}")
+    masters = sorted(set(wanted.values()))
+    area = sum(sizes[master][0] * sizes[master][1] for master in wanted.values())
+    report.check("spare cell mix", clusters and not wrong,
+                 f"{len(clusters) - len(wrong)} of {len(clusters)} clusters hold {len(wanted)} cells "
+                 f"({area:.2f} um2): " + " ".join(master.replace("sg13g2_", "") for master in masters)
+                 + (f", wrong: {wrong[:3]}" if wrong else ""))
+    print(f"info  spare cells: {len(spares)} cells, "
+          f"{sum(sizes[item['master']][0] * sizes[item['master']][1] for item in spares.values()):.1f} um2")
+
+    # Inputs on the cluster's own ties, outputs open
+    nets = design["nets"]
+    net_of = {pin: net for net, pins in nets.items() for pin in pins}
+    loose = []
+    widest = 0
+    for name, item in spares.items():
+        label = SPARE_NAME.match(name).group(1) if SPARE_NAME.match(name) else ""
+        for pin, kind in directions.get(item["master"], {}).items():
+            net = net_of.get((name, pin))
+            if kind == "OUTPUT" and item["master"] != values["spare_tie_cell"]:
+                if net and len(nets[net]) > 1:
+                    loose.append(f"{name}/{pin} drives {net}")
+            elif kind == "OUTPUT":
+                loads = [member for member in nets.get(net, []) if member != (name, pin)]
+                widest = max(widest, len(loads))
+                foreign = [inst for inst, _ in loads if not inst.startswith(f"{SPARE_PREFIX}{label}_")]
+                if not loads or foreign or len(loads) > fanout:
+                    loose.append(f"{name} drives {len(loads)} loads" + (f", {foreign[0]} outside" if foreign else ""))
+            elif kind == "INPUT":
+                drivers = [inst for inst, other in nets.get(net, [])
+                           if inst in spares and directions[spares[inst]["master"]].get(other) == "OUTPUT"]
+                if not (len(drivers) == 1 and drivers[0].startswith(f"{SPARE_PREFIX}{label}_tie_")):
+                    loose.append(f"{name}/{pin} on {net}")
+    report.check("spare inputs tied", spares and not loose,
+                 f"every input on a tie of its own cluster, at most {widest} loads a tie (limit {fanout}), "
+                 f"outputs open, flops in no chain" + (f", wrong: {loose[:3]}" if loose else ""))
+
+    # Cells together, clear of the SRAM halos and the blockages
+    def centre_of(item):
+        box = box_of(item, sizes)
+        return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+    centres = {}
+    span = 0.0
+    for label, cells in clusters.items():
+        points = [centre_of(item) for item in cells.values()]
+        centres[label] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        span = max([span] + [abs(x - centres[label][0]) + abs(y - centres[label][1]) for x, y in points])
+    limit = float(values["spare_cluster_span"])
+    keepouts = [[box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo] for box in macro_boxes.values()] + blocked
+    inside = [name for name, item in spares.items() if any(overlaps(box_of(item, sizes), box) for box in keepouts)]
+    report.check("spare clusters compact", clusters and span <= limit and not inside,
+                 f"every cell within {span:.1f} um (x plus y) of its cluster centre, allowed {limit:g}, "
+                 f"{len(inside)} in an SRAM halo or blockage" + (f" {inside[:3]}" if inside else ""))
+
+    # Reach from every register
+    # The distance runs from the centre of each register to the mean of the
+    # cell centres of its nearest cluster, as x plus y.
+    worst, farthest, nearest = 0.0, "", ""
+    registers = 0
+    for name, item in components.items():
+        if name.startswith(SPARE_PREFIX) or "SCD" not in directions.get(item["master"], {}) or item["x"] is None:
+            continue
+        registers += 1
+        x, y = centre_of(item)
+        distance, label = min((abs(x - cx) + abs(y - cy), label) for label, (cx, cy) in centres.items()) \
+            if centres else (math.inf, "")
+        if distance > worst:
+            worst, farthest, nearest = distance, name, label
+    report.check("spare reach", registers and centres and worst <= reach,
+                 f"{registers} registers within {worst:.1f} um of a cluster centre (x plus y), allowed {reach:g}, "
+                 f"farthest {farthest} from {nearest}")
 
 
 def finish(report):
