@@ -73,7 +73,7 @@ $(FLOW_DIR)/reports/placed_worst_paths.tsv: $(STAMPS)/flow-report.sha $(FLOW_DIR
 	$(call FLOW_STAGE,flow/report.tcl,7_report)
 
 # Picture of the placed block
-$(FLOW_PICTURE): flow/picture.tcl flow/png_palette.py $(FLOW_DIR)/placed.def
+$(FLOW_PICTURE): flow/picture.tcl flow/spare_marks.tcl flow/png_palette.py $(FLOW_DIR)/placed.def
 	@mkdir -p $(FLOW_DIR)/logs $(dir $@)
 	$(FLOW_ENV) FLOW_PICTURE=$(FLOW_DIR)/placed_full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_picture.log

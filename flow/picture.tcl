@@ -12,6 +12,9 @@ foreach lef $sram_lefs {
 }
 read_def $flow_dir/placed.def
 
+# Mark the spare clusters of a version that has them
+source [file join [file dirname [info script]] spare_marks.tcl]
+
 # Draw cells, macros and blockages without the grid
 # save_image draws nothing from a plain -gui start here, so the drawing runs
 # inside gui::show, as a command for the viewer once it is up.
@@ -22,6 +25,7 @@ set draw [list \
     {gui::set_display_controls "Misc/Instances/Blockages" visible true} \
     {gui::set_display_controls "Blockages/*" visible true} \
     {gui::set_display_controls "Misc/Scale bar" visible true} \
+    {*}$spare_marks \
     gui::fit \
     [list save_image -resolution 3.5 $picture]]
 gui::show [join $draw "; "] false

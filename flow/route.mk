@@ -60,7 +60,7 @@ $(FLOW_DIR)/final.gds: $(STAMPS)/route-gds.sha $(FLOW_DIR)/final.def
 	    --out $@ 2>&1 | tee $(FLOW_DIR)/logs/12_gds.log
 
 # Picture of the routed block
-$(ROUTE_PICTURE): $(STAMPS)/route-route_picture.sha flow/png_palette.py $(FLOW_DIR)/final.def
+$(ROUTE_PICTURE): $(STAMPS)/route-route_picture.sha flow/spare_marks.tcl flow/png_palette.py $(FLOW_DIR)/final.def
 	@mkdir -p $(FLOW_DIR)/logs $(dir $@)
 	$(FLOW_ENV) FLOW_PICTURE=$(FLOW_DIR)/routed_full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/route_picture.tcl 2>&1 | tee $(FLOW_DIR)/logs/12_picture.log

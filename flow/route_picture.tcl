@@ -12,6 +12,9 @@ foreach lef $sram_lefs {
 }
 read_def $flow_dir/final.def
 
+# Mark the spare clusters of a version that has them
+source [file join [file dirname [info script]] spare_marks.tcl]
+
 # Draw macros, cells and signal wires
 # save_image draws nothing from a plain -gui start here, so the drawing runs
 # inside the viewer's start, as a command for it once it is up. Fill cells
@@ -26,6 +29,7 @@ set draw [list \
     {gui::set_display_controls "Nets/Ground" visible false} \
     {gui::set_display_controls "Shape Types/*" visible true} \
     {gui::set_display_controls "Misc/Scale bar" visible true} \
+    {*}$spare_marks \
     gui::fit \
     [list save_image -resolution 3.5 $picture]]
 gui::show [join $draw "; "] false
