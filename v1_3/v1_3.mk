@@ -18,7 +18,7 @@ V13_CHECKS := $(V13_DIR)/checks
 V13_HANDOFF := $(V13_DIR)/handoff
 
 .PHONY: v13-src v13-synth v13-equiv v13-place v13 v13-equiv-final v13-floorplan v13-fanout \
-    v13-netsim v13-handoff v13-scan-table v13-spare-table v13-pictures v13-checks
+    v13-netsim v13-handoff v13-scan-table v13-spare-table v13-spare-broken v13-pictures v13-checks
 
 # The synthesis and layout of version 1.3 run in a make of their own, as
 # those of version 1.2 do, with its RTL, settings and shift-mode file, and
@@ -102,6 +102,10 @@ v13-scan-table:
 v13-spare-table:
 	FLOW_SETTINGS=$(V13_SETTINGS) python3 scripts/spare_table.py --def $(V13_FLOW)/final.def \
 	    --make-target v13-spare-table --out doc/spares_1_3.rst
+
+# Spare rules of the floorplan check against broken copies of the routed DEF
+v13-spare-broken:
+	python3 tests/broken/v1_3/spare_clusters.py $(V13_FLOW)/final.def --out $(V13_CHECKS)/broken
 
 # Placed and routed pictures of version 1.3
 v13-pictures:
