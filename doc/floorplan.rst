@@ -547,6 +547,200 @@ stand west of the APB row, up to 39.1 um outside the span of its flops, so
 ``doc/pin_order_s3.rst`` the pins of S3 (``make s3-scan-table`` and
 ``make s3-pin-order`` write them from the routed build).
 
+Version 1.3
+-----------
+
+Version 1.3 is laid out anew on the outline, SRAMs, pins, grid and clock
+plan of version 1.2, by the same flow. Its settings are in
+``v1_3/settings.tcl``, which reads those of version 1.2, and ``make v13``
+runs every stage in ``build/v1_3/flow/``. Unlike the earlier layouts it
+carries spare cells, so that a later fix can change the logic in the metal
+layers alone and keep the base layers.
+
+.. image:: images/calamine_pex_1_3_routed.png
+   :alt: Routed Calamine-PEX 1.3 with its 66 spare clusters ringed
+
+The picture shows the routed layout of ``make v13`` at commit ``bb8b844``
+(routed DEF ``c62477abd380``, ``make v13-pictures``), with a yellow ring
+on the centre of each spare cluster.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+The spare cells stand in clusters, and every cluster holds the same cells.
+The mix follows what a small functional fix needs. The ECO of version 1.1
+(``runs/eco-1.rst``, ``build/eco/flow/reports/eco_cones.rpt`` after ``make
+eco``) is one such fix. Of the 96 gates it copied, 32 were NANDs of two to
+four inputs, 19 AOIs (9 ``a22oi``, 7 ``a221oi``, 3 ``a21oi``), 13
+inverters, 12 NORs and 3 ``o21ai``, and it added one flop and two
+``sg13g2_buf_2``. A cluster therefore holds one gate of each common kind in
+its smallest drive, with the AOI and the buffer that the ECO used most, a
+multiplexer and an XOR for a changed select or compare, and a delay cell
+for a hold fix on a new path:
+
+======================  ========================  ======  ==========  ================================
+Suffix                  Cell                      Inputs  Area (um2)  Why
+======================  ========================  ======  ==========  ================================
+``flop``                ``sg13g2_sdfrbpq_1``      5       63.50       the design's scan flop, so that a
+                                                                      new register can join a chain
+``nand2``               ``sg13g2_nand2_1``        2       7.26
+``nor2``                ``sg13g2_nor2_1``         2       7.26
+``inv_0``, ``inv_1``    ``sg13g2_inv_1``          1       5.44        two, as the ECO used 13
+``mux2``                ``sg13g2_mux2_1``         3       18.14
+``aoi22``               ``sg13g2_a22oi_1``        4       10.89       the ECO's most used AOI
+``oai21``               ``sg13g2_o21ai_1``        3       9.07
+``xor2``                ``sg13g2_xor2_1``         2       14.52
+``buf``                 ``sg13g2_buf_2``          1       9.07        the ECO's fanout buffer
+``delay``               ``sg13g2_dlygate4sd3_1``  1       16.33       1,093 of the 2,218 delay cells
+                                                                      of hold repair in 1.3
+``tie_0`` to ``tie_3``  ``sg13g2_tielo``          0       7.26        one for every 8 inputs
+======================  ========================  ======  ==========  ================================
+
+The eleven gates have 25 inputs. Every input is tied low, and the kit's
+Liberty sets a default fanout limit of 8, so a cluster needs four tie
+cells, which share the inputs six or seven apiece and leave room for a fix
+to tie another input. A cluster holds 15 cells of 195.96 um2. Every output
+is open. The flop is held in reset, with its clock, data and scan pins
+tied, so it toggles nothing and no clock tree reaches it, and it is in no
+scan chain.
+
+Count from the reach
+~~~~~~~~~~~~~~~~~~~~
+
+Every register must lie within 200 um of a cluster (``spare_reach``),
+measured as x plus y from the centre of the register to the centre of the
+cluster, which is the mean of its cells' centres. A metal fix routes
+along x and y, so that sum is close to the wire it needs. The count
+follows from this reach and the outline of version 1.2 (die 2,831.04 x
+1,145.34 um, core 2,811.84 x 1,122.66 um). The SRAMs cut the core into the
+band south of them, the band north of them and, in the 596.48 um that
+every SRAM spans, the columns between the SRAMs and the channel
+blockages. A column narrower than two SRAM halos holds no rows and is left
+out, which drops the 0.08 um east of stage 5.
+
+A cluster at the centre of a tile of width w and height h reaches every
+point of the tile within w/2 + h/2. Each region is therefore cut into the
+fewest equal tiles for which that sum stays within 200 um, and each tile
+gets one cluster:
+
+===================================  ==================  ======  ================  ==========
+Region                               Size (um)           Tiles   Tile (um)         w/2 + h/2
+===================================  ==================  ======  ================  ==========
+South band                           2,811.84 x 264.60   21 x 1  133.90 x 264.60   199.25
+North band                           2,811.84 x 261.58   21 x 1  133.90 x 261.58   197.74
+Stage column, five                   233.28 x 596.48     1 x 4   233.28 x 149.12   191.20
+Input column                         100.00 x 596.48     1 x 2   100.00 x 298.24   199.12
+Column between input and stage 1     40.00 x 596.48      1 x 2   40.00 x 298.24    169.12
+Clusters                                                 66
+===================================  ==================  ======  ================  ==========
+
+A band cut into two rows of tiles would take 2 x 11 = 22 clusters instead
+of 21. The 66 clusters hold 990 cells of 12,933.0 um2, 1.27% of the 78,118
+placed cells and 1.07% of the placed cell area of the routed layout
+(sign-off run signoff-spare-2, ``placement``). The south band serves the
+interpolator, the output unit and the south ends of the stages, the north
+band the APB registers, the schedule and the north ends of the stages, and
+the columns the stages and the input unit. *Calamine-PEX integration
+notes*, section *Version 1.3*, list the clusters and the cells' places.
+
+Place in the tile
+~~~~~~~~~~~~~~~~~
+
+The flow puts each cluster where the registers of its tile are. The
+spare step lists the placed registers, and each register that global
+placement left over an SRAM edge or a channel is first moved to the
+nearest free side, as legalizing will move it. Every tile holds registers,
+from 5 in the north tile of the column between the input unit and stage 1
+to 207 in ``north_01``. The cluster then goes to the point of the tile
+whose farthest register of the tile is nearest, which is the middle of the
+registers' range of x + y and of x - y. That point reaches the tile's own
+registers no farther than the tile's centre does, and it lies where they
+are. The point is then moved clear of the SRAM halos, the channel
+blockages and the core edge by half a cluster (10.48 um across, two rows
+up and down).
+
+The cluster's cells are stacked in rows of at most 20 um around the point
+(``spare_row_width``) and are legalized with the rest. The spare step
+(``flow/spares.tcl``, with the plan in ``flow/spares.py``) runs in the
+placement stage after the incremental global placement and before repair,
+and it does nothing unless the settings name ``spare_cells``. Its log is
+``logs/6_placed.log``, and ``spare_plan.csv`` holds each tile, its point
+and its register count. The layouts of versions 1.0, 1.1, 1.2 and S3 are
+unchanged by it (``runs/rebuild-1.rst``).
+
+Keeping the spares
+~~~~~~~~~~~~~~~~~~
+
+Every gate, every tie cell and every tie net is ``dont_touch``, so that
+repair at placement, after the tree and on the global routes neither
+removes nor resizes a spare gate and never hangs a load on a tie net. The
+flop stays free, because the tree builder stops on a ``dont_touch`` flop
+(ODB-0370). Repair finds no path through it, since its clock pin is tied
+and nothing reads its output.
+
+Timing repair after the tree took the buffer off ``apb_presetn`` in the
+first routed layout and hung the two APB reset synchronizer flops on the
+port itself, which sign-off's port buffer rule failed. The tree and global
+route stages now give every input port that repair left on logic a buffer
+of its own (``buffer_bare_ports`` in ``flow/settings_route.tcl``). No port
+of versions 1.0, 1.2 and S3 is left so, and their layouts do not change.
+
+Checking the spares
+~~~~~~~~~~~~~~~~~~~
+
+The floorplan check (``make v13-floorplan``) holds the clusters to their
+plan on the placed and the routed DEF. It works out the tiles again from
+``spare_reach`` and the DEF's own SRAMs and blockages, and wants one
+cluster named after each tile, the mix of ``spare_cells`` with enough tie
+cells at ``spare_tie_fanout``, every input on a tie of its own cluster and
+every output open. It allows every cluster cell within 40 um, x plus y, of
+its cluster's centre (``spare_cluster_span``), because the stacked rows
+and legalizing spread a cluster to about 35 um. Its reach rule measures,
+for every register other than the spare flops, the distance x plus y from
+the centre of the register's cell to the nearest cluster centre, and
+fails beyond 200 um. On the layout above it gave:
+
+===============================================  ==================  ==================
+Figure                                           Placed              Routed
+===============================================  ==================  ==================
+Clusters, cells                                  66, 990             66, 990
+Spare cell area                                  12,933.0 um2        12,933.0 um2
+Registers                                        8,299               8,299
+Farthest register from its nearest cluster       190.0 um            189.6 um
+Farthest cell from its cluster's centre          35.3 um             35.2 um
+Most inputs on a tie                             7                   7
+===============================================  ==================  ==================
+
+The farthest register is ``u_interp.u_line_2.taps_i[22]``, 189.6 um from
+the cluster ``south_01``. The spare step's own estimate at placement was
+189.1 um.
+
+The spare rules were seen to fail on broken copies of that routed DEF.
+``make v13-spare-broken`` (``tests/broken/v1_3/spare_clusters.py``)
+writes each copy, runs the check on it and wants the named rule to fail,
+after the unchanged DEF has passed every rule:
+
+===========================================  ===================  =====================================
+Broken copy                                  Rule that failed     Check's figure
+===========================================  ===================  =====================================
+cluster ``stage3_01`` removed                spare clusters,      65 of 66 clusters, ``stage3_01``
+                                             spare reach          missing, a register 254.5 um away
+cluster ``north_10`` moved 800 um south      spare reach          a register 243.0 um from
+                                                                  ``north_09``
+``spare_south_00_nand2`` as ``nand2_2``      spare cell mix       65 of 66 clusters as planned
+``spare_stage2_02_xor2`` moved 60 um north   spare clusters       a cell 65.2 um from its centre
+                                             compact
+``spare_south_01_nand2`` output on a tie     spare inputs tied    the output drives
+net                                                               ``spare_south_01_tie_3_net``
+the DEF with the settings of version 1.2     spare cells          990 spare cells, none planned
+===========================================  ===================  =====================================
+
+The placed cell area of version 1.3, spares included, must stay within
+the 1,214,911 um2 of version 1.2 (``signoff/calamine_pex_1_3.toml``). The
+routed layout above holds 1,212,681.5 um2 (sign-off run signoff-spare-2,
+``placement``), 2,229.5 um2 under that goal with the 12,933.0 um2 of
+spares included.
+
 Checking the floorplan
 ----------------------
 
@@ -597,10 +791,24 @@ routing layers                     signal pins and layer settings on Metal2 to M
                                    of the edge's direction, no signal wire above Metal5
 scan chains                        16 chains from scan_in[i] to scan_out[i], traced through the
                                    nets, one clock per chain, no chain ending on a first
-                                   synchronizer stage, every scan flop in exactly one chain
+                                   synchronizer stage, every scan flop but the spares in exactly
+                                   one chain
 scan chain lengths                 the longest ``clk`` chain holds at most 10% more flops than
                                    the mean of the 15 ``clk`` chains, or of all 16 chains where
                                    ``scan_length_mean`` is ``all`` (S3)
+spare cells                        no ``spare_*`` cell where the settings plan no spares
+spare clusters                     one cluster in every tile that ``spare_reach`` gives on the
+                                   DEF's SRAMs and blockages (66 in version 1.3), named by its
+                                   tile, and no other ``spare_*`` cell
+spare cell mix                     every cluster holds ``spare_cells`` and enough tie cells for
+                                   its inputs at the fanout limit, with the planned masters
+spare inputs tied                  every spare input on a tie cell of its own cluster, at most
+                                   ``spare_tie_fanout`` loads a tie and none from outside,
+                                   every spare output open
+spare clusters compact             every spare cell within ``spare_cluster_span`` (x plus y) of
+                                   its cluster's centre, none in an SRAM halo or a blockage
+spare reach                        every register within ``spare_reach`` of the nearest
+                                   cluster centre, x plus y from the register's centre
 =================================  ==============================================================
 
 The check also prints the placed wire length (half-perimeter, from cell
