@@ -182,6 +182,34 @@ and fast corners is 57.75, 12.30 and 27.49 uW, of which the SRAMs draw
 registers on the mean at the slow corner. Sign-off ran its DRC deck
 with the density rules on the filled GDS of S3, and every rule passed.
 
+Version 1.3
+-----------
+
+Version 1.3 is a new layout of version 1.2 on the same outline and pins.
+It carries spare cells for a later fix in the metal layers, and banks
+behind a clock gate of their own load on every edge of it where their load
+enable only cost power and timing (*Calamine-PEX specification*, section
+*Version 1.3*). Its function, registers, ports and pin order are those of
+version 1.2, and ID still reads 0x248F0015. Its views are written by
+``make v13-handoff`` into ``build/v1_3/handoff/``, with the same files and
+checks as below.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare cells stand in clusters of one mix over the whole core, so that a
+fix after the base layers are made can be wired from nearby cells in the
+metal layers alone (*Calamine-PEX floorplan*, section *Version 1.3*). For
+the chip they are ordinary cells of the block. They are in the routed
+netlist and the GDS, their inputs are tied low by tie cells of their own
+cluster, and their outputs are open. The spare flops are held in reset with
+their clocks tied, so they draw no clock power, and they are in no scan
+chain, so scan patterns do not see them. A fix that uses a spare cell
+changes the routed netlist and the wiring of the block, never its outline,
+pins or supply straps, and you then take its new views.
+
+.. include:: spares_1_3.rst
+
 Hand-off views
 --------------
 
