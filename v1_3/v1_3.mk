@@ -18,7 +18,7 @@ V13_CHECKS := $(V13_DIR)/checks
 V13_HANDOFF := $(V13_DIR)/handoff
 
 .PHONY: v13-src v13-synth v13-equiv v13-place v13 v13-equiv-final v13-floorplan v13-fanout \
-    v13-netsim v13-handoff v13-scan-table v13-pictures v13-checks
+    v13-netsim v13-handoff v13-scan-table v13-pictures v13-unit-table v13-checks
 
 # The synthesis and layout of version 1.3 run in a make of their own, as
 # those of version 1.2 do, with its RTL, settings and shift-mode file, and
@@ -101,6 +101,11 @@ v13-scan-table:
 # Placed and routed pictures of version 1.3
 v13-pictures:
 	$(V13_MAKE) place-picture route-picture
+
+# Synthesized cells and area of 1.2 and 1.3 by unit, for the run record
+v13-unit-table: v12-synth v13-synth
+	python3 scripts/unit_area.py --liberty $(STDCELL_SLOW_LIB) --before $(V12_NETLIST) \
+	    --after $(V13_NETLIST) --rst runs/v1_3-units.rst
 
 v13-checks: v13-floorplan v13-fanout v13-netsim v13-equiv-final
 
