@@ -23,8 +23,15 @@ report_checks -path_delay min -scenes fast -format end -group_path_count 100 > $
 
 # Report the scan enable at its three kinds of load
 # Scan flops and clock gates both take it on SCE, and each scan_out gate on B.
+# Spare flops are the same cell with SCE tied, so they are left out.
+set scan_flops {}
+foreach cell [get_cells -filter "ref_name =~ sg13g2_sdfrbp*"] {
+    if {![string match spare_* [get_full_name $cell]]} {
+        lappend scan_flops $cell
+    }
+}
 set scan_en_loads [dict create \
-    "scan muxes" [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbp*"] -filter "name == SCE"] \
+    "scan muxes" [get_pins -of_objects $scan_flops -filter "name == SCE"] \
     "clock gate test enables" [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_slgcp*"] -filter "name == SCE"] \
     "scan_out gates" [get_pins {scan_out_gate_*/B}]]
 set scan_en_report $report_dir/final_${mode}_scan_en.rpt

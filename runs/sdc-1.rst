@@ -79,8 +79,9 @@ Clock gate ``SCE``          89     fast    +5.545 ns    +5.531 ns
 
 The worst scan flop is ``g_stage_5.u_stage_5.read_b_data[13]`` and the
 worst gate ``u_stage_1.u_vector.u_result_gate.u_cell``. The flow's report
-of that stage counted 8,365 scan flops, the 66 spare flops among them,
-whose ``SCE`` is tied. The hold check of ``scan_en`` is given up, so the
+of that stage first counted 8,365 scan flops, the 66 spare flops among
+them, whose ``SCE`` is tied. It leaves the spares out now and counts
+8,299, with the same slacks. The hold check of ``scan_en`` is given up, so the
 tester's rule in *Calamine-PEX integration notes*, section *Version 1.3*,
 stands in for it.
 
