@@ -182,6 +182,97 @@ and fast corners is 57.75, 12.30 and 27.49 uW, of which the SRAMs draw
 registers on the mean at the slow corner. Sign-off ran its DRC deck
 with the density rules on the filled GDS of S3, and every rule passed.
 
+Version 1.3
+-----------
+
+Version 1.3 is version 1.2 laid out anew with spare cells for metal-only
+fixes, and with the load enables taken off the banks behind clock gates
+where they cost (*Calamine-PEX specification*, section *Version 1.3*). Its
+function, registers, ports, pin order, outline and ID (0x248F0015) are
+those of version 1.2. Its views are written by ``make v13-handoff`` into
+``build/v1_3/handoff/``, with the same files and checks as below, except
+that the shift-mode constraints are ``calamine_pex_1_3_shift.sdc``.
+
+The shift mode of 1.3 leaves ``scan_en`` free, so shift and capture at
+20 ns are both timed, and the tester must keep to the rules below. The
+figures in this section come from run sdc-1 (``runs/sdc-1.rst``), on the
+layout of commit ``bb8b844``.
+
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` reaches the ``SCE`` pin of each of the 8,299 scan flops and 89
+clock gates and the ``B`` input of each of the 16 ``scan_out`` gates. The
+constraints bound it like an asynchronous input, with no clock of its own:
+its delay from the pin to every one of these loads is held within 6.45 ns
+at the slow and fast corners, and its hold check is given up. The least
+slack against that bound was 3.920 ns, at the scan flop
+``g_stage_5.u_stage_5.read_b_data[13]`` at the slow corner.
+
+Change ``scan_en`` only while both test clocks are stopped. The change must
+come at least 3 ns after the last rising edge of either clock and at least
+6.45 ns before the next one. The first figure covers the latest clock
+arrival at a register, 1.955 ns at the slow corner, and stands in for the
+hold check. The second is the bound that sign-off holds.
+
+Capture
+~~~~~~~
+
+With ``scan_en`` low, the paths between ``clk`` and ``apb_pclk`` registers
+are live, through the synchronizers and the LEVELS hold register. The
+constraints bound each such path to 6.45 ns from register to register and
+give up its hold check, which is safe only while the capture edges of the
+two clocks lie apart. In a capture, keep every edge of one test clock at
+least 10 ns from every edge of the other. A ``clk`` register is clocked at
+most 1.955 ns after its pin and an ``apb_pclk`` register at least 0.206 ns
+after its own, so a path from ``clk`` to ``apb_pclk`` needs 8.4 ns between
+the edges with the setup uncertainty, and 10 ns is half the test period.
+A capture that pulses only one of the clocks meets the rule.
+
+Resets in the shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Under ``test_mode`` the reset synchronizers are bypassed, so ``rst_n``
+reaches 4,178 ``clk`` registers and ``apb_presetn`` 216 ``apb_pclk``
+registers straight from their pins while the functional paths are live in
+capture. Sign-off lists both as crossings of the shift mode with their
+reasons, and the constraints bound them like ``scan_en``. Hold both resets
+high while either test clock runs, and assert or release them only with
+both clocks stopped, with the same 3 ns and 6.45 ns as ``scan_en``.
+
+Shift-mode constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+``calamine_pex_1_3_shift.sdc`` is written by ``scripts/handoff_sdc.py``
+from ``constraints/calamine_pex_1_3_shift.sdc``, as the functional copy
+is. The source holds no flow variable other than the test of a built clock
+tree, which the copy resolves as true, so it keeps
+``set_propagated_clock`` and leaves nothing out. It contains:
+
+* ``clk`` and ``apb_pclk`` at 20 ns, with the uncertainty and 5% derates of
+  the functional mode;
+* ``test_mode`` held at 1 by case analysis, and ``scan_en`` free;
+* input and output budgets of 8 ns, 40% of the test period, counted from
+  the reference pin of each clock that the header names: the west and
+  east ports, ``test_mode`` and chains 0 to 14 on ``clk``, the APB ports
+  and chain 15 on ``apb_pclk``;
+* the 6.45 ns bound from ``scan_en``, once to every load and once more
+  ending at ``scan_out_gate_*/B``, since the output delays of ``scan_out``
+  count from a clock edge that ``scan_en`` does not start from;
+* the same bound from ``rst_n`` and ``apb_presetn``;
+* the 6.45 ns bounds between ``clk`` and ``apb_pclk`` registers, both
+  ways, which name registers rather than clocks so that no port timed on
+  one clock is bounded to the other's registers.
+
+Your timer gives one note for each of the 16 ``scan_out`` gates when it
+reads the copy (``Warning 1551 ... 'scan_out_gate_0/B' is not a valid
+endpoint`` in OpenSTA), since the bound makes an internal pin an endpoint.
+Nothing else should be reported. Read with the kit's views, the routed
+netlist and the slow SPEF of the sdc-1 build in a plain OpenSTA session,
+the copy gave these notes only. The functional copy holds ``scan_en`` at
+0, as sign-off's functional mode does. No timing model of the shift mode
+is written, so time it on the netlist and the SPEFs with this copy.
+
 Hand-off views
 --------------
 
@@ -542,7 +633,8 @@ What is not provided
 --------------------
 
 * Timing models of the shift mode. Time the shift mode on the netlist and
-  SPEF with ``calamine_pex_shift.sdc``.
+  SPEF with ``calamine_pex_shift.sdc``, or ``calamine_pex_1_3_shift.sdc``
+  for version 1.3.
 * Power views and UPF (see *Power* above).
 * A SPICE netlist for LVS. Sign-off's LVS of the block's GDS passed in the
   release run; the chip's LVS extracts the block from its GDS.
