@@ -107,6 +107,7 @@ stages-3:
 	$(MAKE) -f tools/sim.mk sim-stages3 SIM_JOBS=$(STAGES3_JOBS)
 	$(MAKE) --no-print-directory eco-stages-3 SIM_JOBS=$(STAGES3_JOBS)
 	$(MAKE) --no-print-directory v12-stages-3 SIM_JOBS=$(STAGES3_JOBS)
+	$(MAKE) --no-print-directory v13-stages-3 SIM_JOBS=$(STAGES3_JOBS)
 
 # Constraints on the placed layout, else on the netlist
 EARLY_INPUT = $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(NETLIST))
@@ -120,7 +121,7 @@ early: $(STAMPS)/constraints.sha $(if $(wildcard $(PLACED_DEF)),,$(NETLIST_STAMP
 CI_JOBS := 8
 CI_STEPS := ci-sim ci-synth ci-layout ci-floorplan ci-early ci-layout-signoff \
     ci-fanout ci-netsim ci-equiv ci-eco-bench ci-eco ci-eco-equiv ci-v12-bench ci-v12-checks \
-    ci-s3-bench ci-s3 ci-s3-early ci-s3-checks
+    ci-s3-bench ci-s3 ci-s3-early ci-s3-checks ci-v13-bench ci-v13 ci-v13-early ci-v13-checks
 CI_BENCH_CHECKS := lock,design,bench,mutants,coverage
 CI_LAYOUT_CHECKS := placement,macros,grid,routing,antenna,slack,sdc,constrained,exceptions
 FINAL_DEF := $(FLOW_DIR)/final.def
@@ -146,9 +147,9 @@ ci-bench:
 # Crossing probes, three stages and the mutant proofs of versions 1.0 and 1.2
 ci-checks: crossing-probe stages-3 mutant-proofs v12-mutant-proofs
 
-# Synthesis and its equivalence, for versions 1.0, 1.2 and S3 side by side
+# Synthesis and its equivalence, for versions 1.0, 1.2, S3 and 1.3 side by side
 ci-synth:
-	$(MAKE) --no-print-directory -j 3 equiv v12-equiv s3-equiv
+	$(MAKE) --no-print-directory -j 4 equiv v12-equiv s3-equiv v13-equiv
 
 # Layout through detailed routing, with its final views and GDS
 # Versions 1.0 and 1.2 are laid out side by side.
@@ -225,15 +226,33 @@ ci-s3-early:
 # netlist's equivalence, on the layout of S3
 ci-s3-checks: s3-floorplan s3-fanout s3-netsim s3-equiv-final
 
+# Testbench of version 1.3 through sign-off
+ci-v13-bench:
+	$(MAKE) --no-print-directory v13-src
+	signoff run $(V13_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci-v13 -j $(CI_JOBS)
+
+# Layout of version 1.3 through detailed routing and GDS, timed in both modes
+ci-v13: v13
+
+# Constraints of version 1.3 on its placed DEF
+ci-v13-early:
+	test -s $(V13_FLOW)/placed.def
+	signoff run $(V13_SIGNOFF_CONFIG) --early $(V13_FLOW)/placed.def --out $(BUILD)/signoff-early-v13 -j $(CI_JOBS)
+
+# Floorplan, spare, scan and fanout rules, scan shift, reset from X and the
+# routed netlist's equivalence, on the layout of version 1.3
+ci-v13-checks: v13-floorplan v13-fanout v13-netsim v13-equiv-final
+
 # Sign-off from a clean checkout
-# Every stage of version 1.0 is rebuilt to GDS and the ECO of version 1.1
-# is made on it. Both sign-off runs then judge their layouts side by side,
-# and the project's own scripts cover what the runs do not measure.
+# Every stage of version 1.0 is rebuilt to GDS, the ECO of version 1.1 is
+# made on it, and 1.2, S3 and 1.3 are laid out. The five sign-off runs then
+# judge their layouts two at a time, and the project's own scripts cover
+# what the runs do not measure.
 SIGNOFF_JOBS := 7
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-s3 signoff-runs
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-s3 signoff-1.3 signoff-runs
 
 signoff:
-	$(MAKE) --no-print-directory synth place route gds eco v12 s3
+	$(MAKE) --no-print-directory synth place route gds eco v12 s3 v13
 	$(MAKE) --no-print-directory -j 2 signoff-runs
 	$(MAKE) --no-print-directory ci-checks ci-floorplan ci-fanout ci-netsim ci-equiv handoff
 	$(MAKE) --no-print-directory eco-crossing-probe eco-bench eco-equiv \
@@ -242,9 +261,12 @@ signoff:
 	    v12-checks v12-handoff
 	$(MAKE) --no-print-directory s3-crossing-probe s3-bench s3-equiv \
 	    s3-checks s3-handoff
+	$(MAKE) --no-print-directory v13-crossing-probe v13-bench v13-equiv \
+	    v13-checks v13-handoff v13-unit-table
 
 # At most two sign-off runs at a time, for memory
-signoff-runs: signoff-1.0 signoff-1.1 signoff-1.2 signoff-s3
+# The longest runs go first and S3, the shortest, last.
+signoff-runs: signoff-1.3 signoff-1.0 signoff-1.1 signoff-1.2 signoff-s3
 
 signoff-1.0:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
@@ -257,6 +279,9 @@ signoff-1.2:
 
 signoff-s3:
 	signoff run $(S3_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+signoff-1.3:
+	signoff run $(V13_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(NETLIST_STAMP) $(STAMPS)/synth-setup.sha
