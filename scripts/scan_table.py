@@ -13,6 +13,8 @@ from pin_order import (WIDTH, InputError, budgets, digest, heading, join_words, 
                        table)
 from scan_lengths import SCAN_IN_PIN, single_path_cells, trace
 
+SPARE_PREFIX = "spare_"
+
 TITLE = "Calamine-PEX scan chains"
 
 
@@ -94,8 +96,10 @@ def check_trace(chains, netlist_path, liberty):
                    if port.startswith("scan_in[") and int(port[len("scan_in["):-1]) not in chains)
     if extra:
         raise InputError(f"{netlist_path} has {join_words(extra)}, which the chain data has no chain for")
-    scan_flops = sum(1 for instance in netlist.instances.values()
-                     if SCAN_IN_PIN in instance.pins and instance.cell in library.sequential)
+    # Spare flops are scan cells with their inputs tied, and stand in no chain
+    scan_flops = sum(1 for name, instance in netlist.instances.items()
+                     if SCAN_IN_PIN in instance.pins and instance.cell in library.sequential
+                     and not name.startswith(SPARE_PREFIX))
     in_chains = sum(len(names) for names in chains.values())
     if scan_flops != in_chains:
         raise InputError(f"{netlist_path} has {scan_flops} scan flops but the chains hold {in_chains}")
