@@ -262,7 +262,7 @@ signoff:
 	$(MAKE) --no-print-directory s3-crossing-probe s3-bench s3-equiv \
 	    s3-checks s3-handoff
 	$(MAKE) --no-print-directory v13-crossing-probe v13-bench v13-equiv \
-	    v13-checks v13-handoff v13-unit-table
+	    v13-checks v13-handoff v13-unit-table v13-spare-table v13-spare-broken
 
 # At most two sign-off runs at a time, for memory
 # The longest runs go first and S3, the shortest, last.
