@@ -85,6 +85,18 @@ them, whose ``SCE`` is tied. It leaves the spares out now and counts
 tester's rule in *Calamine-PEX integration notes*, section *Version 1.3*,
 stands in for it.
 
+Floorplan check
+---------------
+
+``make v13-floorplan`` on the same build passed all 96 rules on the placed
+and routed DEFs. The spare rules read::
+
+   PASS  spare clusters: 66 clusters, 66 planned at a reach of 200 um
+   PASS  spare reach: 8299 registers within 189.6 um of a cluster centre (x plus y), allowed 200, farthest u_interp.u_line_2.taps_i[22]$_DFF_PP0_ from south_01
+
+The farthest register lay 190.0 um from its cluster on the placed DEF.
+The 990 spare cells take 12,933 um2.
+
 Unchecked
 ---------
 
