@@ -5,9 +5,10 @@ The plan was reviewed against the requirements before design work began.
 Each finding below was shown with a concrete failing case, and the plan was
 changed where the finding held. A second reading of the plan added the cases
 S1 to S4, the closure work after the first signed-off run added C1 to C8,
-the floorplan change F1 to F7, version 1.2 G1 to G9 and the derivative S3
-D1 to D14. The test or run in the last column is the one that must show
-the case; the testbench runs are named by their ``+test=`` argument.
+the floorplan change F1 to F7, version 1.2 G1 to G9, the derivative S3
+D1 to D14 and version 1.3 V1 to V20. The test or run in the last column is
+the one that must show the case; the testbench runs are named by their
+``+test=`` argument.
 
 First review
 ------------
@@ -552,3 +553,227 @@ The second reading recomputed the outline (1,360,724 um2 at 62% gives
 wire, the IR estimate, the port register skew of the trial tree and the
 chain lengths, and found every one to close. It did not run sign-off's
 ``ir``, fast-corner timing, the scan shift simulation or the bench.
+
+Version 1.3
+-----------
+
+The plan of version 1.3 (*Calamine-PEX specification*, section *Version
+1.3*) was read twice before its floorplan was built. The first reading
+found the six faults V1 to V6, whose fixes went into the plan. The second,
+by a reviewer who had no part in the plan, tried to break it with concrete
+cases: the banks that lose their enable, the spare clusters against the
+placement and the SRAM channels, the timing of ``scan_en`` in both modes
+and at the APB chain, and the area and power goals. It gave V7 to V20.
+Run sdc-1 is the build of commit ``bb8b844`` with sign-off's crossings and
+clocks checks and the floorplan check. Where a figure still waits for a
+run, the status says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The crossing bounds of 1.2's shift file run from clock to clock, so
+       ``-from [get_clocks clk]`` also takes the ``clk`` input delay of
+       ``scan_en`` to chain 15 and ``scan_out[15]`` and holds it to
+       6.45 ns. With ``scan_en`` free that misses by about 3 ns at each
+       scan enable of chain 15 and by about 10 ns at ``scan_out[15]`` (V13
+       gives the measured figures).
+     - high
+     - The bounds name registers (``all_registers -clock``). ``scan_en``
+       has no clock and is bound to 6.45 ns at every scan flop, clock gate
+       test enable and ``scan_out`` gate, with its hold check given up.
+     - sign-off ``slack``, ``constrained`` and ``exceptions`` of the shift
+       mode (open until the sign-off run of 1.3); the flow's final stage,
+       which fails on a shift-mode miss; sdc-1: least slack of ``scan_en``
+       +3.920 ns at the slow corner
+   * - V2
+     - A bank whose D input moves between loads and that loses its enable
+       draws internal power at its D pins on every transition while its
+       clock is stopped, where the hold multiplexer kept D equal to Q.
+     - medium
+     - Such banks keep their enable, for example a MAC's ``rounded`` (96
+       accumulate cycles a slot) and a stage's ``centre`` (96 reads).
+     - sign-off ``power`` by group beside 1.2's 119.69 mW, and the
+       ``power_mw`` goal of 123 mW (open until the sign-off run of 1.3)
+   * - V3
+     - With capture in the shift mode, ``test_mode`` bypasses both reset
+       synchronizers while the functional paths are live, and the reset
+       entries of the crossings check name the functional mode only.
+     - medium
+     - The shift mode has crossing entries of its own for ``rst_n`` and
+       ``apb_presetn``, with their reasons, and the resets are bound like
+       ``scan_en``. The tester holds them high while either clock runs.
+     - sign-off ``crossings``: passed in sdc-1, 4,178 crossings from
+       ``rst_n`` and 216 from ``apb_presetn`` in the shift mode;
+       ``constrained`` (open until the sign-off run of 1.3)
+   * - V4
+     - Timed against a clock, a free ``scan_en`` makes every scan flop and
+       clock gate a register on a port path, which the clocks check holds
+       within 0.6 ns of the mean arrival, while the gates lead their
+       registers by up to about 1.1 ns at the slow corner.
+     - medium
+     - ``scan_en`` is bound like an asynchronous input
+       (``set_max_delay -ignore_clock_latency``, hold given up), because
+       the tester changes it only while both test clocks are stopped. The
+       integration notes give that timing.
+     - sign-off ``clocks``: passed in sdc-1, 98 port registers of ``clk``
+       in the shift mode, worst 0.124 ns from the mean, and no scan flop
+       or gate counted for ``scan_en``
+   * - V5
+     - ``u_input.read_word[0]`` and ``[1]`` share one gate and load by
+       ``read_load_select``, so the hold multiplexer stays on 1.2's worst
+       path (``A_DOUT`` into ``u_input.read_word``, +0.200 ns, 161 ps in
+       the multiplexer) whatever else changes.
+     - low
+     - Each word has a gate of its own, enabled by ``read_load`` with its
+       select, and loads on every edge of it.
+     - equivalence of 1.3's netlist with 1.2's RTL; the bench of 1.2;
+       sign-off ``slack`` and the worst paths of 1.3 (open until the
+       sign-off run of 1.3)
+   * - V6
+     - A spare count set by the cell share alone leaves registers far from
+       any cluster.
+     - low
+     - The count follows from the reach: one cluster in every tile that
+       keeps each register within 200 um (x plus y) of a cluster.
+     - floorplan check spare rules on the placed and routed DEFs, seen to
+       fail with one cluster deleted and with a reach of 150 um; sdc-1: 66
+       clusters, farthest register 189.6 um
+   * - V7
+     - The cell area goal is likely missed by about 2,000 to 7,000 um2.
+       The hold multiplexers that can go are at most 14,914 um2 (3,436 of
+       them in ``read_word``), the spares about 187 um2 a cluster for 64
+       to 70 clusters, and extra hold buffers 4,600 to 9,100 um2. The goal
+       is read on the final DEF, where 1.2's 1,214,911.35 um2 held 3,724
+       hold cells (43,685 um2) and 7,910 setup rebuffer cells (56,551 um2)
+       over its placed 1,115,983 um2.
+     - high
+     - Open. A miss is listed with its figure and cause.
+     - sign-off ``goals`` ``cell_area_um2`` at most 1,214,911 (open until
+       the sign-off run of 1.3)
+   * - V8
+     - Removing a hold multiplexer cuts 50 to 211 ps of minimum delay, and
+       627 of the 1,011 D pins concerned fall below the route hold margin
+       of 0.18 ns, so hold padding grows.
+     - high
+     - None beyond the flow's hold repair, with the margins of 1.2. The
+       hold cells count against the area goal (V7).
+     - sign-off ``slack`` (hold) and ``goals``; the hold cell count in the
+       run record of 1.3 (open until the sign-off run of 1.3)
+   * - V9
+     - Keeping the enables of ``centre`` and of the CORDIC results costs
+       area for microwatts: ``centre`` toggles at 2.7 to 3.3%, about
+       0.025 mW against 3,925 um2.
+     - medium
+     - None. ``v1_3/rtl.patch`` keeps both enables.
+     - sign-off ``power`` and ``goals`` (open until the sign-off run of
+       1.3)
+   * - V10
+     - ``sum_i`` (+0.287 ns) falls between the 0.3 ns rule and the counter
+       rule, and the ceiling on timing is then about +0.28 ns, since the
+       next worst path is ``u_stage_2.u_vector.z`` at +0.283 ns.
+     - medium
+     - None. ``u_interp.sum_i`` reads itself and keeps its enable.
+     - sign-off ``slack`` (open until the sign-off run of 1.3)
+   * - V11
+     - A ``set_max_delay -from scan_en`` still lets ``scan_out`` take its
+       8 ns output delay, which counts from a clock edge, so ``scan_out``
+       misses by 4.28 ns. A clocked ``scan_en`` breaks the port register
+       rule instead: 54 of 88 gates lie more than 0.6 ns from the mean at
+       the slow corner, the earliest at 0.969 ns against 1.814 ns.
+     - medium
+     - A second bound of 6.45 ns ends at ``scan_out_gate_*/B``, and
+       ``scan_en`` stays without a clock.
+     - sdc-1: least slack at the ``scan_out`` gates +4.554 ns at the slow
+       corner; the hand-off check, which accepts only the timer's note on
+       each of these 16 pins; sign-off ``slack`` (open until the sign-off
+       run of 1.3)
+   * - V12
+     - The crossings check will search the shift mode, where 19 of 25
+       synchronizer first stages feed another flop's scan input (chain 6
+       had ``g_event_sync[3..5]`` first stages in a row), so ``scan_en``
+       may need a crossing entry of its own.
+     - medium
+     - None needed. Sign-off takes ``scan_en`` as 0 from the [[inserted]]
+       entry in both modes and does not search the chains. The path from a
+       first stage to the next scan input is live only while ``scan_en``
+       is 1, when the first stage loads its own scan input, and no chain
+       ends on a first stage.
+     - sign-off ``crossings``: passed in sdc-1 with no unlisted crossing
+       in either mode (20 of 25 first stages shift into another flop's
+       scan input on that layout)
+   * - V13
+     - The misses that V1 names measure -5.05 ns on chain 15 and -12.91 ns
+       at ``scan_out[15]`` on 1.2's file, against about -3 and -10 ns in
+       the plan.
+     - low
+     - The fix of V1 covers both.
+     - as V1
+   * - V14
+     - A greedy cover needs 64 clusters at 200 um and 69 at 190 um, and a
+       uniform lattice reaches only 224 to 255 um. Sites must keep about
+       20 um off SRAM pin edges and dense bins, and the distance must hold
+       on the final DEF too.
+     - medium
+     - Clusters are planned by tile on the placement, clear of SRAM halos
+       and blockages, and the floorplan check measures the reach on both
+       DEFs, from each register's centre to the nearest cluster centre.
+     - floorplan check ``spare reach`` on the placed and routed DEFs;
+       sdc-1: 190.0 um placed, 189.6 um routed
+   * - V15
+     - Spares must be created after the chains are stitched and kept out
+       of the chain table and its checks. A plain ``dfrbpq_1`` would save
+       about 950 um2, and the equivalence check needs the spares removed
+       from its copy of the netlist.
+     - low
+     - The spare step runs after stitching, and spare flops join no chain.
+       The spare flop stays the scan cell ``sdfrbpq_1``.
+     - floorplan check ``spare inputs tied`` and ``scan chains`` (8,299
+       flops, none a spare, in sdc-1); equivalence of the routed netlist
+       (open until that run of 1.3)
+   * - V16
+     - The levels ``floor`` and ``carrier`` of ``u_sched`` keep their
+       enables under the plan's rules.
+     - low
+     - ``v1_3/rtl.patch`` loads them from the pending pair on every edge
+       of their gate, which opens only with ``apply``, and takes the
+       enable off the pending pair, whose gate opens only with
+       ``config_valid``.
+     - equivalence of 1.3's netlist with 1.2's RTL; bench
+       ``levels_slot`` (open until the sign-off run of 1.3)
+   * - V17
+     - A comment of the functional file, which every version shares, said
+       that sign-off holds ``scan_en`` in both modes, and
+       ``scripts/handoff_sdc.py`` resolves only
+       ``[info exists ::env(SIGNOFF_MODE)]`` among sign-off's variables.
+     - low
+     - The comment says that only its own mode holds ``scan_en``. The
+       shift file of 1.3 reads no sign-off variable, and the script writes
+       its copy.
+     - ``make v13-handoff`` (both copies written on the sdc-1 build, and
+       the shift copy read in a plain OpenSTA session with only the 16
+       notes of V11); the view check (open until the sign-off run of 1.3)
+   * - V18
+     - With capture in the shift mode, capture pulses on both test clocks
+       need a tester rule, since the crossing paths have no hold check.
+     - low
+     - The integration notes ask for every edge of one test clock to lie
+       at least 10 ns from every edge of the other in a capture.
+     - none; the tester's protocol
+   * - V19
+     - ``read_word[1]`` has no Q activity in the workload, so the power
+       check prices neither its new gate's savings nor its loads.
+     - low
+     - None.
+     - sign-off ``power`` (open until the sign-off run of 1.3)
+   * - V20
+     - The hubs have room, and the starting utilization is about 61.9%.
+     - info
+     - None.
+     - floorplan check ``utilization at start``: 61.81% in sdc-1
