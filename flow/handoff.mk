@@ -70,13 +70,15 @@ $(HANDOFF_DIR)/$(TOP).v: $(STAMPS)/handoff-netlist.sha
 	cp $(FLOW_DIR)/final.v $@
 
 # Clock references of each mode, as sign-off's helper picks them on the layout
-# The helper is resolved in OpenROAD, where sign-off runs it.
+# The helper is resolved in OpenROAD, where sign-off runs it. The mode is the
+# last word of the file name, as sign-off names it (shift for
+# calamine_pex_1_3_shift.sdc).
 $(HANDOFF_REFERENCES): $(HANDOFF_WORK)/%_references.txt: $(HANDOFF_SPEF) \
         $(STAMPS)/handoff-def.sha $(STAMPS)/handoff-script.sha $(STAMPS)/handoff-sdc.sha
 	@mkdir -p $(@D)
-	$(HANDOFF_ENV) HANDOFF_VIEW=references HANDOFF_MODE=$(patsubst $(TOP)_%,%,$*) \
+	$(HANDOFF_ENV) HANDOFF_VIEW=references HANDOFF_MODE=$(lastword $(subst _, ,$*)) \
 	    HANDOFF_SOURCE_SDC=constraints/$*.sdc HANDOFF_REFERENCES=$@ $(HANDOFF_TIMER) flow/handoff.tcl 2>&1 \
-	    | tee $(HANDOFF_WORK)/references_$(patsubst $(TOP)_%,%,$*).log
+	    | tee $(HANDOFF_WORK)/references_$(lastword $(subst _, ,$*)).log
 	@test -s $@
 
 # Constraints of both modes, with the references written out
