@@ -97,6 +97,18 @@ and routed DEFs. The spare rules read::
 The farthest register lay 190.0 um from its cluster on the placed DEF.
 The 990 spare cells take 12,933 um2.
 
+Hand-off copies
+---------------
+
+The two constraint targets of ``make v13-handoff`` wrote both copies on
+this build (the shift copy's references ``u_interp.op_coef[4]`` for
+``clk`` and ``u_config_cdc.config_hold[29]`` for ``apb_pclk``, within
+2.6 ps of the mean at every corner). Read in a plain OpenSTA session with
+the kit's slow Liberty, the routed netlist and the slow hand-off SPEF, the
+shift copy gave 16 notes, one for each ``scan_out_gate_*/B`` that its
+bound names as an endpoint, and nothing else. The rest of the hand-off and
+its view check need sign-off's report of 1.3 and were not run.
+
 Unchecked
 ---------
 
