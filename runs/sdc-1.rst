@@ -43,16 +43,18 @@ scan flop or clock gate a register on a port path. The port registers
 of ``clk`` are 83 in the functional mode and 98 in the shift mode. The
 15 more can only be flops at the ends of chains 0 to 14, which
 ``scan_in`` and ``scan_out`` reach on ``clk`` in the shift mode. Timed on
-``clk``, ``scan_en`` would have added all 8,299 scan flops and 89 clock
-gates.
+``clk``, ``scan_en`` would have made all 8,051 ``clk`` registers port
+registers.
 
-==========  =====  ==========================  ==============  ============
-Mode        Clock  Corner                      Port registers  Worst skew
-==========  =====  ==========================  ==============  ============
-func        clk    slow, typical, fast         83              0.118 ns
-shift       clk    slow, typical, fast         98              0.124 ns
-both        apb    slow, typical, fast         77              0.002 ns
-==========  =====  ==========================  ==============  ============
+==========  ============  ==============  ============
+Mode        Clock         Port registers  Worst skew
+==========  ============  ==============  ============
+func        ``clk``       83              0.118 ns
+shift       ``clk``       98              0.124 ns
+both        ``apb_pclk``  77              0.002 ns
+==========  ============  ==============  ============
+
+Each figure is the largest of the slow, typical and fast corners.
 
 The bound is 0.5 ns in the functional mode and 0.6 ns in the shift mode,
 and no register was over it at any corner. The mean ``clk`` arrival at the
