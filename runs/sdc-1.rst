@@ -43,16 +43,18 @@ scan flop or clock gate a register on a port path. The port registers
 of ``clk`` are 83 in the functional mode and 98 in the shift mode. The
 15 more can only be flops at the ends of chains 0 to 14, which
 ``scan_in`` and ``scan_out`` reach on ``clk`` in the shift mode. Timed on
-``clk``, ``scan_en`` would have added all 8,299 scan flops and 89 clock
-gates.
+``clk``, ``scan_en`` would have made all 8,051 ``clk`` registers port
+registers.
 
-==========  =====  ==========================  ==============  ============
-Mode        Clock  Corner                      Port registers  Worst skew
-==========  =====  ==========================  ==============  ============
-func        clk    slow, typical, fast         83              0.118 ns
-shift       clk    slow, typical, fast         98              0.124 ns
-both        apb    slow, typical, fast         77              0.002 ns
-==========  =====  ==========================  ==============  ============
+==========  ============  ==============  ============
+Mode        Clock         Port registers  Worst skew
+==========  ============  ==============  ============
+func        ``clk``       83              0.118 ns
+shift       ``clk``       98              0.124 ns
+both        ``apb_pclk``  77              0.002 ns
+==========  ============  ==============  ============
+
+Each figure is the largest of the slow, typical and fast corners.
 
 The bound is 0.5 ns in the functional mode and 0.6 ns in the shift mode,
 and no register was over it at any corner. The mean ``clk`` arrival at the
@@ -84,6 +86,30 @@ them, whose ``SCE`` is tied. It leaves the spares out now and counts
 8,299, with the same slacks. The hold check of ``scan_en`` is given up, so the
 tester's rule in *Calamine-PEX integration notes*, section *Version 1.3*,
 stands in for it.
+
+Floorplan check
+---------------
+
+``make v13-floorplan`` on the same build passed all 96 rules on the placed
+and routed DEFs. The spare rules read::
+
+   PASS  spare clusters: 66 clusters, 66 planned at a reach of 200 um
+   PASS  spare reach: 8299 registers within 189.6 um of a cluster centre (x plus y), allowed 200, farthest u_interp.u_line_2.taps_i[22]$_DFF_PP0_ from south_01
+
+The farthest register lay 190.0 um from its cluster on the placed DEF.
+The 990 spare cells take 12,933 um2.
+
+Hand-off copies
+---------------
+
+The two constraint targets of ``make v13-handoff`` wrote both copies on
+this build (the shift copy's references ``u_interp.op_coef[4]`` for
+``clk`` and ``u_config_cdc.config_hold[29]`` for ``apb_pclk``, within
+2.6 ps of the mean at every corner). Read in a plain OpenSTA session with
+the kit's slow Liberty, the routed netlist and the slow hand-off SPEF, the
+shift copy gave 16 notes, one for each ``scan_out_gate_*/B`` that its
+bound names as an endpoint, and nothing else. The rest of the hand-off and
+its view check need sign-off's report of 1.3 and were not run.
 
 Unchecked
 ---------
