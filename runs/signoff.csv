@@ -44,6 +44,21 @@ calamine_pex_1_2,setup_slack_ns,0.19967
 calamine_pex_1_2,synth_cells,65544
 calamine_pex_1_2,timed_endpoints,43780
 calamine_pex_1_2,wire_length_um,2.88155e+06
+calamine_pex_1_3,bench_cycles_per_sample,100
+calamine_pex_1_3,bench_latency_samples,9359
+calamine_pex_1_3,cell_area_um2,1.21268e+06
+calamine_pex_1_3,core_area_um2,3.15674e+06
+calamine_pex_1_3,die_area_um2,3.2425e+06
+calamine_pex_1_3,excepted_endpoints,25844
+calamine_pex_1_3,exceptions,18
+calamine_pex_1_3,hold_slack_ns,0.057561
+calamine_pex_1_3,max_delays_ns,6.45
+calamine_pex_1_3,period_ns,6.45
+calamine_pex_1_3,power_mw,119.794
+calamine_pex_1_3,setup_slack_ns,0.276304
+calamine_pex_1_3,synth_cells,64107
+calamine_pex_1_3,timed_endpoints,52178
+calamine_pex_1_3,wire_length_um,2.76902e+06
 calamine_pex_s3,bench_cycles_per_sample,100
 calamine_pex_s3,bench_latency_samples,9167
 calamine_pex_s3,cell_area_um2,841669
