@@ -854,3 +854,139 @@ Listed weaknesses of S3
 - The ten runs were written for five stages. At three stages
   ``levels_slot`` checks the pair rule with D of 13 cycles, and no run was
   added for S3.
+
+Version 1.3
+-----------
+
+Version 1.3 is the RTL of version 1.2 with ``v1_3/rtl.patch`` applied after
+the patches of 1.1 and 1.2, to a copy in ``build/v1_3/src/`` (``make
+v13-src``). Where a bank's gate enable equals its load condition and its
+input is quiet while the gate is closed, the bank loads on every edge of its
+gated clock, and the two read words of the input buffer get a gate each. Function, register map and ports are those
+of 1.2, so the bench is the locked bench of 1.2 with its ten runs, and 1.3
+has no ``v1_3/tb.patch``. The bars are met, and none of the survivors below
+can be told from the design at the pins in the functional mode, so no added
+run could catch one. Should a run be needed later, ``v1_3/v1_3.mk`` already
+applies ``v1_3/tb.patch`` after the patches of 1.1 and 1.2 when the file
+exists.
+
+==============================  ======================================================
+Target                          Runs
+==============================  ======================================================
+``make v13-bench-verilator``    every run in Verilator, patched RTL and testbench
+``make v13-bench``              every run in the four-state simulator
+``make v13-stages-3``           every run with the design at ``N_STAGES`` = 3
+``make v13-crossing-probe``     ``restarts`` and ``crossings`` with the patched probes
+``make v13-mutant-proofs``      the two proved survivors, on the RTL of 1.3
+==============================  ======================================================
+
+On commit ``bb8b844`` ``make v13-bench`` passed ten runs of ten in 230.1 s
+of CPU time and ``make v13-bench-verilator`` in 106.7 s, both with a load
+average of about 25 on the 15 cores (``runs/mutants-2.rst``).
+
+Sign-off
+~~~~~~~~
+
+The figures come from sign-off's design, bench, coverage and mutant checks
+on a clean clone at ``bb8b844`` (run mutants-2, ``runs/mutants-2.rst``).
+All four passed. The version 1.2 column is that of ``runs/signoff-8.rst``.
+
+=========================  ======================  ======================  ==========
+Figure                     Version 1.2             Version 1.3             Bar
+=========================  ======================  ======================  ==========
+Mutants, all               26 of 30                26 of 30                26
+Mutants, control           19 of 20                18 of 20                14
+Lines                      99.27% (1,089/1,097)    99.27% (1,084/1,092)    90%
+Branches                   94.24% (409/434)        95.98% (406/423)        90%
+Bench runs, CPU            57 s (ten runs)         84 s (ten runs)         40 s (aim)
+=========================  ======================  ======================  ==========
+
+Branch coverage rises because the patch takes out inner conditions whose
+low arms no functional run could reach, and the branches counted fall from
+434 to 423. Of the 17 branches still not reached, 11 are the low-enable
+arms of gated banks that keep their inner enable, 5 are saturation arms of
+the CORDICs and MACs that no case drives, and one is the ``test_mode`` arm
+of ``pex_reset_sync``. The list is ``coverage/uncovered.txt`` of the run.
+
+The mutant bar is met with no margin, as for 1.2. The draw of 1.3 differs
+from that of 1.2 only where the patch rewrote an expression. Sign-off set
+aside one mutant of the full draw (an SRAM's write pin while idle) and two of
+the control draw, and proved three of the full draw equivalent. The
+survivors, with the reason each escapes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Reason it survives
+   * - ``u_input.read_wait`` is never reset
+     - Proved equivalent from reset on the input buffer of 1.3 by ``make
+       v13-mutant-proofs`` (40.4 s). The patch of 1.2 no longer applies,
+       because 1.3 rewrote the lines after it, so
+       ``tests/mutants/v1_3/read-wait-unreset.patch`` holds the same change.
+       The proof fails on ``comp_ready`` without its reset.
+   * - ``u_stage_1.u_vector.y[15]`` stuck at 1 in ``y >= 0``
+     - Proved equivalent from any state by ``make v13-mutant-proofs``
+       (0.98 s). ``pex_cordic_vector.sv`` is that of 1.2. The proof fails on
+       bit 21 stuck.
+   * - ``u_stage_2.floor_level`` is never reset
+     - Argued, not proved, as for 1.2. In 1.3 the floored envelope loads on
+       every edge of the envelope gate, which opens only with
+       ``vector_done``, so ``floor_level`` is still read only while
+       ``vector_done`` is high, and the same reset clears that.
+   * - ``g_stage_5.u_stage_5.pointer`` is never reset
+     - Argued, not proved, as for 1.2. The pointer is a counter that reads
+       itself, so it keeps its enable, and its block is unchanged.
+   * - ``u_output.u_result_gate.enable`` inverted (control)
+     - Argued, not proved. This is the only survivor that 1.3 brings. The
+       slot result now loads on every edge of its gate, so with the enable
+       inverted it loads in every cycle but cycle 40 and follows the scaled
+       sample and CORDIC angle of the running slot. Both are steady from
+       cycle 33 of a slot until cycle 12 of the next, so the mutant differs
+       from the design only from about cycle 13 to cycle 40 of the output
+       unit's slot. That slot starts 13 cycles after the edge that samples
+       the strobe at the pin, because the strobe passes a register in each
+       stage column and the schedule, and the schedule comes back east the
+       same way. A strobe that loads the port inside that window therefore
+       comes 26 to 53 cycles after the one before. It is early and carries
+       an invalid sample, whose envelope is FLOOR scaled by CARRIER and whose
+       phase is 0, so the result is not read. ``make
+       v13-mutant-attempt-result`` compares the mutant with the original
+       from reset, on ``pex_output`` behind ``pex_sched`` and one register
+       for each stage column (``tests/mutants/v1_3/pex_output_slots.sv``),
+       and the checker gives no answer when its 600 s budget is spent. The
+       same target finds a difference at ``polar_env[13]`` in 100.6 s when
+       the gate opens at cycle 12 instead
+       (``tests/mutants/v1_3/failing/result-gate-at-take.patch``).
+   * - ``u_config_cdc.settled`` stuck at 1 (control)
+     - Not visible at the pins, as for version 1.0 (*Mutants*).
+
+Project checks of version 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================================  ==============================================  ==============================
+Check                                What it holds                                   Seen to fail on
+===================================  ==============================================  ==============================
+``make v13-mutant-proofs``           ``read_wait`` without reset and ``y[15]``       ``comp_ready`` without reset,
+                                     stuck equal to the RTL of 1.3                   bit 21 stuck
+``make v13-mutant-attempt-result``   the result gate mutant equal to the RTL of      the gate opened at cycle 12
+                                     1.3 from reset, which ends with no answer       (``polar_env[13]`` differs)
+===================================  ==============================================  ==============================
+
+Listed weaknesses of version 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The mutant bar is met with no margin, 26 of 30. Two survivors of the full
+  draw (``floor_level`` and ``pointer``) and one of the control draw (the
+  result gate) are argued and not proved.
+- The wrapper of the result gate attempt stands in plain registers for the
+  stage columns and leaves the last stage's samples free. A proof on it
+  would not cover the stages themselves.
+- The bench has no run of its own for 1.3. A bank that lost its inner
+  enable is checked only through the pins, and a mutant can't be drawn on a
+  condition that the patch removed. The gate enables of those banks can be
+  drawn, as the result gate's was.
+- The ten runs take 84 s in sign-off's bench check, above the bench's aim of
+  40 s, which slows the netlist and mutant runs of sign-off.
+- The weaknesses of version 1.2 about ``levels_slot`` hold for 1.3.
