@@ -23,6 +23,7 @@ Commands
    make v13-crossing-probe
    make v13-mutant-proof-vector
    make v13-mutant-proof-input
+   make v13-mutant-proofs
    make v13-mutant-proof-vector V13_VECTOR_MUTANT=tests/mutants/failing/vector-y21-stuck.patch
    make v13-mutant-proof-input V13_INPUT_MUTANT=tests/mutants/v1_2/failing/comp-ready-unreset.patch
    make v13-mutant-attempt-result
@@ -91,6 +92,9 @@ Target                          CPU time    Notes
 
 Proofs
 ------
+
+``make v13-mutant-proofs`` (a and b) passed as a whole in 35.7 s after the
+commits above. The single targets before it gave the times in the table.
 
 ``pex_input.sv`` of 1.3 differs from that of 1.2 after the ``read_wait``
 block, where the read words get a gate each, so the patch of 1.2 no longer
