@@ -76,7 +76,7 @@ puts "SDC END"
 rename source {}
 rename check_views_source source
 read_spef $spef
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 
 # List each endpoint whose worst path starts or ends at a port
 foreach side {max min} {
@@ -404,12 +404,27 @@ def run_session(name, values, work):
     return result.stdout
 
 
+# Count the drivers without extracted wires
+# Spare cells leave their outputs open, so their drivers have no wires to
+# extract. They are counted apart, and every other driver must be annotated.
+SPARE_PREFIX = "spare_"
+
+
+def unannotated(log):
+    blocks = re.findall(r"^Found (\d+) (?:partially )?unannotated drivers\.\n((?: \S+\n)*)", log, re.M)
+    counts = [int(count) for count, _ in blocks]
+    pins = [pin for _, listed in blocks for pin in listed.split()]
+    spares = sum(1 for pin in pins if pin.startswith(SPARE_PREFIX))
+    if len(counts) != 2 or len(pins) != sum(counts):
+        return None, spares
+    return sum(counts) - spares, spares
+
+
 def read_session(log):
     """Return what a timer session printed: SDC messages, port slacks, clock sinks, cells and leakage."""
     span = re.search(r"^SDC BEGIN$(.*?)^SDC END$", log, re.S | re.M).group(1)
     session = {"sdc": [line.strip() for line in span.splitlines() if line.strip()],
-               "annotation": [int(count) for count in
-                              re.findall(r"^Found (\d+) (?:partially )?unannotated drivers", log, re.M)],
+               "annotation": unannotated(log),
                "slacks": {}, "sinks": [], "cells": {}, "leakage": {}}
     for side, role, slack, end, start in re.findall(r"^SLACK (\w+) (\S+) (\S+) (\S+) (\S+)$", log, re.M):
         session["slacks"][(side, end, start)] = (role, float(slack))
@@ -627,10 +642,11 @@ def check_constraints(args, report, views, work, netlist_path, spef_paths):
                 report.check(f"timer session {' '.join(key)}", False, str(error))
     functional = {corner: sessions[("func", corner, "hand-off")] for corner in ("slow", "typ", "fast")
                   if ("func", corner, "hand-off") in sessions}
-    bare = [" ".join(key) for key, session in sessions.items()
-            if len(session["annotation"]) != 2 or sum(session["annotation"])]
+    bare = [" ".join(key) for key, session in sessions.items() if session["annotation"][0] != 0]
+    spares = max((session["annotation"][1] for session in sessions.values()), default=0)
     report.check("timer sessions", len(sessions) == len(jobs) and not bare,
                  f"{len(sessions)} of {len(jobs)} ran, every driver annotated"
+                 + (f" but {spares} open spare outputs" if spares else "")
                  + (f" except in {bare}" if bare else ""))
 
     # Read each copy with every source refused
@@ -911,14 +927,15 @@ set clock_tree_built 1
 read_sdc {args.model_sdc}
 read_spef {spef_paths["slow"]}
 unset_timing_derate
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 {queries}
 """
     print("check_views: timing the routed netlist at the slow corner", flush=True)
     log = run_sta(script, work, "check_views_routed")
-    counts = [int(count) for count in re.findall(r"^Found (\d+) (?:partially )?unannotated drivers", log, re.M)]
-    report.check("SPEF annotation", len(counts) == 2 and sum(counts) == 0,
-                 f"{sum(counts)} drivers without extracted wires" if counts else "no annotation report")
+    missing, spares = unannotated(log)
+    report.check("SPEF annotation", missing == 0,
+                 (f"{missing} drivers without extracted wires" if missing is not None else "no annotation report")
+                 + (f", besides {spares} open spare outputs" if spares else ""))
     routed = {(name, edge): float(value) for name, edge, value in re.findall(r"^ARRIVAL (\S+) (\w+) (\S+)$", log, re.M)}
     worst, wrong = 0.0, []
     for name in polar:
@@ -950,11 +967,16 @@ report_parasitic_annotation
         (reports / "clocks_power.txt").write_text(text)
         (reports / "clocks_power.json").write_text(json.dumps(figures, indent=1) + "\n")
         print(f"check_views: wrote {reports / 'clocks_power.txt'} and clocks_power.json", flush=True)
-        lost = {corner: sum(1 for sink in session["sinks"] if "," in sink[0] or sink[0] == "-"
-                            or sink[2] is None or sink[3] is None) for corner, session in sessions.items()}
+        # Spare flops have their clock pin tied, so they stand apart
+        lost = {corner: sum(1 for sink in session["sinks"] if not sink[4].startswith(SPARE_PREFIX)
+                            and ("," in sink[0] or sink[0] == "-" or sink[2] is None or sink[3] is None))
+                for corner, session in sessions.items()}
+        spare_sinks = sum(1 for sink in sessions["slow"]["sinks"] if sink[4].startswith(SPARE_PREFIX))
         report.check("clock and leakage report", not any(lost.values()),
-                     f"{len(sessions['slow']['sinks'])} register clock pins with one clock and an arrival at "
-                     + ", ".join(f"{corner} ({count} without)" if count else corner for corner, count in lost.items()))
+                     f"{len(sessions['slow']['sinks']) - spare_sinks} register clock pins with one clock and an "
+                     "arrival at "
+                     + ", ".join(f"{corner} ({count} without)" if count else corner for corner, count in lost.items())
+                     + (f", {spare_sinks} tied spare flops apart" if spare_sinks else ""))
     else:
         report.check("clock and leakage report", False, "the functional sessions on the hand-off wires did not all run")
     drivers = re.findall(r"^\s*set_driving_cell", Path(args.model_sdc).read_text(), re.M)
