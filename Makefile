@@ -145,8 +145,8 @@ ci-sim:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_BENCH_CHECKS) --out $(BUILD)/signoff-ci -j $(CI_JOBS)
 
-# Crossing probes, three stages and the mutant proofs of versions 1.0 and 1.2
-ci-checks: crossing-probe stages-3 mutant-proofs v12-mutant-proofs
+# Crossing probes, three stages and the mutant proofs of versions 1.0, 1.2 and 1.3
+ci-checks: crossing-probe stages-3 mutant-proofs v12-mutant-proofs v13-mutant-proofs
 
 # Synthesis and its equivalence, for versions 1.0, 1.2, S3 and 1.3 side by side
 ci-synth:
