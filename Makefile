@@ -36,6 +36,7 @@ include v1_2/v1_2.mk
 include v1_3/v1_3.mk
 include tools/v1_2_sim.mk
 include tools/v1_3_sim.mk
+include tools/v1_3_equiv.mk
 include tools/v1_2_mutant_proofs.mk
 include s3/s3.mk
 include tools/s3_sim.mk
