@@ -16,9 +16,11 @@ V13_FLOW := $(V13_DIR)/flow
 V13_FINAL_NETLIST := $(V13_FLOW)/final.v
 V13_CHECKS := $(V13_DIR)/checks
 V13_HANDOFF := $(V13_DIR)/handoff
+V13_BANKS := $(V13_DIR)/banks
+V13_BANKS_SIGNOFF ?= $(BUILD)/signoff/$(TOP)_1_2
 
 .PHONY: v13-src v13-synth v13-equiv v13-place v13 v13-equiv-final v13-floorplan v13-fanout \
-    v13-netsim v13-handoff v13-scan-table v13-pictures v13-checks
+    v13-netsim v13-handoff v13-scan-table v13-pictures v13-checks v13-gated-banks
 
 # The synthesis and layout of version 1.3 run in a make of their own, as
 # those of version 1.2 do, with its RTL, settings and shift-mode file, and
@@ -103,5 +105,18 @@ v13-pictures:
 	$(V13_MAKE) place-picture route-picture
 
 v13-checks: v13-floorplan v13-fanout v13-netsim v13-equiv-final
+
+# Gated banks of version 1.2 and their choices, checked in the netlist of 1.3
+# Run the power and slack checks of 1.2 first (signoff run
+# signoff/calamine_pex_1_2.toml --only power,slack --out $(V13_BANKS_SIGNOFF)),
+# because the choices rest on their activity and slack.
+v13-gated-banks: v12-synth v13-synth
+	mkdir -p $(V13_BANKS)
+	python3 scripts/gated_banks.py --netlist $(V12_NETLIST) \
+	    $(foreach lib,$(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS),--liberty $(lib)) \
+	    --activity $(V13_BANKS_SIGNOFF)/activity/activity.tcl \
+	    $(foreach mode,func shift,$(foreach corner,$(notdir $(wildcard $(V13_BANKS_SIGNOFF)/timing/$(mode)/*)), \
+	        --timing $(V13_BANKS_SIGNOFF)/timing/$(mode)/$(corner)/sta.tsv)) \
+	    --rtl $(V12_RTL) --after $(V13_NETLIST) --tsv $(V13_BANKS)/banks.tsv --rst doc/gated_banks_1_3.rst
 
 endif
