@@ -387,6 +387,7 @@ REASONS = {
     "self": ("kept", "its next state reads the bank itself"),
     "unheld": ("kept", "it has no hold arm to take off"),
     "moves": ("kept", "its D input moves between loads"),
+    "shared": ("kept", "its gate is shared by banks with different load conditions"),
     "quiet": ("loses enable", "its D input is quiet while the gate is closed"),
     "timing": ("loses enable", "its hold multiplexer is on a path within {margin} ns of failing"),
 }
@@ -397,6 +398,8 @@ def choose(verdict, ratio, worst, margin):
         return verdict
     if worst is not None and worst < margin:
         return "timing"
+    if verdict == "inner":
+        return "shared"
     return "quiet" if ratio <= QUIET_RATIO else "moves"
 
 
@@ -416,7 +419,7 @@ def write_table(path, rows, margin, module_order, note):
             sys.exit(f"gated_banks: the instances of {module} {gate} differ: {sorted(choices)}")
         choice = choices.pop()
         action, reason = REASONS[choice]
-        if members[0]["class"] == "inner":
+        if members[0]["class"] == "inner" and choice == "timing":
             action, reason = "own gates, loses enable", "the words shared a gate with different load conditions, and " + reason
         bits = sorted({row["flops"] for row in members})
         loads = [row["loads_per_slot"] for row in members]
