@@ -836,6 +836,89 @@ Sign-off holds S3's die to this outline through the ``die_area_um2`` goal
 of its limits (2,267,400 to 2,268,400 um2), and the floorplan check holds
 the placed and routed layouts to this die and core.
 
+Version 1.3
+-----------
+
+Version 1.3 is a new layout of version 1.2 with spare cells for metal-only
+fixes (*Calamine-PEX floorplan*, section *Version 1.3*). Its function,
+register map, ID (0x248F0015), ports and L (9,359) are those of version
+1.2. Its RTL is that of version 1.2 with the patch ``v1_3/rtl.patch``,
+which ``make`` applies after ``eco/rtl.patch`` and ``v1_2/rtl.patch`` to a
+copy in ``build/v1_3/src/``. The patch changes load enables only.
+
+Load enables behind clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In version 1.2 every bank behind a clock gate keeps the load condition of
+version 1.1, and synthesis builds it as a hold multiplexer that selects
+hold only while the gate is closed. Of the 3,943 flops on gated clocks in
+1.2's synthesized netlist, 2,406 have their own output within three gates
+of their D input. Such a multiplexer costs area, can't be covered by any
+test in the functional mode, and one of them (161 ps) lies on 1.2's worst
+setup path.
+
+Version 1.3 removes the inner condition of a bank whose gate enable is
+exactly the condition under which it loads, where either of the following
+holds:
+
+- Its D input is quiet while the gate is closed.
+- Its hold multiplexer lies on a path within 0.3 ns of failing setup.
+
+The bank then loads its next value on every edge of its gated clock, and
+its value is that of version 1.2 in every cycle. A bank keeps its enable
+in these cases:
+
+- Its D input moves between loads, such as a MAC's ``rounded`` during the
+  96 accumulate cycles of a slot or a stage's ``centre`` during its 96
+  reads. A flop's D pin draws internal power on every transition even
+  while its clock is stopped, and the hold multiplexer keeps D equal to Q.
+- Its gate is shared with banks that load under other conditions.
+- Its gate opens on a change of the bank, as for the FLOOR and CARRIER
+  copies.
+- Its next state reads the bank itself, as in a counter, a pointer or a
+  CORDIC iteration register.
+
+The input unit's two read words are the one exception to the shared gate.
+In version 1.2 ``read_word[0]`` and ``read_word[1]`` share the gate of
+``read_load`` and load by ``read_load_select``, so the path from the input
+SRAM's ``A_DOUT`` passes a hold multiplexer into ``read_word`` (+0.200 ns,
+the worst setup path of ``runs/signoff-8.rst``). In version 1.3 each word
+has a gate of its own, enabled by ``read_load`` with its value of
+``read_load_select``, and loads the SRAM word on every edge of it.
+
+Choice of each bank
+~~~~~~~~~~~~~~~~~~~
+
+Each gated bank of version 1.2 is judged from sign-off's results on 1.2's
+routed layout. The activity is the workload's, which the power check
+computes on the final netlist, and the slack is the worst setup slack at
+the bank's D pins over both modes and the three corners. A bank's D input
+counts as quiet where the busiest signal feeding its next-state logic
+toggles at most 1.5 times as often as its busiest bit. On version 1.2 the
+quiet banks lie between 1.0 and 1.3 and the next ones at 1.9 and above.
+Whether a gate enable equals its bank's load condition, opens on a change
+or drives a bank that reads itself is found by evaluating the netlist's
+logic on states that give the enable's inputs every combination.
+
+``scripts/gated_banks.py`` makes the table below (``make v13-gated-banks``
+writes ``doc/gated_banks_1_3.rst``). It also checks the choices against the
+synthesized netlist of version 1.3, where each bank that loses its enable
+must have no hold arm left and each kept bank must be judged as in 1.2, and
+it fails on any difference. All 88 agree with ``v1_3/rtl.patch``. The
+figures come from the run of ``runs/gating-1.rst``. Of 88 gated banks, 24
+with 933 flops lose their enable: the sample, envelope, phasor and result
+banks of every stage, the output unit's result, the schedule's pending and
+applied level pairs, and the two read words.
+
+.. include:: gated_banks_1_3.rst
+
+Every gate keeps its test enable on ``scan_en``, and every flop still
+shifts in scan mode. The equivalence checker proves the synthesized
+netlist of version 1.3 equal to the RTL of version 1.2 from reset, with
+each clock gate taken as the enable of its registers and ``scan_en`` held
+at 0 (``make v13-equiv-v12``), and the ten runs of 1.2's testbench pass on
+1.3 (``runs/gating-1.rst``).
+
 Test
 ----
 
