@@ -264,7 +264,8 @@ signoff:
 	$(MAKE) --no-print-directory s3-crossing-probe s3-bench s3-equiv \
 	    s3-checks s3-handoff
 	$(MAKE) --no-print-directory v13-crossing-probe v13-bench v13-equiv \
-	    v13-checks v13-handoff v13-unit-table v13-spare-table v13-spare-broken
+	    v13-checks v13-handoff v13-unit-table v13-spare-table v13-spare-broken \
+	    v13-equiv-v12 v13-gated-banks
 
 # At most two sign-off runs at a time, for memory
 # The longest runs go first and S3, the shortest, last.

@@ -565,8 +565,8 @@ cases: the banks that lose their enable, the spare clusters against the
 placement and the SRAM channels, the timing of ``scan_en`` in both modes
 and at the APB chain, and the area and power goals. It gave V7 to V20.
 Run sdc-1 is the build of commit ``bb8b844`` with sign-off's crossings and
-clocks checks and the floorplan check. Where a figure still waits for a
-run, the status says so.
+clocks checks and the floorplan check, and run v1_3-1 is the full sign-off
+run on the same layout (``runs/v1_3-1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -589,7 +589,8 @@ run, the status says so.
        has no clock and is bound to 6.45 ns at every scan flop, clock gate
        test enable and ``scan_out`` gate, with its hold check given up.
      - sign-off ``slack``, ``constrained`` and ``exceptions`` of the shift
-       mode (open until the sign-off run of 1.3); the flow's final stage,
+       mode, passed in v1_3-1 (shift setup +3.313 ns at the slow corner);
+       the flow's final stage,
        which fails on a shift-mode miss; sdc-1: least slack of ``scan_en``
        +3.920 ns at the slow corner
    * - V2
@@ -600,7 +601,8 @@ run, the status says so.
      - Such banks keep their enable, for example a MAC's ``rounded`` (96
        accumulate cycles a slot) and a stage's ``centre`` (96 reads).
      - sign-off ``power`` by group beside 1.2's 119.69 mW, and the
-       ``power_mw`` goal of 123 mW (open until the sign-off run of 1.3)
+       ``power_mw`` goal of 123 mW: 119.79 mW in v1_3-1, the flops
+       33.00 mW against 32.97 mW
    * - V3
      - With capture in the shift mode, ``test_mode`` bypasses both reset
        synchronizers while the functional paths are live, and the reset
@@ -611,7 +613,7 @@ run, the status says so.
        ``scan_en``. The tester holds them high while either clock runs.
      - sign-off ``crossings``: passed in sdc-1, 4,178 crossings from
        ``rst_n`` and 216 from ``apb_presetn`` in the shift mode;
-       ``constrained`` (open until the sign-off run of 1.3)
+       ``constrained``, passed in v1_3-1
    * - V4
      - Timed against a clock, a free ``scan_en`` makes every scan flop and
        clock gate a register on a port path, which the clocks check holds
@@ -634,8 +636,8 @@ run, the status says so.
      - Each word has a gate of its own, enabled by ``read_load`` with its
        select, and loads on every edge of it.
      - equivalence of 1.3's netlist with 1.2's RTL; the bench of 1.2;
-       sign-off ``slack`` and the worst paths of 1.3 (open until the
-       sign-off run of 1.3)
+       sign-off ``slack`` in v1_3-1: the worst path is now ``A_DOUT[3]``
+       into ``u_input.read_word[1][3]`` without a multiplexer, +0.276 ns
    * - V6
      - A spare count set by the cell share alone leaves registers far from
        any cluster.
@@ -654,9 +656,11 @@ run, the status says so.
        hold cells (43,685 um2) and 7,910 setup rebuffer cells (56,551 um2)
        over its placed 1,115,983 um2.
      - high
-     - Open. A miss is listed with its figure and cause.
-     - sign-off ``goals`` ``cell_area_um2`` at most 1,214,911 (open until
-       the sign-off run of 1.3)
+     - None was needed. Synthesis saved 14,284 um2, the spares took
+       12,933 um2 and 430 more hold cells about 4,540 um2, and setup
+       repair needed 745 fewer buffers.
+     - sign-off ``goals`` ``cell_area_um2`` at most 1,214,911: 1,212,681
+       um2 in v1_3-1, 2,230 um2 under the goal
    * - V8
      - Removing a hold multiplexer cuts 50 to 211 ps of minimum delay, and
        627 of the 1,011 D pins concerned fall below the route hold margin
@@ -665,22 +669,23 @@ run, the status says so.
      - None beyond the flow's hold repair, with the margins of 1.2. The
        hold cells count against the area goal (V7).
      - sign-off ``slack`` (hold) and ``goals``; the hold cell count in the
-       run record of 1.3 (open until the sign-off run of 1.3)
+       run record of 1.3: hold +0.058 ns at the fast corner and 4,154
+       hold cells against 1.2's 3,724 (v1_3-1)
    * - V9
      - Keeping the enables of ``centre`` and of the CORDIC results costs
        area for microwatts: ``centre`` toggles at 2.7 to 3.3%, about
        0.025 mW against 3,925 um2.
      - medium
      - None. ``v1_3/rtl.patch`` keeps both enables.
-     - sign-off ``power`` and ``goals`` (open until the sign-off run of
-       1.3)
+     - sign-off ``power`` and ``goals``: 119.79 mW and 1,212,681 um2 in
+       v1_3-1
    * - V10
      - ``sum_i`` (+0.287 ns) falls between the 0.3 ns rule and the counter
        rule, and the ceiling on timing is then about +0.28 ns, since the
        next worst path is ``u_stage_2.u_vector.z`` at +0.283 ns.
      - medium
      - None. ``u_interp.sum_i`` reads itself and keeps its enable.
-     - sign-off ``slack`` (open until the sign-off run of 1.3)
+     - sign-off ``slack``: +0.276 ns in v1_3-1, at ``read_word[1][3]``
    * - V11
      - A ``set_max_delay -from scan_en`` still lets ``scan_out`` take its
        8 ns output delay, which counts from a clock edge, so ``scan_out``
@@ -692,8 +697,8 @@ run, the status says so.
        ``scan_en`` stays without a clock.
      - sdc-1: least slack at the ``scan_out`` gates +4.554 ns at the slow
        corner; the hand-off check, which accepts only the timer's note on
-       each of these 16 pins; sign-off ``slack`` (open until the sign-off
-       run of 1.3)
+       each of these 16 pins; sign-off ``slack``, passed in both modes in
+       v1_3-1
    * - V12
      - The crossings check will search the shift mode, where 19 of 25
        synchronizer first stages feed another flop's scan input (chain 6
@@ -733,10 +738,13 @@ run, the status says so.
        from its copy of the netlist.
      - low
      - The spare step runs after stitching, and spare flops join no chain.
-       The spare flop stays the scan cell ``sdfrbpq_1``.
+       The spare flop stays the scan cell ``sdfrbpq_1``. The equivalence
+       check needs no change, since the spare outputs are open and reach
+       no compared point.
      - floorplan check ``spare inputs tied`` and ``scan chains`` (8,299
-       flops, none a spare, in sdc-1); equivalence of the routed netlist
-       (open until that run of 1.3)
+       flops, none a spare, in sdc-1); ``make v13-equiv-final`` proved the
+       routed netlist with its spares equal to the RTL of 1.3; the scan
+       chain table and the view check count the spares apart
    * - V16
      - The levels ``floor`` and ``carrier`` of ``u_sched`` keep their
        enables under the plan's rules.
@@ -746,7 +754,7 @@ run, the status says so.
        enable off the pending pair, whose gate opens only with
        ``config_valid``.
      - equivalence of 1.3's netlist with 1.2's RTL; bench
-       ``levels_slot`` (open until the sign-off run of 1.3)
+       ``levels_slot``, passed in sign-off's ``bench`` in v1_3-1
    * - V17
      - A comment of the functional file, which every version shares, said
        that sign-off holds ``scan_en`` in both modes, and
@@ -758,7 +766,7 @@ run, the status says so.
        its copy.
      - ``make v13-handoff`` (both copies written on the sdc-1 build, and
        the shift copy read in a plain OpenSTA session with only the 16
-       notes of V11); the view check (open until the sign-off run of 1.3)
+       notes of V11); the view check, 38 of 38 on the build of v1_3-1
    * - V18
      - With capture in the shift mode, capture pulses on both test clocks
        need a tester rule, since the crossing paths have no hold check.
@@ -771,7 +779,7 @@ run, the status says so.
        check prices neither its new gate's savings nor its loads.
      - low
      - None.
-     - sign-off ``power`` (open until the sign-off run of 1.3)
+     - sign-off ``power``: 119.79 mW in v1_3-1
    * - V20
      - The hubs have room, and the starting utilization is about 61.9%.
      - info

@@ -972,7 +972,29 @@ Check                                What it holds                              
                                      stuck equal to the RTL of 1.3                   bit 21 stuck
 ``make v13-mutant-attempt-result``   the result gate mutant equal to the RTL of      the gate opened at cycle 12
                                      1.3 from reset, which ends with no answer       (``polar_env[13]`` differs)
+``make v13-equiv-v12``               1.3's synthesized netlist equal to the RTL of   ``REVISION`` 2 in the copy of
+                                     1.2 from reset, clock gates as enables,         1.2 (not equivalent at
+                                     ``scan_en`` at 0                                ``apb_prdata[4]``)
+``make v13-gated-banks``             each of the 88 gated banks of 1.2 chosen by     1.2's own netlist, in which the
+                                     the rules of the specification and found so     24 banks still hold their
+                                     in 1.3's netlist                                enables
+``make v13-spare-broken``            the spare rules of ``make v13-floorplan``:      six broken copies of the
+                                     count, mix, reach, compactness, tied inputs     routed DEF, each caught by its
+                                                                                     rule (``doc/floorplan.rst``)
+``make v13-scan-table``              every scan flop but the tied spares on one of   a count of scan flops that
+                                     the 16 traced chains                            differs from the chains (the
+                                                                                     first 1.3 build, with the
+                                                                                     spares counted)
+``make v13-handoff``                 the 38 view checks, with open spare outputs     a timer log with one driver
+                                     and tied spare clocks counted apart             without wires outside the
+                                                                                     spares (counted as missing)
 ===================================  ==============================================  ==============================
+
+``runs/gating-1.rst`` gives the runs of the proof and the bank table. The
+proof takes 12 to 15 minutes, so it runs in ``make signoff`` and not in
+CI. A second broken copy, ``result_phase`` truncated instead of rounded,
+ended with no answer after 2,599 s, which the target also counts as a
+failure.
 
 Listed weaknesses of version 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
