@@ -637,7 +637,7 @@ Clusters                                                 66
 A band cut into two rows of tiles would take 2 x 11 = 22 clusters instead
 of 21. The 66 clusters hold 990 cells of 12,933.0 um2, 1.27% of the 78,118
 placed cells and 1.07% of the placed cell area of the routed layout
-(sign-off run signoff-spare-2, ``placement``). The south band serves the
+(run v1_3-1, sign-off's ``placement``). The south band serves the
 interpolator, the output unit and the south ends of the stages, the north
 band the APB registers, the schedule and the north ends of the stages, and
 the columns the stages and the input unit. *Calamine-PEX integration
@@ -737,7 +737,7 @@ the DEF with the settings of version 1.2     spare cells          990 spare cell
 
 The placed cell area of version 1.3, spares included, must stay within
 the 1,214,911 um2 of version 1.2 (``signoff/calamine_pex_1_3.toml``). The
-routed layout above holds 1,212,681.5 um2 (sign-off run signoff-spare-2,
+routed layout above holds 1,212,681.5 um2 (run v1_3-1, sign-off's
 ``placement``), 2,229.5 um2 under that goal with the 12,933.0 um2 of
 spares included.
 
