@@ -20,68 +20,84 @@ Steps
 ``make ci`` runs the steps below in this order and stops at the first one
 that fails. Each step is a make target of its own, so you can run a failed
 step again alone, for example ``make ci-layout-signoff``. The times were
-measured on one clean run of ``.ci/run`` on the 15-core machine.
+measured on one clean run of ``.ci/run`` on the 15-core machine, while
+two sign-off runs of ``make signoff`` and a release run shared it.
 
 =====================  ==========================================================  ========
 Target                 Runs                                                        Time
 =====================  ==========================================================  ========
-``ci-sim``             ``ci-bench`` and ``ci-checks`` side by side:                  298 s
+``ci-sim``             ``ci-bench`` and ``ci-checks`` side by side:                   631 s
                        sign-off's lock, design, bench, mutants and coverage
                        checks (``build/signoff-ci``), and ``make
                        crossing-probe``, ``make stages-3`` (every bench run at
-                       three stages, for all three versions), ``make
-                       mutant-proofs`` and ``make v12-mutant-proofs``
-``ci-synth``           synthesis of versions 1.0 and 1.2 and of S3 side by side,      18 s
-                       each with its equivalence with its RTL
-``ci-layout``          ``make place route gds`` of version 1.0 beside ``make          80 s
+                       three stages, for every version), ``make
+                       mutant-proofs``, ``make v12-mutant-proofs`` and
+                       ``make v13-mutant-proofs``
+``ci-synth``           synthesis of versions 1.0, 1.2 and 1.3 and of S3 side           27 s
+                       by side, each with its equivalence with its RTL
+``ci-layout``          ``make place route gds`` of version 1.0 beside ``make          160 s
                        v12``: floorplan, scan, placement, clock tree, routing,
                        fill, final views and GDS of both
-``ci-floorplan``       ``make check-floorplan`` on the placed and the routed DEF      13 s
-``ci-early``           ``signoff run --early`` on the placed DEF                      44 s
+``ci-floorplan``       ``make check-floorplan`` on the placed and the routed DEF       15 s
+``ci-early``           ``signoff run --early`` on the placed DEF                       71 s
                        (``build/signoff-early``)
-``ci-layout-signoff``  sign-off's placement, macros, grid, routing, antenna,         282 s
+``ci-layout-signoff``  sign-off's placement, macros, grid, routing, antenna,          465 s
                        slack, sdc, constrained and exceptions checks on the
                        routed DEF (``build/signoff-layout``)
-``ci-fanout``          schedule fanout on the synthesized and the routed netlist       6 s
-``ci-netsim``          scan shift and reset from X on the routed netlist               4 s
-``ci-equiv``           equivalence of the routed netlist with the RTL                 42 s
+``ci-fanout``          schedule fanout on the synthesized and the routed netlist        5 s
+``ci-netsim``          scan shift and reset from X on the routed netlist                6 s
+``ci-equiv``           equivalence of the routed netlist with the RTL                  47 s
                        (``make equiv-final``)
-``ci-eco-bench``       the patched testbench of version 1.1 through sign-off's        18 s
+``ci-eco-bench``       the patched testbench of version 1.1 through sign-off's         27 s
                        lock, design and bench checks (``build/signoff-ci-eco``)
-``ci-eco``             ``make eco``: the patched copy, its synthesis, the             42 s
+``ci-eco``             ``make eco``: the patched copy, its synthesis, the              72 s
                        changed cones, the ECO stage on the routed layout through
                        detailed routing, refill, final views and GDS
-``ci-eco-equiv``       ``make eco-equiv eco-equiv-final``: the patched netlist        54 s
+``ci-eco-equiv``       ``make eco-equiv eco-equiv-final``: the patched netlist        100 s
                        and the ECO's routed netlist against the patched RTL
-``ci-v12-bench``       the testbench on the RTL of version 1.2 through sign-off's     34 s
+``ci-v12-bench``       the testbench on the RTL of version 1.2 through sign-off's      50 s
                        lock, design and bench checks (``build/signoff-ci-v12``)
-``ci-v12-checks``      ``make v12-floorplan v12-fanout v12-netsim                     70 s
+``ci-v12-checks``      ``make v12-floorplan v12-fanout v12-netsim                     118 s
                        v12-equiv-final``: floorplan and scan rules, fanout with
                        scan loads counted, scan shift and reset from X, and the
                        routed netlist's equivalence, on the layout of version 1.2
-``ci-s3-bench``        the testbench on the RTL of S3 through sign-off's lock,        25 s
+``ci-s3-bench``        the testbench on the RTL of S3 through sign-off's lock,         40 s
                        design and bench checks (``build/signoff-ci-s3``)
-``ci-s3``              ``make s3``: floorplan, scan, placement, clock tree,           51 s
+``ci-s3``              ``make s3``: floorplan, scan, placement, clock tree,           139 s
                        routing, fill, final views and GDS of S3
-``ci-s3-early``        ``signoff run --early`` on S3's placed DEF                     26 s
+``ci-s3-early``        ``signoff run --early`` on S3's placed DEF                      48 s
                        (``build/signoff-early-s3``)
-``ci-s3-checks``       ``make s3-floorplan s3-fanout s3-netsim s3-equiv-final``       47 s
+``ci-s3-checks``       ``make s3-floorplan s3-fanout s3-netsim s3-equiv-final``        87 s
                        on the layout of S3
-Total                                                                               1,154 s
+``ci-v13-bench``       the testbench on the RTL of version 1.3 through sign-off's      47 s
+                       lock, design and bench checks (``build/signoff-ci-v13``)
+``ci-v13``             ``make v13``: floorplan, scan, placement with the spare        158 s
+                       cells, clock tree, routing, fill, final views, timing of
+                       both modes and GDS of 1.3
+``ci-v13-early``       ``signoff run --early`` on 1.3's placed DEF                     65 s
+                       (``build/signoff-early-v13``)
+``ci-v13-checks``      ``make v13-floorplan v13-fanout v13-netsim                      85 s
+                       v13-equiv-final`` on the layout of 1.3, the spare rules
+                       among the floorplan rules
+Total                                                                               2,463 s
 =====================  ==========================================================  ========
 
-The whole run took 19 minutes 15 seconds on commit ``06e9b79``, in a
-clean clone and the environment that CI gives, with the machine otherwise
-idle and a peak of 4.6 GiB in one process. A first run with S3's steps, on
-commit ``06624b3`` beside S3's first sign-off run, took 18 minutes 47
-seconds. The steps of S3 add about 2.5 minutes: its synthesis runs beside those of
-versions 1.0 and 1.2, and its bench, layout, early sign-off and checks
-after those of 1.2. ``ci-v12-bench`` and ``ci-s3-bench`` run the ten runs
+The whole run took 41 minutes 3 seconds on commit ``ff508d8``, in a clean
+clone and the environment that CI gives, with a peak of 4.6 GiB in one
+process. It shared the machine with two sign-off runs of ``make signoff``
+and the release run of 1.3, so every step took longer than alone. The
+last run on an idle machine, on commit ``06e9b79`` before 1.3's steps,
+took 19 minutes 15 seconds. The steps of 1.3 add about 6 minutes under
+that load: its synthesis runs beside those of versions 1.0 and 1.2 and
+S3, and its bench, layout, early sign-off and checks after those of S3.
+``ci-v12-bench``, ``ci-s3-bench`` and ``ci-v13-bench`` run the ten runs
 of version 1.2, ``levels_slot`` and ``long_slots`` among them, and
-``ci-sim`` the mutant proofs of 1.2 beside those of 1.0. The mutants and
-the coverage of versions 1.1 and 1.2 and of S3 are left to ``make
-signoff``, which runs the whole sign-off of each version, since the mutant
-check alone takes about 45 minutes. A run should stay under 45 minutes.
+``ci-sim`` the mutant proofs of 1.2 and 1.3 beside those of 1.0. The
+mutants and the coverage of versions 1.1, 1.2 and 1.3 and of S3, and the
+proof of 1.3 against the RTL of 1.2 (12 to 15 minutes), are left to
+``make signoff``, which runs the whole sign-off of each version, since
+the mutant check alone takes about 45 minutes. A run should stay under
+45 minutes.
 
 Every sign-off run in CI uses 8 jobs, and only one runs at a time. Its
 verdict decides the step. SIGNOFF FAIL exits with 1 and stops CI, while
