@@ -66,3 +66,9 @@ route-1.3-1,cts,0.244,0.000,0.100,,,
 route-1.3-1,global_route,0.375,0.000,0.180,0,,2107503
 route-1.3-1,final,0.305,0.000,0.109,0,0,2107541
 signoff-1.3-1,signoff,0.276,0.000,0.058,0,0,3156740
+release-1.3-ff508d8,signoff,0.276,0.000,0.058,0,0,3156740
+signoff-10-1.0,signoff,0.320,0.000,0.071,0,0,3156740
+signoff-10-1.1,signoff,0.320,0.000,0.071,0,0,3156740
+signoff-10-1.2,signoff,0.200,0.000,0.054,0,0,3156740
+signoff-10-s3,signoff,0.225,0.000,0.074,0,0,2196309
+signoff-10-1.3,signoff,0.276,0.000,0.058,0,0,3156740

@@ -13,6 +13,22 @@ an APB register file on its own clock.
 
 ## Status
 
+Version **1.3** is 1.2 laid out anew with 66 clusters of spare cells for
+metal-only fixes, paid for by the load enables that the clock gates made
+redundant, and with `scan_en` timed in a shift mode of its own. Its cell
+area is 1,212,681 um2 with 12,933 um2 of spares, within the goal of
+1,214,911 um2 (1.2's), and it draws 119.8 mW on the workload against
+1.2's 119.7 mW and the goal of 123 mW. It is **signed off and
+released**: `make signoff`, run as one command on a clean clone of commit
+`ff508d8` beside the locked files, with an empty build folder, rebuilt
+1.0, 1.1, 1.2 and S3 byte for byte, built 1.3, gave SIGNOFF PASS for all
+five with the lock check passing, and passed the project's scripts and
+the 38 view checks of each hand-off, in 3 h 32 min (`runs/signoff-10.rst`).
+The release run of 1.3 from another clean clone of `ff508d8` gave SIGNOFF
+PASS with nothing open (`runs/release-1.3.rst`, `runs/v1_3-1.rst`). The
+proof of 1.3 against the RTL of 1.2 and the bank table were run on the
+same netlist but not yet inside `make signoff` (`runs/gating-1.rst`).
+
 Version **1.2** is **signed off and released**. It is version 1.1 with
 clock gates on the banks that load once a slot or less, laid out anew with
 scan chains stitched by stage, and draws 119.7 mW on the workload instead
@@ -57,28 +73,74 @@ command gave SIGNOFF PASS for both again on layouts with the same hashes
 signoff-6, with which the new runs agree within 0.2 ps and 0.1%.
 `runs/runs.csv` lists every run.
 
-| Target | Limit | 1.0 (signoff-5, `5c7e682`) | 1.1 (signoff-6, `926b878`) | 1.2 (signoff-8, `3c998c9`) | S3 (signoff-9, `9e094ec`) | Source |
-|---|---|---|---|---|---|---|
-| Compute clock, setup at the slow corner (1.08 V, 125 C) | 6.45 ns with 0.19 ns uncertainty and 5% OCV | +0.320 ns worst slack, both modes, three corners | +0.320 ns (+0.320034) | +0.200 ns (+0.19967) | +0.225 ns (+0.225376), func, slow corner | sign-off slack |
-| Hold, all corners including fast | met with 0.05 ns uncertainty | +0.071 ns (fast, shift mode) | +0.071 ns (+0.070846, fast, shift mode) | +0.054 ns (+0.053938, fast, functional mode) | +0.074 ns (+0.074052, fast, functional mode) | sign-off slack |
-| APB clock | 20 ns, asynchronous | met; crossings bounded at 6.45 ns | met; crossings bounded at 6.45 ns | met; crossings bounded at 6.45 ns | met; crossings bounded at 6.45 ns | sign-off slack, crossings |
-| Port budgets and port register skew | as locked | met; port skew 0.106 ns | met | met; port skew 0.181 ns (limit 0.5 ns) | met; port skew 0.087 ns (limit 0.5 ns) | sign-off clocks |
-| Throughput | at most 100 cycles a polar sample | 100 | 100 | 100 | 100 | testbench workload |
-| Latency L | constant over three resets, at most 9,500 | 9,359 at every start, reset and underrun restart | 9,359, equal to ID's L field | 9,359, equal to ID's L field | 9,167 at every start, equal to ID's L field at three stages | testbench workload, restarts, underrun |
-| Power | workload at the typical corner, functional mode; goal of 1.2 at most 123 mW | 136.8 mW (leakage 0.017 mW) | 136.8 mW (leakage 0.017 mW) | 119.7 mW (119.69), clock tree 19.1 mW | 75.4 mW (75.36), clock tree 12.6 mW; no goal | sign-off power, goals |
-| Static IR drop | 3% a rail | 0.28% (VDD), 0.28% (VSS) | 0.28% (VDD), 0.28% (VSS) | 0.31% (VDD), 0.29% (VSS) | 0.29% (VDD), 0.31% (VSS) | sign-off ir |
-| DRC with density, LVS | clean | 0 markers with the kit's density rules on the filled GDS; LVS clean | 0 markers with the kit's density rules (862 rules) on the refilled GDS; LVS clean | 0 markers with the kit's density rules on the filled GDS; LVS clean | 0 markers with the kit's density rules on the filled GDS; LVS clean | sign-off drc, lvs |
-| Router DRC, antennas | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | sign-off routing, antenna |
-| Size | estimate 103,000 cells; the planned size is the count at `N_STAGES` = 5, the top of the accepted range; ceiling 206,000 | 65,241 cells at `N_STAGES` = 5, which is the planned size | 65,187 synthesized from the patched RTL; the layout keeps 1.0's cells and adds 99 | 65,544 synthesized, 88 of them clock gates | 44,974 cells at `N_STAGES` = 3 with 8 SRAMs, 65% of the estimate of 68,700, which is S3's planned size; ceiling 137,000 | sign-off size, frozen |
-| Outline | die 3,242,000 to 3,243,000 um2, frozen | die 2,831.04 x 1,145.34 um (3,242,503 um2), core 2,811.84 x 1,122.66 um | unchanged | unchanged | goal of S3's limits: die 2,267,400 to 2,268,400 um2; die 2,362.08 x 960.12 um (2,267,880 um2), core 2,342.88 x 937.44 um (second release of S3, `440a559`) | sign-off goals, frozen |
-| ECO size | goals of `signoff/calamine_pex_1_1.toml`: at most 110 cells added, 40 removed, 0 resized or moved, 500 nets rerouted | | 99 added, 37 removed, 0 resized, 0 moved, 401 nets rerouted | | | sign-off frozen, goals |
-| Frozen | 1.1: ports, pins, pin order, outline, placement and clock tree of 1.0, apart from the listed exceptions; 1.2: ports, pins, pin order and outline of 1.1 | | kept; TopMetal2 and TopVia2 unchanged | kept | none; own outline, pins in 1.2's order per edge | sign-off frozen |
-| Per-stage schedule fanout | one stage a register | 619 schedule registers, each within one stage | the same | 954 schedule registers (the stages' local copies now included), each within one stage, scan inputs counted | 654 schedule registers, each within one stage, scan inputs counted | fanout check on the final netlist |
-| Scan | 16 chains, 15 on `clk`, 1 on `apb_pclk`; 1.2: chains within one stage, longest within 10% of 537 | 16 chains (15 of 536 to 537 flops, 1 of 247) shift correctly | chain 15 holds 248 flops; all 16 shift correctly | two chains a stage, five for the other units, longest 590; all 16 shift correctly | three chains a stage, six for the other units, longest 412, within 10% of the mean of all 16 (375); all 16 shift correctly | scan shift on the final netlist |
-| Equivalence | final netlist equal to the RTL | proved | proved against the patched RTL | synthesized and routed netlists proved against the RTL of 1.2 | synthesized and routed netlists proved against the RTL of S3 | equivalence, sign-off equiv and rtl |
-| Coverage | 90% of lines and branches | 99.3% and 98.5% | 99.3% and 98.5% | 99.3% and 94.2% | 99.3% and 94.2% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors proved equivalent, one argued | 28 of 30, 18 of 20; the survivors of 1.0 and an unreset `flush` of stage 3, argued | 26 of 30, 19 of 20; the two survivors of 1.0 proved equivalent, two lost resets argued | 27 of 30, 19 of 20; the survivors are three of 1.2's | sign-off mutants, mutant proofs |
-| Hand-off views | stand-alone and checked | 38 of 38 view checks | 38 of 38 view checks for the views of 1.1 | 38 of 38 view checks, with one SPEF a corner (scan ports' hold at fast 0.137 ns against sign-off's 0.139 ns) | 38 of 38 view checks | make handoff, make eco-handoff, make v12-handoff, make s3-handoff |
+| Target | Limit | 1.0 (signoff-5, `5c7e682`) | 1.1 (signoff-6, `926b878`) | 1.2 (signoff-8, `3c998c9`) | S3 (signoff-9, `9e094ec`) | 1.3 (signoff-10, `ff508d8`) | Source |
+|---|---|---|---|---|---|---|---|
+| Compute clock, setup at the slow corner (1.08 V, 125 C) | 6.45 ns with 0.19 ns uncertainty and 5% OCV | +0.320 ns worst slack, both modes, three corners | +0.320 ns (+0.320034) | +0.200 ns (+0.19967) | +0.225 ns (+0.225376), func, slow corner | +0.276 ns (+0.276304), func, slow corner; the read word path without its multiplexer | sign-off slack |
+| Hold, all corners including fast | met with 0.05 ns uncertainty | +0.071 ns (fast, shift mode) | +0.071 ns (+0.070846, fast, shift mode) | +0.054 ns (+0.053938, fast, functional mode) | +0.074 ns (+0.074052, fast, functional mode) | +0.058 ns (+0.057561, fast, both modes) | sign-off slack |
+| APB clock | 20 ns, asynchronous | met; crossings bounded at 6.45 ns | met; crossings bounded at 6.45 ns | met; crossings bounded at 6.45 ns | met; crossings bounded at 6.45 ns | met; crossings bounded at 6.45 ns between registers, reset bypass listed in the shift mode | sign-off slack, crossings |
+| Port budgets and port register skew | as locked | met; port skew 0.106 ns | met | met; port skew 0.181 ns (limit 0.5 ns) | met; port skew 0.087 ns (limit 0.5 ns) | met; port skew 0.124 ns (limit 0.5 ns); `scan_en` bound at 6.45 ns, least slack +3.920 ns | sign-off clocks |
+| Throughput | at most 100 cycles a polar sample | 100 | 100 | 100 | 100 | 100 | testbench workload |
+| Latency L | constant over three resets, at most 9,500 | 9,359 at every start, reset and underrun restart | 9,359, equal to ID's L field | 9,359, equal to ID's L field | 9,167 at every start, equal to ID's L field at three stages | 9,359, equal to ID's L field | testbench workload, restarts, underrun |
+| Power | workload at the typical corner, functional mode; goal of 1.2 at most 123 mW | 136.8 mW (leakage 0.017 mW) | 136.8 mW (leakage 0.017 mW) | 119.7 mW (119.69), clock tree 19.1 mW | 75.4 mW (75.36), clock tree 12.6 mW; no goal | 119.8 mW (119.79), clock tree 19.3 mW; goal of 1.3 at most 123 mW met | sign-off power, goals |
+| Static IR drop | 3% a rail | 0.28% (VDD), 0.28% (VSS) | 0.28% (VDD), 0.28% (VSS) | 0.31% (VDD), 0.29% (VSS) | 0.29% (VDD), 0.31% (VSS) | 0.28% (VDD), 0.24% (VSS) | sign-off ir |
+| DRC with density, LVS | clean | 0 markers with the kit's density rules on the filled GDS; LVS clean | 0 markers with the kit's density rules (862 rules) on the refilled GDS; LVS clean | 0 markers with the kit's density rules on the filled GDS; LVS clean | 0 markers with the kit's density rules on the filled GDS; LVS clean | 0 markers with the kit's density rules on the filled GDS; LVS clean | sign-off drc, lvs |
+| Router DRC, antennas | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | sign-off routing, antenna |
+| Size | estimate 103,000 cells; the planned size is the count at `N_STAGES` = 5, the top of the accepted range; ceiling 206,000 | 65,241 cells at `N_STAGES` = 5, which is the planned size | 65,187 synthesized from the patched RTL; the layout keeps 1.0's cells and adds 99 | 65,544 synthesized, 88 of them clock gates | 44,974 cells at `N_STAGES` = 3 with 8 SRAMs, 65% of the estimate of 68,700, which is S3's planned size; ceiling 137,000 | 64,107 synthesized, 1,437 fewer than 1.2; 990 spare cells added in the layout | sign-off size, frozen |
+| Cell area | goal of 1.3 at most 1,214,911 um2, spares included | about 1,193,100 um2 | about 1,193,710 um2 | 1,214,911 um2 | 841,669 um2 | 1,212,681 um2, 12,933 um2 of them spares | sign-off placement, goals |
+| Outline | die 3,242,000 to 3,243,000 um2, frozen | die 2,831.04 x 1,145.34 um (3,242,503 um2), core 2,811.84 x 1,122.66 um | unchanged | unchanged | goal of S3's limits: die 2,267,400 to 2,268,400 um2; die 2,362.08 x 960.12 um (2,267,880 um2), core 2,342.88 x 937.44 um (second release of S3, `440a559`) | unchanged | sign-off goals, frozen |
+| ECO size | goals of `signoff/calamine_pex_1_1.toml`: at most 110 cells added, 40 removed, 0 resized or moved, 500 nets rerouted | | 99 added, 37 removed, 0 resized, 0 moved, 401 nets rerouted | | |  | sign-off frozen, goals |
+| Frozen | 1.1: ports, pins, pin order, outline, placement and clock tree of 1.0, apart from the listed exceptions; 1.2: ports, pins, pin order and outline of 1.1 | | kept; TopMetal2 and TopVia2 unchanged | kept | none; own outline, pins in 1.2's order per edge | ports, pins, pin order and outline of 1.2 kept | sign-off frozen |
+| Per-stage schedule fanout | one stage a register | 619 schedule registers, each within one stage | the same | 954 schedule registers (the stages' local copies now included), each within one stage, scan inputs counted | 654 schedule registers, each within one stage, scan inputs counted | 954 schedule registers, each within one stage, scan inputs counted | fanout check on the final netlist |
+| Scan | 16 chains, 15 on `clk`, 1 on `apb_pclk`; 1.2: chains within one stage, longest within 10% of 537 | 16 chains (15 of 536 to 537 flops, 1 of 247) shift correctly | chain 15 holds 248 flops; all 16 shift correctly | two chains a stage, five for the other units, longest 590; all 16 shift correctly | three chains a stage, six for the other units, longest 412, within 10% of the mean of all 16 (375); all 16 shift correctly | chains by stage as in 1.2, longest 588; all 16 shift correctly; spare flops on no chain | scan shift on the final netlist |
+| Equivalence | final netlist equal to the RTL | proved | proved against the patched RTL | synthesized and routed netlists proved against the RTL of 1.2 | synthesized and routed netlists proved against the RTL of S3 | synthesized and routed netlists proved against the RTL of 1.3, and the synthesized netlist against the RTL of 1.2 with clock gates as enables | equivalence, sign-off equiv and rtl |
+| Coverage | 90% of lines and branches | 99.3% and 98.5% | 99.3% and 98.5% | 99.3% and 94.2% | 99.3% and 94.2% | 99.3% and 96.0% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors proved equivalent, one argued | 28 of 30, 18 of 20; the survivors of 1.0 and an unreset `flush` of stage 3, argued | 26 of 30, 19 of 20; the two survivors of 1.0 proved equivalent, two lost resets argued | 27 of 30, 19 of 20; the survivors are three of 1.2's | 26 of 30, 18 of 20; two survivors proved on the RTL of 1.3, two lost resets and the inverted result gate argued | sign-off mutants, mutant proofs |
+| Hand-off views | stand-alone and checked | 38 of 38 view checks | 38 of 38 view checks for the views of 1.1 | 38 of 38 view checks, with one SPEF a corner (scan ports' hold at fast 0.137 ns against sign-off's 0.139 ns) | 38 of 38 view checks | 38 of 38 view checks, spare outputs and clocks counted apart | make handoff, make eco-handoff, make v12-handoff, make s3-handoff |
+
+## Version 1.3
+
+Version 1.3 (*Calamine-PEX specification*, section *Version 1.3*) keeps
+the function, registers, ports, pins, pin order, outline and L of 1.2,
+and ID still reads 0x248F0015. Its RTL is that of 1.2 with
+`v1_3/rtl.patch`. Where a bank's clock gate opens exactly when the bank
+loads and its input is quiet while the gate is closed, or where its hold
+multiplexer lay on a path within 0.3 ns of failing, the bank loads on
+every edge of its gated clock and the multiplexer is gone. The two read
+words of the input unit get a gate each, which takes the multiplexer off
+1.2's worst path. Synthesis gives 1,437 cells and 14,284 um2 fewer than
+1.2 (`runs/v1_3-units.rst`). That area pays for 66 clusters of spare
+cells, 990 cells and 12,933 um2 in all, which leave no register more than
+189.6 um (x plus y) from a cluster, so that a later fix can be made in
+metal only (*Calamine-PEX floorplan*, section *Version 1.3*, and the list
+in *Calamine-PEX integration notes*). Its shift-mode file
+(`constraints/calamine_pex_1_3_shift.sdc`) leaves `scan_en` free, so
+that shift and capture at 20 ns are both timed, and bounds `scan_en` like
+an asynchronous input at every scan flop, clock gate and `scan_out`
+gate. `make v13` lays it out with the flow and settings of 1.2 and the
+spare step, and times the routed block in both modes. *Calamine-PEX
+design review*, section *Version 1.3*, gives the six faults of the plan
+and the findings of its second review, V1 to V20.
+
+![Routed version 1.3 with its spare clusters](doc/images/calamine_pex_1_3_routed.png)
+
+Still open in version 1.3:
+
+- The pin order is that of 1.0 and still **not agreed** with the
+  neighbours.
+- The mutant bar is met with no margin. The new control survivor, the
+  inverted enable of the output unit's result gate, is argued and not
+  proved: its proof attempt ends with no answer
+  (`make v13-mutant-attempt-result`, `runs/mutants-2.rst`), and the lost
+  resets of stage 2's FLOOR copy and stage 5's pointer stay argued as in
+  1.2.
+- The proof of 1.3 against the RTL of 1.2 starts from reset, holds
+  `scan_en` at 0 and checks no glitches (`runs/gating-1.rst`).
+- `scan_en` has no hold check: the tester must change it only while both
+  test clocks are stopped, and keep capture edges of the two clocks apart,
+  as *Calamine-PEX integration notes*, section *Version 1.3*, gives.
+- The ten bench runs take 84 s in sign-off's bench check, above the aim of
+  40 s.
+- The weaknesses that `doc/verification.rst` lists for 1.3.
 
 ## Derivative S3
 
@@ -213,7 +275,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the testbench, its mutants and coverage through the sign-off
 command, the crossing probes, the bench at three stages and the mutant
-proofs of 1.0 and 1.2, synthesis and its equivalence proof, the layout at
+proofs of 1.0, 1.2 and 1.3, synthesis and its equivalence proof, the layout at
 full size through detailed routing and GDS, early sign-off on the placed
 layout, sign-off's layout and timing checks on the routed layout, the
 routed netlist's equivalence proof, and the project's own floorplan, scan,
@@ -226,9 +288,14 @@ through detailed routing and GDS beside those of 1.0, and its floorplan,
 fanout, scan and equivalence checks. For S3 it runs the same ten runs
 through the sign-off command, its synthesis, its layout through detailed
 routing and GDS, early sign-off on its placed layout and its floorplan,
-fanout, scan and equivalence checks, in about 20 minutes in all
-(`doc/ci.rst`). The mutants and coverage of the patched RTL of 1.1, of 1.2
-and of S3 run in `make signoff` only. Other targets:
+fanout, scan and equivalence checks. For version 1.3 it runs the same ten
+runs on its RTL through the sign-off command, its synthesis and layout
+through detailed routing and GDS with both modes timed, early sign-off on
+its placed layout, its floorplan and spare rules, fanout, scan and
+equivalence checks, and the mutant proofs on its RTL, in 41 minutes on a loaded
+machine (`doc/ci.rst`). The mutants and coverage of the patched RTL
+of 1.1, of 1.2, of S3 and of 1.3, and the proof of 1.3 against the RTL of
+1.2, run in `make signoff` only. Other targets:
 
 | Target | Does |
 |---|---|---|
@@ -263,7 +330,12 @@ and of S3 run in `make signoff` only. Other targets:
 | `make s3-bench`, `make s3-bench-verilator`, `make s3-crossing-probe` | the testbench and its probes on the RTL of S3 |
 | `make s3-checks` | floorplan, fanout with scan loads counted, scan shift, reset X-check and equivalence on the layout of S3 |
 | `make s3-handoff`, `make s3-pin-order`, `make s3-scan-table`, `make s3-pictures` | hand-off views, pin order, scan chain table and pictures of S3 |
-| `make signoff` | every stage of 1.0 to GDS, the ECO of 1.1 and the layouts of 1.2 and S3, the four sign-off runs two at a time, then the project's own scripts and the hand-off views of all four |
+| `make v13` | version 1.3: the patched copy, its synthesis and its layout with spare cells through GDS, timed in both modes (`build/v1_3/flow/final.*`) |
+| `make v13-equiv`, `make v13-equiv-final`, `make v13-equiv-v12` | equivalence of the synthesized and the routed netlist of 1.3 with its RTL, and of its synthesized netlist with the RTL of 1.2 |
+| `make v13-bench`, `make v13-bench-verilator`, `make v13-stages-3`, `make v13-crossing-probe`, `make v13-mutant-proofs` | the testbench, its probes and the mutant proofs on the RTL of 1.3 |
+| `make v13-checks`, `make v13-spare-broken` | floorplan and spare rules, fanout, scan shift, reset X-check and equivalence on the layout of 1.3, and the spare rules on broken copies |
+| `make v13-handoff`, `make v13-scan-table`, `make v13-spare-table`, `make v13-gated-banks`, `make v13-unit-table`, `make v13-pictures` | hand-off views, scan chain table, spare list, gated bank table, cells by unit and pictures of 1.3 |
+| `make signoff` | every stage of 1.0 to GDS, the ECO of 1.1 and the layouts of 1.2, S3 and 1.3, the five sign-off runs two at a time, then the project's own scripts and the hand-off views of all five |
 
 Make `build/` a link to a folder outside the checkout before you start.
 Every stage is redone when the content of its inputs changes.
@@ -279,7 +351,7 @@ record of a run where it was not applicable says so, as
 The project needs the installed sign-off command, `signoff`, which judges
 every result (`signoff/calamine_pex.toml`, with the locked limits in
 `signoff/calamine_pex.limits.toml`, and one configuration for each of
-versions 1.1 and 1.2 and of S3); only its SIGNOFF PASS counts as signed
+versions 1.1, 1.2 and 1.3 and of S3); only its SIGNOFF PASS counts as signed
 off. Synthesis, layout, simulation and equivalence use the tools that
 `tools/README.rst` lists with their versions. The layout scripts use
 OpenROAD's commands, pictures come from OpenROAD and the GDS merge from
@@ -300,5 +372,6 @@ KLayout, with the IHP SG13G2 PDK from `$PDK_ROOT`.
 | `doc/scan_chains_1_1.rst` | the same for version 1.1, with the new flop's place |
 | `doc/scan_chains_1_2.rst` | the same for version 1.2, chains by stage |
 | `doc/pin_order_s3.rst`, `doc/scan_chains_s3.rst` | pin order and scan chains of S3 |
+| `doc/scan_chains_1_3.rst`, `doc/spares_1_3.rst`, `doc/gated_banks_1_3.rst` | scan chains, spare cells by cluster and gated banks of version 1.3 |
 | `doc/ci.rst` | what CI runs and how long it takes |
 | `runs/` | the run table and a record of each run that decided something |
