@@ -37,12 +37,14 @@ include v1_3/v1_3.mk
 include v1_4/v1_4.mk
 include tools/v1_2_sim.mk
 include tools/v1_3_sim.mk
+include tools/v1_4_sim.mk
 include tools/v1_3_equiv.mk
 include tools/v1_2_mutant_proofs.mk
 include tools/v1_3_mutant_proofs.mk
 include s3/s3.mk
 include tools/s3_sim.mk
 include s3_1/s3_1.mk
+include tools/s3_1_sim.mk
 
 FLOW_DIR ?= $(BUILD)/flow
 PLACED_DEF ?= $(FLOW_DIR)/placed.def
