@@ -303,6 +303,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
     parser.add_argument("--start-def", help="DEF at placement start (default: 2_scan.def beside it)")
     parser.add_argument("--settings", default=str(ROOT / "flow/settings.tcl"))
+    parser.add_argument("--used-spares", help="table of the spare cells that a metal change uses (name first)")
     args = parser.parse_args()
 
     values = flow_settings.load(args.settings)
@@ -668,7 +669,11 @@ def main():
                  f"{len(design['wire_layers'])} layers routed" + (f", above Metal5: {high_wires}" if high_wires else ""))
 
     chains = check_scan(report, values, design, directions)
-    check_spares(report, values, design, sizes, directions, macros, core)
+    used = set()
+    if args.used_spares:
+        with open(args.used_spares) as handle:
+            used = {line.split("\t")[0] for line in handle.read().splitlines()[1:] if line.strip()}
+    check_spares(report, values, design, sizes, directions, macros, core, used)
 
     # Scan pins over their own slices
     # The slices are cut after the first placement, so the floorplan can
@@ -834,7 +839,7 @@ def check_scan(report, values, design, directions):
     return chains
 
 
-def check_spares(report, values, design, sizes, directions, macros, core):
+def check_spares(report, values, design, sizes, directions, macros, core, used=frozenset()):
     """Hold the spare clusters to their plan, their ties and their reach."""
     components = design["components"]
     spares = {name: item for name, item in components.items() if name.startswith(SPARE_PREFIX)}
@@ -889,6 +894,8 @@ def check_spares(report, values, design, sizes, directions, macros, core):
     loose = []
     widest = 0
     for name, item in spares.items():
+        if name in used:
+            continue
         label = SPARE_NAME.match(name).group(1) if SPARE_NAME.match(name) else ""
         for pin, kind in directions.get(item["master"], {}).items():
             net = net_of.get((name, pin))
@@ -906,6 +913,17 @@ def check_spares(report, values, design, sizes, directions, macros, core):
                            if inst in spares and directions[spares[inst]["master"]].get(other) == "OUTPUT"]
                 if not (len(drivers) == 1 and drivers[0].startswith(f"{SPARE_PREFIX}{label}_tie_")):
                     loose.append(f"{name}/{pin} on {net}")
+    # Spares that a metal change uses drive logic from every output
+    if used:
+        idle = [name for name in sorted(used) if name not in spares]
+        for name in sorted(used & set(spares)):
+            outputs = [pin for pin, kind in directions.get(spares[name]["master"], {}).items() if kind == "OUTPUT"]
+            if not all(net_of.get((name, pin)) and len(nets[net_of[(name, pin)]]) > 1 for pin in outputs):
+                idle.append(name)
+        report.check("spare cells in use", not idle,
+                     f"{len(used)} spare cells named as used, each driving a load"
+                     + (f", not so: {idle[:3]}" if idle else ""))
+
     report.check("spare inputs tied", spares and not loose,
                  f"every input on a tie of its own cluster, at most {widest} loads a tie (limit {fanout}), "
                  f"outputs open, flops in no chain" + (f", wrong: {loose[:3]}" if loose else ""))

@@ -74,8 +74,8 @@ reason = "the LEVELS hold register is loaded before the APB side raises its ackn
 
 [frozen]
 start = "build/v1_3/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "version 1.4 is laid out anew from the RTL of version 1.3 with the writer's restart after an input error repaired; the neighbours see the same ports, pins, pin order and outline"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+reason = "version 1.4 is a metal-only change of the released layout of version 1.3: the writer's repair is wired from 1.3's spare cells, and every cell stays in its place"
 
 # Power on the workload, against version 1.2's goal, which 1.3 also met
 [[goal]]
