@@ -114,6 +114,7 @@ stages-3:
 	$(MAKE) --no-print-directory eco-stages-3 SIM_JOBS=$(STAGES3_JOBS)
 	$(MAKE) --no-print-directory v12-stages-3 SIM_JOBS=$(STAGES3_JOBS)
 	$(MAKE) --no-print-directory v13-stages-3 SIM_JOBS=$(STAGES3_JOBS)
+	$(MAKE) --no-print-directory v14-stages-3 SIM_JOBS=$(STAGES3_JOBS)
 
 # Constraints on the placed layout, else on the netlist
 EARLY_INPUT = $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(NETLIST))
@@ -127,7 +128,8 @@ early: $(STAMPS)/constraints.sha $(if $(wildcard $(PLACED_DEF)),,$(NETLIST_STAMP
 CI_JOBS := 8
 CI_STEPS := ci-sim ci-synth ci-layout ci-floorplan ci-early ci-layout-signoff \
     ci-fanout ci-netsim ci-equiv ci-eco-bench ci-eco ci-eco-equiv ci-v12-bench ci-v12-checks \
-    ci-s3-bench ci-s3 ci-s3-early ci-s3-checks ci-v13-bench ci-v13 ci-v13-early ci-v13-checks
+    ci-s3-bench ci-s3 ci-s3-early ci-s3-checks ci-v13-bench ci-v13 ci-v13-early ci-v13-checks \
+    ci-v14-bench ci-v14 ci-v14-checks ci-s31-bench ci-s31 ci-s31-early ci-s31-checks
 CI_BENCH_CHECKS := lock,design,bench,mutants,coverage
 CI_LAYOUT_CHECKS := placement,macros,grid,routing,antenna,slack,sdc,constrained,exceptions
 FINAL_DEF := $(FLOW_DIR)/final.def
@@ -153,9 +155,10 @@ ci-bench:
 # Crossing probes, three stages and the mutant proofs of versions 1.0, 1.2 and 1.3
 ci-checks: crossing-probe stages-3 mutant-proofs v12-mutant-proofs v13-mutant-proofs
 
-# Synthesis and its equivalence, for versions 1.0, 1.2, S3 and 1.3 side by side
+# Synthesis and its equivalence, for versions 1.0, 1.2, S3, 1.3, 1.4 and S3.1
+# side by side
 ci-synth:
-	$(MAKE) --no-print-directory -j 4 equiv v12-equiv s3-equiv v13-equiv
+	$(MAKE) --no-print-directory -j 4 equiv v12-equiv s3-equiv v13-equiv v14-equiv s31-equiv
 
 # Layout through detailed routing, with its final views and GDS
 # Versions 1.0 and 1.2 are laid out side by side.
@@ -249,16 +252,48 @@ ci-v13-early:
 # routed netlist's equivalence, on the layout of version 1.3
 ci-v13-checks: v13-floorplan v13-fanout v13-netsim v13-equiv-final
 
+# Testbench of version 1.4 through sign-off
+ci-v14-bench:
+	$(MAKE) --no-print-directory v14-src
+	signoff run $(V14_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci-v14 -j $(CI_JOBS)
+
+# Metal-only change of version 1.3's routed layout into 1.4, through
+# incremental routing, both modes timed, and GDS
+ci-v14: v14
+
+# Floorplan, spare, scan and fanout rules, scan shift, reset from X and the
+# routed netlist's equivalence, on the layout of version 1.4
+ci-v14-checks: v14-floorplan v14-fanout v14-netsim v14-equiv-final
+
+# Testbench of S3.1 through sign-off
+ci-s31-bench:
+	$(MAKE) --no-print-directory s31-src
+	signoff run $(S31_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci-s31 -j $(CI_JOBS)
+
+# Layout of S3.1 through detailed routing and GDS
+ci-s31: s31
+
+# Constraints of S3.1 on its placed DEF
+ci-s31-early:
+	test -s $(S31_FLOW)/placed.def
+	signoff run $(S31_SIGNOFF_CONFIG) --early $(S31_FLOW)/placed.def --out $(BUILD)/signoff-early-s31 -j $(CI_JOBS)
+
+# Floorplan and scan rules, fanout, scan shift, reset from X and the routed
+# netlist's equivalence, on the layout of S3.1
+ci-s31-checks: s31-floorplan s31-fanout s31-netsim s31-equiv-final
+
 # Sign-off from a clean checkout
 # Every stage of version 1.0 is rebuilt to GDS, the ECO of version 1.1 is
-# made on it, and 1.2, S3 and 1.3 are laid out. The five sign-off runs then
-# judge their layouts two at a time, and the project's own scripts cover
-# what the runs do not measure.
+# made on it, 1.2, S3, 1.3 and S3.1 are laid out, and the metal change of
+# 1.4 is made on 1.3. The seven sign-off runs then judge their layouts two
+# at a time, and the project's own scripts cover what the runs do not
+# measure.
 SIGNOFF_JOBS := 7
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-s3 signoff-1.3 signoff-runs
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-s3 signoff-1.3 signoff-1.4 signoff-s3.1 \
+    signoff-runs
 
 signoff:
-	$(MAKE) --no-print-directory synth place route gds eco v12 s3 v13
+	$(MAKE) --no-print-directory synth place route gds eco v12 s3 v13 v14 s31
 	$(MAKE) --no-print-directory -j 2 signoff-runs
 	$(MAKE) --no-print-directory ci-checks ci-floorplan ci-fanout ci-netsim ci-equiv handoff
 	$(MAKE) --no-print-directory eco-crossing-probe eco-bench eco-equiv \
@@ -270,10 +305,14 @@ signoff:
 	$(MAKE) --no-print-directory v13-crossing-probe v13-bench v13-equiv \
 	    v13-checks v13-handoff v13-unit-table v13-spare-table v13-spare-broken \
 	    v13-equiv-v12 v13-gated-banks
+	$(MAKE) --no-print-directory v14-crossing-probe v14-bench v14-equiv \
+	    v14-checks v14-handoff
+	$(MAKE) --no-print-directory s31-crossing-probe s31-bench s31-equiv \
+	    s31-checks s31-handoff
 
 # At most two sign-off runs at a time, for memory
-# The longest runs go first and S3, the shortest, last.
-signoff-runs: signoff-1.3 signoff-1.0 signoff-1.1 signoff-1.2 signoff-s3
+# The longest runs go first and the three-stage ones last.
+signoff-runs: signoff-1.4 signoff-1.3 signoff-1.0 signoff-1.1 signoff-1.2 signoff-s3.1 signoff-s3
 
 signoff-1.0:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
@@ -289,6 +328,12 @@ signoff-s3:
 
 signoff-1.3:
 	signoff run $(V13_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+signoff-1.4:
+	signoff run $(V14_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+signoff-s3.1:
+	signoff run $(S31_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(NETLIST_STAMP) $(STAMPS)/synth-setup.sha
