@@ -295,20 +295,35 @@ SIGNOFF_JOBS := 7
 signoff:
 	$(MAKE) --no-print-directory synth place route gds eco v12 s3 v13 v14 s31
 	$(MAKE) --no-print-directory -j 2 signoff-runs
+	$(MAKE) --no-print-directory -j 4 $(SIGNOFF_CHECKS)
+
+# The project's scripts after the sign-off runs, one group for each version
+# Each group runs in order, and four groups run side by side.
+SIGNOFF_CHECKS := signoff-checks-1.0 signoff-checks-1.1 signoff-checks-1.2 signoff-checks-s3 \
+    signoff-checks-1.3 signoff-checks-1.4 signoff-checks-s3.1
+.PHONY: $(SIGNOFF_CHECKS)
+
+signoff-checks-1.0:
 	$(MAKE) --no-print-directory ci-checks ci-floorplan ci-fanout ci-netsim ci-equiv handoff
-	$(MAKE) --no-print-directory eco-crossing-probe eco-bench eco-equiv \
-	    eco-checks eco-handoff
-	$(MAKE) --no-print-directory v12-crossing-probe v12-bench v12-equiv \
-	    v12-checks v12-handoff
-	$(MAKE) --no-print-directory s3-crossing-probe s3-bench s3-equiv \
-	    s3-checks s3-handoff
-	$(MAKE) --no-print-directory v13-crossing-probe v13-bench v13-equiv \
-	    v13-checks v13-handoff v13-unit-table v13-spare-table v13-spare-broken \
-	    v13-equiv-v12 v13-gated-banks
-	$(MAKE) --no-print-directory v14-crossing-probe v14-bench v14-equiv \
-	    v14-checks v14-handoff
-	$(MAKE) --no-print-directory s31-crossing-probe s31-bench s31-equiv \
-	    s31-checks s31-handoff
+
+signoff-checks-1.1:
+	$(MAKE) --no-print-directory eco-crossing-probe eco-bench eco-equiv eco-checks eco-handoff
+
+signoff-checks-1.2:
+	$(MAKE) --no-print-directory v12-crossing-probe v12-bench v12-equiv v12-checks v12-handoff
+
+signoff-checks-s3:
+	$(MAKE) --no-print-directory s3-crossing-probe s3-bench s3-equiv s3-checks s3-handoff
+
+signoff-checks-1.3:
+	$(MAKE) --no-print-directory v13-crossing-probe v13-bench v13-equiv v13-checks v13-handoff \
+	    v13-unit-table v13-spare-table v13-spare-broken v13-equiv-v12 v13-gated-banks
+
+signoff-checks-1.4:
+	$(MAKE) --no-print-directory v14-crossing-probe v14-bench v14-equiv v14-checks v14-handoff
+
+signoff-checks-s3.1:
+	$(MAKE) --no-print-directory s31-crossing-probe s31-bench s31-equiv s31-checks s31-handoff
 
 # At most two sign-off runs at a time, for memory
 # The longest runs go first and the three-stage ones last.
