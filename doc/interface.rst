@@ -62,8 +62,9 @@ the first sample of each 270-sample symbol and low with the others.
 
 ``comp_ready`` is low while ``rst_n`` is asserted and until the compute side
 has finished its first configuration round after reset (under 0.2 us), while
-CTRL.ENABLE is clear, and while both symbol buffers and the holding register
-are full. After ENABLE is set, samples before the first one with
+CTRL.ENABLE is clear, and, from one cycle after the last free position is
+taken, while both symbol buffers are full. It is high at all other times,
+restarts included. After ENABLE is set, samples before the first one with
 ``comp_sym_start`` are accepted and discarded.
 
 At the sample rate (one sample every 3,332 or 3,333 cycles) ``comp_ready``
@@ -109,7 +110,11 @@ takes effect. A strobe at one of the first 12 rising edges of ``clk`` after
 
 A strobe that arrives fewer than 100 cycles after the one before is an
 error: the sample it carries has ``polar_valid`` low, STATUS.STROBE is set,
-and the stream restarts.
+and the stream restarts. The first ``comp_sym_start`` that transfers
+``N_STAGES`` + 2 or more cycles after the early strobe is the new sample 0;
+an earlier one belongs to the stream that the error ends. After an underrun
+of symbol s, the first ``comp_sym_start`` that transfers ``N_STAGES`` + 4 or
+more cycles after the strobe of slot 8,640 (s + 1) is the new sample 0.
 
 Polar sample 0 is carried by the first strobe at the pin in the same cycle
 as, or after, the cycle in which composite sample 0 is transferred at the
@@ -124,7 +129,10 @@ The port is an AMBA APB slave with wait states. Its inputs are registered
 at the boundary and its outputs come from registers, so every transfer takes
 its setup cycle and three access cycles: ``apb_pready`` is high for one
 cycle, in the third cycle of the access phase, together with
-``apb_prdata`` and ``apb_pslverr``. A write takes effect at that edge.
+``apb_prdata`` and ``apb_pslverr``. A write takes effect at the rising edge
+of ``apb_pclk`` that raises ``apb_pready``, one cycle before the transfer
+completes, so a write that ``apb_presetn`` cuts in its last cycle acts until
+the reset clears it.
 ``apb_pready`` is low while ``apb_presetn`` is asserted and for two cycles
 of ``apb_pclk`` after it is released. A transfer that starts in the first
 cycle after the release waits for ``apb_pready`` and completes normally.
@@ -166,7 +174,13 @@ FLOOR is in envelope units; CARRIER is unsigned with 0x8000 = 1.0.
 
 Each clip counter counts the slots in which its unit saturated a valid
 sample, and stops at 255. A write of any value clears it. STATUS bits are
-sticky and clear when written with 1.
+sticky and clear when written with 1. The clip events of a slot that a
+flush or an early strobe cuts short may be lost, except the output clip of a
+sample sent with ``polar_valid`` high.
+
+A STATUS event is latched within 150 cycles of ``clk`` after its cause at
+the pins (the transfer of the sample that raised it, or the strobe), and a
+clip event is counted within 350 cycles of the strobe that starts its slot.
 
 STATUS.SATURATED is set by every clip event after which its counter reads
 255, that is an event that brings a counter from 254 to 255 or finds it at
@@ -216,12 +230,14 @@ Clip event in the cycle of its counter's clear      SATURATED is unchanged, sinc
                                                      reads 1 afterwards
 Strobe during a restart                             slots keep running and the strobe check
                                                      stays active; an early strobe restarts the
-                                                     stream again
+                                                     stream again. A slot that an early strobe
+                                                     starts is not checked for an underrun
 ENABLE cleared mid-symbol                           the stream is flushed, the partial symbol is
                                                      discarded, and ``comp_ready`` falls within
-                                                     8 cycles of ``clk`` after the synchronized
-                                                     ENABLE falls; a sample transferred before
-                                                     it falls is discarded
+                                                     8 cycles of ``clk`` after the ``apb_pclk``
+                                                     edge at which the write takes effect; a
+                                                     sample transferred before it falls is
+                                                     discarded
 ENABLE set again                                    the writer waits for the next sample with
                                                      ``comp_sym_start``, which is sample 0
 Error while already restarting                      the STATUS bit is set; the restart goes on
@@ -240,14 +256,17 @@ Reset                               Effect
                                     never changes what APB reads. After release the compute side finishes one
                                     configuration round, so it uses the current LEVELS,
                                     and then follows ENABLE and restarts the stream.
-                                    A clip or STROBE event whose request has not
+                                    A clip or STATUS event whose request has not
                                     crossed when ``rst_n`` falls may be lost.
 ``apb_presetn`` alone               Returns every register and counter to its reset
                                     value. ENABLE is then clear, which stops the stream
                                     as a clear of ENABLE does. The default LEVELS cross
                                     in the next round. An event whose request is
                                     already raised when the reset ends is counted after
-                                    it.
+                                    it. Events that one source raises while
+                                    ``apb_presetn`` is asserted count as one after the
+                                    release, or as two if there were more than one; the
+                                    rest are lost.
 Both                                Both of the above.
 ==================================  ===================================================
 

@@ -438,7 +438,7 @@ goes into a one-sample holding register and becomes the next symbol's first
 sample. ``comp_ready`` then stays low until the other SRAM has been read out
 and the holding register has been written into it. ``comp_ready`` is low
 during reset, while disabled, while the first configuration round is
-pending, and while the holding register is full.
+pending, and while both SRAMs hold unread symbols.
 
 Errors and restart
 ~~~~~~~~~~~~~~~~~~
@@ -447,7 +447,10 @@ Errors and restart
 Error                         Condition
 ============================  =====================================================
 Underrun (STATUS.UNDERRUN)    the reader's start slot for symbol s comes before
-                              all 270 samples of symbol s are written
+                              all 270 samples of symbol s are written. At the
+                              pins, symbol s is in time if its last sample
+                              transfers no later than ``N_STAGES`` + 2 cycles
+                              after the strobe of slot 8,640 (s + 1)
 Sync (STATUS.SYNC)            a sample with ``comp_sym_start`` at a position other
                               than 0 of a symbol, or a sample at position 0 of
                               symbol s >= 1 without it
@@ -458,7 +461,13 @@ Each error sets its STATUS bit, flushes the pipeline (every valid bit clears,
 the interpolator's delay lines clear to zero, the writer and reader return to
 their start) and restarts the stream: the writer discards samples up to the
 next sample that carries ``comp_sym_start``, which becomes the new sample 0,
-and L holds again. The sample that raised a sync error is discarded. While
+and L holds again. The sample that raised a sync error is discarded. The
+writer restarts in the cycle after it finds a sync error or an underrun,
+ahead of the flush that the error raises, so the very next sample can be
+the new sample 0. The flush then passes the writer by, unless an early
+strobe flushes in the same cycle, and an underrun that the reader finds in
+the cycle of the writer's restart still raises UNDERRUN. Of two restarts,
+the later one decides which sample is sample 0. While
 the stream restarts ``polar_valid`` is low and the outputs carry the invalid
 value above. After an underrun of symbol s, polar sample 8,640 (s + 1) is
 the last valid one, because the flush comes in the reader's start slot.
@@ -918,6 +927,24 @@ netlist of version 1.3 equal to the RTL of version 1.2 from reset, with
 each clock gate taken as the enable of its registers and ``scan_en`` held
 at 0 (``make v13-equiv-v12``), and the ten runs of 1.2's testbench pass on
 1.3 (``runs/gating-1.rst``).
+
+Version 1.4 and S3.1
+--------------------
+
+Version 1.4 is version 1.3 with the writer's restart after an input error
+that *Errors and restart* describes. Its RTL is that of 1.3 with the patch
+``v1_4/rtl.patch``, which changes ``pex_input`` alone: the writer takes two
+more registers, ``error_echo`` (an input error two cycles ago, so that its
+flush is expected) and ``slot_short`` (the slot in progress is shorter than
+100 cycles, so that a strobe now is early), and its state ``ENDED`` marks
+the cycle of its own restart. Its function, register map, ID (0x248F0015),
+ports and L (9,359) are otherwise those of 1.3. Its layout is 1.3's routed
+layout with the change wired from 1.3's spare cells in metal alone
+(*Calamine-PEX floorplan*, section *Version 1.4*).
+
+S3.1 is S3 with the same patch, which ``make`` applies after S3's patches,
+laid out anew on S3's outline and pins. Its ID (0x23CF0013) and L (9,167)
+are those of S3.
 
 Test
 ----
