@@ -74,3 +74,18 @@ calamine_pex_s3,setup_slack_ns,0.225376
 calamine_pex_s3,synth_cells,44966
 calamine_pex_s3,timed_endpoints,32516
 calamine_pex_s3,wire_length_um,2.07938e+06
+calamine_pex_s3_1,bench_cycles_per_sample,100
+calamine_pex_s3_1,bench_latency_samples,9167
+calamine_pex_s3_1,cell_area_um2,841584
+calamine_pex_s3_1,core_area_um2,2.19631e+06
+calamine_pex_s3_1,die_area_um2,2.26788e+06
+calamine_pex_s3_1,excepted_endpoints,7468
+calamine_pex_s3_1,exceptions,16
+calamine_pex_s3_1,hold_slack_ns,0.072391
+calamine_pex_s3_1,max_delays_ns,6.45
+calamine_pex_s3_1,period_ns,6.45
+calamine_pex_s3_1,power_mw,75.2375
+calamine_pex_s3_1,setup_slack_ns,0.132018
+calamine_pex_s3_1,synth_cells,45079
+calamine_pex_s3_1,timed_endpoints,32528
+calamine_pex_s3_1,wire_length_um,2.06376e+06
