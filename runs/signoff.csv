@@ -59,6 +59,21 @@ calamine_pex_1_3,setup_slack_ns,0.276304
 calamine_pex_1_3,synth_cells,64107
 calamine_pex_1_3,timed_endpoints,52178
 calamine_pex_1_3,wire_length_um,2.76902e+06
+calamine_pex_1_4,bench_cycles_per_sample,100
+calamine_pex_1_4,bench_latency_samples,9359
+calamine_pex_1_4,cell_area_um2,1.21268e+06
+calamine_pex_1_4,core_area_um2,3.15674e+06
+calamine_pex_1_4,die_area_um2,3.2425e+06
+calamine_pex_1_4,excepted_endpoints,25848
+calamine_pex_1_4,exceptions,18
+calamine_pex_1_4,hold_slack_ns,0.062599
+calamine_pex_1_4,max_delays_ns,6.45
+calamine_pex_1_4,period_ns,6.45
+calamine_pex_1_4,power_mw,119.826
+calamine_pex_1_4,setup_slack_ns,0.284346
+calamine_pex_1_4,synth_cells,64110
+calamine_pex_1_4,timed_endpoints,52186
+calamine_pex_1_4,wire_length_um,2.77268e+06
 calamine_pex_s3,bench_cycles_per_sample,100
 calamine_pex_s3,bench_latency_samples,9167
 calamine_pex_s3,cell_area_um2,841669
