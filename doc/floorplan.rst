@@ -741,6 +741,63 @@ routed layout above holds 1,212,681.5 um2 (run v1_3-1, sign-off's
 ``placement``), 2,229.5 um2 under that goal with the 12,933.0 um2 of
 spares included.
 
+Version 1.4
+-----------
+
+Version 1.4 keeps every cell of version 1.3 in its place and changes only
+wires and metal fill. ``v1_4/edits.tcl`` lists each pin that the repair of
+the writer joins to a net, and ``v1_4/eco.tcl`` makes the edits on 1.3's
+routed database, clears the metal fill around the touched nets, routes
+them again and draws the fill anew (``make v14``). The edit uses 19 of the
+990 spare cells, in the three clusters nearest to the signals they take:
+
+=============  =================  ========================================================
+Cluster        Cells used         Function
+=============  =================  ========================================================
+``input_01``   flop, nor2,        ``error_echo``, the test for state ENDED, the gate on
+               inv_0, inv_1,      the underrun into the writer's state, and ENABLE with
+               nand2, mux2,       not ENDED; beside the writer's state and error registers
+               aoi22
+``gap1_01``    flop, nand2,       ``slot_short`` and ``restart_writer``, beside the
+               mux2, inv_0,       schedule's ``flush`` and ``slot_start`` registers
+               inv_1, oai21, buf
+``stage2_01``  nor2, oai21,       the test ``slot_cycle`` < 99, beside the schedule's
+               nand2, aoi22, buf  ``slot_cycle`` registers, which hold the value inverted
+=============  =================  ========================================================
+
+The two flops take their clock from a leaf of the ``clk`` tree that had
+room (7 and 8 loads after the edit, against the limit of 8) and their reset
+from a branch of the compute reset with room, and keep ``SCD`` and ``SCE``
+tied, so they are in no scan chain. ``restart_writer`` takes over the four
+loads of ``restart`` that lead to the writer's registers and the buffers'
+busy flags; the reader keeps ``restart``.
+
+.. image:: images/calamine_pex_1_4_after.png
+   :alt: The input column of version 1.4 with the spare cells in use
+
+The picture (``make v14-pictures``) shows the input column between the two
+input SRAMs after the edit, with the input unit's cells in one colour and
+the used spare cells of ``input_01`` and ``gap1_01`` in another;
+``calamine_pex_1_4_before.png`` shows the same area in 1.3.
+
+The start must be 1.3's released layout, whose DEF and netlist hashes
+``v1_4/start.sha256`` holds. The edit joins 62 pins, and the router
+routes 51 nets again and moves 236 others out of their way, with no
+router violation and no antenna violation. The floorplan check holds the
+used spares to driving loads and the others to their ties
+(``--used-spares``), and sign-off's ``frozen`` check holds the base
+layers, the ports, the pins, the pin order and the outline to 1.3's routed
+DEF (run v1_4-1).
+
+Derivative S3.1
+---------------
+
+S3 carries no spare cells, so S3.1 is laid out anew by S3's flow and
+settings on S3's outline, SRAM places and pins (``s3_1/settings.tcl``
+reads ``s3/settings.tcl``, and ``make s31`` runs every stage in
+``build/s3_1/flow/``). Sign-off's ``frozen`` check holds its ports, pins,
+pin order and outline to S3's routed DEF (run s3_1-1).
+
 Checking the floorplan
 ----------------------
 

@@ -289,6 +289,63 @@ pins or supply straps, and you then take its new views.
 
 .. include:: spares_1_3.rst
 
+Version 1.4
+-----------
+
+Version 1.4 is version 1.3 with the writer's restart after an input error
+repaired (*Calamine-PEX specification*, section *Errors and restart*). It
+was made in the metal layers alone on the routed layout of 1.3, so every
+cell, the base layers and their fill, the ports, pins, pin order, outline
+and supply straps are those of 1.3. Its function, registers, ID
+(0x248F0015) and L are those of 1.3, apart from the restart, and the scan
+chains are those of 1.3 (``doc/scan_chains_1_3.rst``). Its views are
+written by ``make v14-handoff`` into ``build/v1_4/handoff/``, with the same
+files, checks and shift-mode constraints as those of 1.3. You can take
+them in place of the views of 1.3 without touching the floorplan, the
+power grid or the routing over the block.
+
+The change wires 19 spare cells of the clusters ``input_01``, ``gap1_01``
+and ``stage2_01`` (*Calamine-PEX floorplan*, section *Version 1.4*). Two of
+them are flops that now carry function, ``error_echo`` and
+``slot_short``; they sit on a leaf of the ``clk`` tree and on the compute
+reset, and they stay outside the scan chains, so scan patterns neither set
+nor observe them. The other 971 spare cells keep their ties and remain
+available for a later metal fix; the list of 1.3 gives their places, less
+the cells that ``v1_4/edits.tcl`` names.
+
+The figures come from the sign-off runs of 1.3 (signoff-10) and 1.4
+(run v1_4-1, ``runs/v1_4-1.rst``).
+
+=====================================  ==================  ==================
+Figure                                 Version 1.3         Version 1.4
+=====================================  ==================  ==================
+Setup slack, worst                     +0.276 ns           +0.284 ns
+Hold slack, worst                      +0.058 ns           +0.063 ns
+Power, workload, typical corner        119.8 mW            119.8 mW
+Of which clock tree                    19.3 mW             19.3 mW
+Cells and their places                 as placed           unchanged
+=====================================  ==================  ==================
+
+Derivative S3.1
+---------------
+
+S3.1 is S3 with the same repair, laid out anew on S3's outline, SRAM
+places and pins, in S3's pin order (``doc/pin_order_s3.rst`` holds for
+both). For the chip it replaces S3 as a macro of the same size and pins.
+Its scan chains differ from S3's (``doc/scan_chains_s3_1.rst``). Its views
+are written by ``make s31-handoff`` into ``build/s3_1/handoff/`` with the
+same files and checks as S3's. Its figures come from its sign-off run
+(run s3_1-1, ``runs/s3_1-1.rst``).
+
+=====================================  ==================  ==================
+Figure                                 S3                  S3.1
+=====================================  ==================  ==================
+Setup slack, worst                     +0.225 ns           +0.132 ns
+Hold slack, worst                      +0.074 ns           +0.072 ns
+Power, workload, typical corner        75.4 mW             75.2 mW
+Placed cell area                       841,669 um2         841,584 um2
+=====================================  ==================  ==================
+
 Hand-off views
 --------------
 

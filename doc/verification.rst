@@ -1012,3 +1012,73 @@ Listed weaknesses of version 1.3
 - The ten runs take 84 s in sign-off's bench check, above the bench's aim of
   40 s, which slows the netlist and mutant runs of sign-off.
 - The weaknesses of version 1.2 about ``levels_slot`` hold for 1.3.
+
+Version 1.4 and S3.1
+--------------------
+
+Version 1.4 is the RTL of version 1.3 with ``v1_4/rtl.patch`` applied after
+the patches of 1.1, 1.2 and 1.3, to a copy in ``build/v1_4/src/`` (``make
+v14-src``), and S3.1 is the RTL of S3 with the same patch (``make
+s31-src``). The patch changes how the writer restarts after an input error
+(*Calamine-PEX specification*, section *Errors and restart*). The bench is
+the locked bench of 1.2 with ``v1_4/tb.patch``, which adds two runs and
+only adds lines. S3.1 builds it after ``s3/tb.patch``, at three stages.
+
+====================  ==================================================================
+Run                   What it checks
+====================  ==================================================================
+``sync_restart``      a stream at full rate, strobes every 100 cycles. A start at
+                      position ``N_STAGES`` + 5 (a sync error) followed at the next
+                      edge by a symbol start and whole symbols; the same with symbol
+                      1's first sample sent without its start. Each time: STATUS
+                      (SYNC alone), ``comp_ready`` low once 541 samples from the
+                      start have transferred, and the first valid polar sample at
+                      8,640 + ``N_STAGES`` + 2 counted from the first strobe at or
+                      after the start. Then an early strobe ``N_STAGES`` cycles
+                      before a sync error, so that its flush meets the error's own,
+                      with starts at the two next edges: the second is sample 0, and
+                      STATUS reads SYNC and STROBE
+``underrun_restart``  symbols of 200 samples that underrun at their check slot, each
+                      followed by a symbol start k cycles after the strobe of the
+                      check slot, for k from ``N_STAGES`` + 2 to ``N_STAGES`` + 9,
+                      and then whole symbols. For each k: STATUS (UNDERRUN, with
+                      SYNC for k up to ``N_STAGES`` + 3) and the new stream's first
+                      valid polar sample, from the start at k from ``N_STAGES`` + 4
+                      on and from the next start below that
+====================  ==================================================================
+
+Both runs fail on the RTL of 1.3 and of S3, where the start right after a
+sync error and the start at ``N_STAGES`` + 4 are lost with their symbols
+(``runs/bench-4.rst``)::
+
+   BENCH FAIL misplaced start: comp_ready still high after 541 samples from the start at t + 1, sample 541 from it transferred at t + 542
+   BENCH FAIL k = 9: no valid polar sample from strobe 43211 to 51863, expected the first at strobe 51858, polar sample 8647 counted from strobe 43211
+
+==============================  ======================================================
+Target                          Runs
+==============================  ======================================================
+``make v14-bench-verilator``    every run in Verilator, patched RTL and testbench
+``make v14-bench``              every run in the four-state simulator
+``make v14-stages-3``           every run with the design at ``N_STAGES`` = 3
+``make v14-crossing-probe``     ``restarts`` and ``crossings`` with the patched probes
+``make s31-bench-verilator``,   the same on S3.1
+``make s31-bench``,
+``make s31-crossing-probe``
+==============================  ======================================================
+
+Listed weaknesses of version 1.4 and S3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``underrun_restart`` alone takes 89.2 ms of simulated time and about
+  70 s of CPU time in Verilator at five stages, because each step needs
+  17,280 slots of at least 100 cycles: the first valid sample comes 8,647
+  slots after sample 0 and the next underrun check 8,640 slots after that.
+  Its watchdog of 95 ms leaves about 6% of margin.
+- The early strobe case of ``sync_restart`` also passes on the RTL of 1.3,
+  whose writer drops the start in any case. It holds the order of the two
+  restarts, not the repair.
+- A sync error in the cycles before an underrun check is reached only at
+  k = ``N_STAGES`` + 2 and + 3 of ``underrun_restart``; no run sends one
+  before the check strobe.
+- The engine's comment in the locked bench still names four tasks, since
+  the patch may only add lines.

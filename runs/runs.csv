@@ -72,3 +72,9 @@ signoff-10-1.1,signoff,0.320,0.000,0.071,0,0,3156740
 signoff-10-1.2,signoff,0.200,0.000,0.054,0,0,3156740
 signoff-10-s3,signoff,0.225,0.000,0.074,0,0,2196309
 signoff-10-1.3,signoff,0.276,0.000,0.058,0,0,3156740
+route-s3.1-1,cts,0.216,0.000,0.100,,,
+route-s3.1-1,global_route,0.236,0.000,0.180,0,,1452979
+route-s3.1-1,final,0.163,0.000,0.125,0,0,1453044
+signoff-s3.1-1,signoff,0.132,0.000,0.072,0,0,2196309
+eco-1.4-1,final,0.306,0.000,0.110,0,0,2107541
+signoff-1.4-1,signoff,0.284,0.000,0.063,0,0,3156740
