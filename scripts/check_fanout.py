@@ -39,7 +39,12 @@ def bus_field(bit):
     return f"bit{bit}"
 
 
+# Units of cells whose names carry none, such as spares that a metal fix uses
+CELL_UNITS = {}
+
+
 def column(name):
+    name = CELL_UNITS.get(name, name)
     match = re.search(r"(?:^|\.)u_stage_(\d)\.", name)
     if match:
         return f"stage {match.group(1)}"
@@ -135,8 +140,21 @@ def main():
     parser.add_argument("--verbose", action="store_true", help="list every register bit")
     parser.add_argument("--count-scan", action="store_true",
                         help="count scan inputs and scan outputs like every other load")
+    parser.add_argument("--cell-units", help="table with the columns name and unit, for cells whose names "
+                                             "carry no unit")
     args = parser.parse_args()
     start = time.time()
+
+    # Read the units of the listed cells
+    if args.cell_units:
+        with open(args.cell_units) as handle:
+            header, *rows = [line.split("\t") for line in handle.read().splitlines() if line.strip()]
+        if "name" not in header or "unit" not in header:
+            progress(TOOL, f"FAIL {args.cell_units} has no name and unit columns")
+            return 2
+        for row in rows:
+            CELL_UNITS[row[header.index("name")]] = row[header.index("unit")] + "." + row[header.index("name")]
+        progress(TOOL, f"{len(CELL_UNITS)} cells take their unit from {args.cell_units}")
 
     library, netlist = load(args.netlist, args.liberty, TOOL)
 

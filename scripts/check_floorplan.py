@@ -731,7 +731,7 @@ def check_scan(report, values, design, directions):
         return clock_root(net_of.get((inst, other)), depth + 1) if other else ""
 
     def source_pin(net, inverted=False, depth=0):
-        """The port that drives a net in true polarity through buffers and inverters."""
+        """The port that drives a net in true polarity through buffers, delay cells and inverters."""
         source = driver(net) if net else None
         if source is None or depth > 40:
             return ""
@@ -739,7 +739,7 @@ def check_scan(report, values, design, directions):
         if inst == "PIN":
             return "" if inverted else pin
         master = components[inst]["master"]
-        if "buf" not in master and "inv" not in master:
+        if not any(kind in master for kind in ("buf", "inv", "dlygate")):
             return ""
         flip = inverted != ("inv" in master)
         return source_pin(net_of.get((inst, single_input(inst))), flip, depth + 1)

@@ -179,12 +179,12 @@ foreach net [dict keys $touched] {
 
 # Note the spare cells in use, for the final stage's reports
 set cells_report [open $flow_dir/reports/eco_cells.tsv w]
-puts $cells_report "name\tmaster\tx\ty"
+puts $cells_report "name\tmaster\tx\ty\tunit"
 foreach name [lsort [dict keys $used_cells]] {
     set inst [find_inst $name]
     lassign [$inst getLocation] x y
-    puts $cells_report [format "%s\t%s\t%.3f\t%.3f" $name [[$inst getMaster] getName] \
-        [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    puts $cells_report [format "%s\t%s\t%.3f\t%.3f\t%s" $name [[$inst getMaster] getName] \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}] $eco_unit]
 }
 close $cells_report
 

@@ -5,6 +5,10 @@
 # {port NAME}. A pin that the list does not name keeps its net, so the
 # spares' unused inputs stay on their tie nets.
 
+# Unit whose function the used spares carry, for the checks that group
+# cells by unit
+set eco_unit u_input
+
 # The schedule copy stores slot_cycle inverted (its reset value is 127 and
 # the flop resets to 0), so the comparator below takes y = ~slot_cycle.
 set eco_slot_cycle_flops {

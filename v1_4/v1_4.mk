@@ -109,11 +109,12 @@ v14-floorplan:
 	FLOW_SETTINGS=$(V14_SETTINGS) python3 scripts/check_floorplan.py --def $(V14_FLOW)/final.def \
 	    --start-def $(V13_FLOW)/2_scan.def --used-spares $(V14_FLOW)/reports/eco_cells.tsv
 
-# Schedule fanout with scan inputs counted like other loads
+# Schedule fanout with scan inputs counted like other loads, the used
+# spares counted with the unit whose function they carry
 v14-fanout:
 	$(MAKE) --no-print-directory check-fanout NETLIST=$(V14_NETLIST) CHECKS_DIR=$(V14_CHECKS)/synth
 	$(MAKE) --no-print-directory check-fanout NETLIST=$(V14_FINAL_NETLIST) CHECKS_DIR=$(V14_CHECKS)/final \
-	    FANOUT_OPTIONS=--count-scan
+	    FANOUT_OPTIONS="--count-scan --cell-units $(V14_FLOW)/reports/eco_cells.tsv"
 
 # Scan shift and reset from X on the routed netlist
 v14-netsim:
