@@ -39,11 +39,35 @@ set start_cells [dict create]
 foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
+
+# Note every net's wire shapes, to find the ones that routing changes
+# The router may move a net of the same length to other tracks, so the
+# shapes themselves are compared, not only the length.
+proc wire_shapes {wire} {
+    set shape [odb::dbShape]
+    set iterator [odb::dbWireShapeItr]
+    set shapes {}
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            lappend shapes [list [$via getName] [$shape xMin] [$shape yMin]]
+        } else {
+            lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] \
+                [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $shapes
+}
+
 set wire_before [dict create]
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        dict set wire_before [$net getName] [list [$wire getLength] [$wire count]]
+        dict set wire_before [$net getName] [wire_shapes $wire]
     }
 }
 puts "eco: [dict size $start_cells] cells and [llength [$block getNets]] nets at the start"
@@ -260,7 +284,7 @@ foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     set name [$net getName]
-    if {![dict exists $wire_before $name] || [dict get $wire_before $name] ne [list [$wire getLength] [$wire count]]} {
+    if {![dict exists $wire_before $name] || [dict get $wire_before $name] ne [wire_shapes $wire]} {
         lappend changed_nets $net
     }
 }
