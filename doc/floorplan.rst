@@ -782,7 +782,7 @@ the used spare cells of ``input_01`` and ``gap1_01`` in another;
 
 The start must be 1.3's released layout, whose DEF and netlist hashes
 ``v1_4/start.sha256`` holds. The edit joins 62 pins, and the router
-routes 51 nets again and moves 236 others out of their way, with no
+routes 51 nets again and moves 254 others out of their way, with no
 router violation and no antenna violation. The floorplan check holds the
 used spares to driving loads and the others to their ties
 (``--used-spares``), and sign-off's ``frozen`` check holds the base

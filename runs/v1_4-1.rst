@@ -71,7 +71,11 @@ edit takes the clock and reset of other neighbours with room (7 and 8
 loads on the two ``clk`` leaves afterwards, against the limit of 8). The
 whole stage takes about 8 s, and ``eco/finish.tcl`` (refill, checks and
 final views, as for version 1.1) about 6 s. A second run by ``make v14``
-gave the same DEF (sha256 ``bf4b11af51b0``).
+gave the same DEF (sha256 ``bf4b11af51b0``). The first release run then
+found metal fill too close to five wires that the router had moved at the
+same length; since commit ``607fe84`` the change compares shapes, finds
+305 moved nets (254 beyond the edit) and removes 672 fill shapes beside
+them, and the routed DEF is ``5bb274972233`` (``runs/release-1.4.rst``).
 
 The flow's timing of the routed layout, and the paths through the used
 cells:
