@@ -45,6 +45,7 @@ include s3/s3.mk
 include tools/s3_sim.mk
 include s3_1/s3_1.mk
 include tools/s3_1_sim.mk
+include tools/v1_4_mutant_proofs.mk
 
 FLOW_DIR ?= $(BUILD)/flow
 PLACED_DEF ?= $(FLOW_DIR)/placed.def
