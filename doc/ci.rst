@@ -21,83 +21,98 @@ Steps
 that fails. Each step is a make target of its own, so you can run a failed
 step again alone, for example ``make ci-layout-signoff``. The times were
 measured on one clean run of ``.ci/run`` on the 15-core machine, while
-two sign-off runs of ``make signoff`` and a release run shared it.
+two sign-off runs of ``make signoff`` shared it.
 
 =====================  ==========================================================  ========
 Target                 Runs                                                        Time
 =====================  ==========================================================  ========
-``ci-sim``             ``ci-bench`` and ``ci-checks`` side by side:                   631 s
+``ci-sim``             ``ci-bench`` and ``ci-checks`` side by side:                   723 s
                        sign-off's lock, design, bench, mutants and coverage
                        checks (``build/signoff-ci``), and ``make
                        crossing-probe``, ``make stages-3`` (every bench run at
                        three stages, for every version), ``make
                        mutant-proofs``, ``make v12-mutant-proofs`` and
                        ``make v13-mutant-proofs``
-``ci-synth``           synthesis of versions 1.0, 1.2 and 1.3 and of S3 side           27 s
-                       by side, each with its equivalence with its RTL
-``ci-layout``          ``make place route gds`` of version 1.0 beside ``make          160 s
+``ci-synth``           synthesis of versions 1.0, 1.2, 1.3 and 1.4 and of S3 and       54 s
+                       S3.1, four at a time, each with its equivalence with its
+                       RTL
+``ci-layout``          ``make place route gds`` of version 1.0 beside ``make          234 s
                        v12``: floorplan, scan, placement, clock tree, routing,
                        fill, final views and GDS of both
-``ci-floorplan``       ``make check-floorplan`` on the placed and the routed DEF       15 s
-``ci-early``           ``signoff run --early`` on the placed DEF                       71 s
+``ci-floorplan``       ``make check-floorplan`` on the placed and the routed DEF       17 s
+``ci-early``           ``signoff run --early`` on the placed DEF                       63 s
                        (``build/signoff-early``)
-``ci-layout-signoff``  sign-off's placement, macros, grid, routing, antenna,          465 s
+``ci-layout-signoff``  sign-off's placement, macros, grid, routing, antenna,          446 s
                        slack, sdc, constrained and exceptions checks on the
                        routed DEF (``build/signoff-layout``)
 ``ci-fanout``          schedule fanout on the synthesized and the routed netlist        5 s
 ``ci-netsim``          scan shift and reset from X on the routed netlist                6 s
-``ci-equiv``           equivalence of the routed netlist with the RTL                  47 s
+``ci-equiv``           equivalence of the routed netlist with the RTL                  50 s
                        (``make equiv-final``)
-``ci-eco-bench``       the patched testbench of version 1.1 through sign-off's         27 s
+``ci-eco-bench``       the patched testbench of version 1.1 through sign-off's         29 s
                        lock, design and bench checks (``build/signoff-ci-eco``)
-``ci-eco``             ``make eco``: the patched copy, its synthesis, the              72 s
+``ci-eco``             ``make eco``: the patched copy, its synthesis, the              67 s
                        changed cones, the ECO stage on the routed layout through
                        detailed routing, refill, final views and GDS
-``ci-eco-equiv``       ``make eco-equiv eco-equiv-final``: the patched netlist        100 s
+``ci-eco-equiv``       ``make eco-equiv eco-equiv-final``: the patched netlist         67 s
                        and the ECO's routed netlist against the patched RTL
-``ci-v12-bench``       the testbench on the RTL of version 1.2 through sign-off's      50 s
+``ci-v12-bench``       the testbench on the RTL of version 1.2 through sign-off's      38 s
                        lock, design and bench checks (``build/signoff-ci-v12``)
-``ci-v12-checks``      ``make v12-floorplan v12-fanout v12-netsim                     118 s
+``ci-v12-checks``      ``make v12-floorplan v12-fanout v12-netsim                      81 s
                        v12-equiv-final``: floorplan and scan rules, fanout with
                        scan loads counted, scan shift and reset from X, and the
                        routed netlist's equivalence, on the layout of version 1.2
-``ci-s3-bench``        the testbench on the RTL of S3 through sign-off's lock,         40 s
+``ci-s3-bench``        the testbench on the RTL of S3 through sign-off's lock,         29 s
                        design and bench checks (``build/signoff-ci-s3``)
-``ci-s3``              ``make s3``: floorplan, scan, placement, clock tree,           139 s
+``ci-s3``              ``make s3``: floorplan, scan, placement, clock tree,            65 s
                        routing, fill, final views and GDS of S3
-``ci-s3-early``        ``signoff run --early`` on S3's placed DEF                      48 s
+``ci-s3-early``        ``signoff run --early`` on S3's placed DEF                      40 s
                        (``build/signoff-early-s3``)
-``ci-s3-checks``       ``make s3-floorplan s3-fanout s3-netsim s3-equiv-final``        87 s
+``ci-s3-checks``       ``make s3-floorplan s3-fanout s3-netsim s3-equiv-final``        56 s
                        on the layout of S3
-``ci-v13-bench``       the testbench on the RTL of version 1.3 through sign-off's      47 s
+``ci-v13-bench``       the testbench on the RTL of version 1.3 through sign-off's      42 s
                        lock, design and bench checks (``build/signoff-ci-v13``)
-``ci-v13``             ``make v13``: floorplan, scan, placement with the spare        158 s
+``ci-v13``             ``make v13``: floorplan, scan, placement with the spare         96 s
                        cells, clock tree, routing, fill, final views, timing of
                        both modes and GDS of 1.3
-``ci-v13-early``       ``signoff run --early`` on 1.3's placed DEF                     65 s
+``ci-v13-early``       ``signoff run --early`` on 1.3's placed DEF                     73 s
                        (``build/signoff-early-v13``)
-``ci-v13-checks``      ``make v13-floorplan v13-fanout v13-netsim                      85 s
+``ci-v13-checks``      ``make v13-floorplan v13-fanout v13-netsim                      81 s
                        v13-equiv-final`` on the layout of 1.3, the spare rules
                        among the floorplan rules
-Total                                                                               2,463 s
+``ci-v14-bench``       the twelve runs of version 1.4 through sign-off's lock,         88 s
+                       design and bench checks (``build/signoff-ci-v14``)
+``ci-v14``             ``make v14``: the metal change on 1.3's routed layout,          39 s
+                       incremental routing, refill, timing of both modes and GDS
+``ci-v14-checks``      ``make v14-floorplan v14-fanout v14-netsim                      82 s
+                       v14-equiv-final`` on the layout of 1.4, with the used
+                       spares named
+``ci-s31-bench``       the twelve runs of S3.1 through sign-off's lock, design         65 s
+                       and bench checks (``build/signoff-ci-s31``)
+``ci-s31``             ``make s31``: the layout of S3.1 through GDS                    71 s
+``ci-s31-early``       ``signoff run --early`` on S3.1's placed DEF                    37 s
+                       (``build/signoff-early-s31``)
+``ci-s31-checks``      ``make s31-floorplan s31-fanout s31-netsim                      55 s
+                       s31-equiv-final`` on the layout of S3.1
+Total                                                                               2,799 s
 =====================  ==========================================================  ========
 
-The whole run took 41 minutes 3 seconds on commit ``ff508d8``, in a clean
-clone and the environment that CI gives, with a peak of 4.6 GiB in one
-process. It shared the machine with two sign-off runs of ``make signoff``
-and the release run of 1.3, so every step took longer than alone. The
-last run on an idle machine, on commit ``06e9b79`` before 1.3's steps,
-took 19 minutes 15 seconds. The steps of 1.3 add about 6 minutes under
-that load: its synthesis runs beside those of versions 1.0 and 1.2 and
-S3, and its bench, layout, early sign-off and checks after those of S3.
-``ci-v12-bench``, ``ci-s3-bench`` and ``ci-v13-bench`` run the ten runs
-of version 1.2, ``levels_slot`` and ``long_slots`` among them, and
-``ci-sim`` the mutant proofs of 1.2 and 1.3 beside those of 1.0. The
-mutants and the coverage of versions 1.1, 1.2 and 1.3 and of S3, and the
-proof of 1.3 against the RTL of 1.2 (12 to 15 minutes), are left to
-``make signoff``, which runs the whole sign-off of each version, since
-the mutant check alone takes about 45 minutes. A run should stay under
-45 minutes.
+The whole run took 46 minutes 40 seconds on commit ``3152824``, in a
+clean clone and the environment that CI gives, with a peak of 4.6 GiB in
+one process. It shared the machine with the two sign-off runs of ``make
+signoff`` that ran at the time, so every step took longer than alone. The
+last run on an idle machine, on commit ``06e9b79`` before the steps of 1.3,
+took 19 minutes 15 seconds. The steps of 1.4 and S3.1 add about 7 minutes
+under that load, most of it in the bench, whose run ``underrun_restart``
+alone takes about a minute; ``ci-sim`` also runs the twelve runs of 1.4 at
+three stages. ``ci-v12-bench``, ``ci-s3-bench`` and ``ci-v13-bench`` run
+the ten runs of version 1.2, ``levels_slot`` and ``long_slots`` among them,
+and ``ci-sim`` the mutant proofs of 1.2 and 1.3 beside those of 1.0. The
+mutants and the coverage of versions 1.1 to 1.4 and of S3 and S3.1, and the
+proof of 1.3 against the RTL of 1.2 (12 to 15 minutes), are left to ``make
+signoff``, which runs the whole sign-off of each version, since the mutant
+check alone takes about 45 minutes. The run is above the aim of 30
+minutes; with the machine to itself it should stay well under 45.
 
 Every sign-off run in CI uses 8 jobs, and only one runs at a time. Its
 verdict decides the step. SIGNOFF FAIL exits with 1 and stops CI, while
