@@ -287,8 +287,8 @@ ci-s31-checks: s31-floorplan s31-fanout s31-netsim s31-equiv-final
 # Every stage of version 1.0 is rebuilt to GDS, the ECO of version 1.1 is
 # made on it, 1.2, S3, 1.3 and S3.1 are laid out, and the metal change of
 # 1.4 is made on 1.3. The seven sign-off runs then judge their layouts two
-# at a time, and the project's own scripts cover what the runs do not
-# measure.
+# at a time at the release bars, and the project's own scripts cover what
+# the runs do not measure.
 SIGNOFF_JOBS := 7
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-s3 signoff-1.3 signoff-1.4 signoff-s3.1 \
     signoff-runs
@@ -327,29 +327,30 @@ signoff-checks-s3.1:
 	$(MAKE) --no-print-directory s31-crossing-probe s31-bench s31-equiv s31-checks s31-handoff
 
 # At most two sign-off runs at a time, for memory
-# The longest runs go first and the three-stage ones last.
-signoff-runs: signoff-1.4 signoff-1.3 signoff-1.0 signoff-1.1 signoff-1.2 signoff-s3.1 signoff-s3
+# Each run holds the release bars, so nothing may be open. The longest runs
+# go first and S3, the shortest, last.
+signoff-runs: signoff-1.4 signoff-1.3 signoff-1.2 signoff-s3.1 signoff-1.0 signoff-1.1 signoff-s3
 
 signoff-1.0:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS)
 
 signoff-1.1:
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(ECO_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS)
 
 signoff-1.2:
-	signoff run $(V12_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(V12_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS)
 
 signoff-s3:
-	signoff run $(S3_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(S3_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS)
 
 signoff-1.3:
-	signoff run $(V13_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(V13_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS)
 
 signoff-1.4:
-	signoff run $(V14_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(V14_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS)
 
 signoff-s3.1:
-	signoff run $(S31_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(S31_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS)
 
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(NETLIST_STAMP) $(STAMPS)/synth-setup.sha
