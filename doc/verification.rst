@@ -1066,6 +1066,39 @@ Target                          Runs
 ``make s31-crossing-probe``
 ==============================  ======================================================
 
+Sign-off of 1.4 and S3.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the release run of S3.1 (``runs/release-s3_1.rst``)
+and the sign-off run of 1.4 in ``make signoff`` (``runs/signoff-11.rst``);
+the columns of 1.3 and S3 are those of ``runs/signoff-10.rst``.
+
+=========================  ================  ================  ================  ================  ==========
+Figure                     1.3               1.4               S3                S3.1              Bar
+=========================  ================  ================  ================  ================  ==========
+Mutants, all               26 of 30          pending          27 of 30          27 of 30          26
+Mutants, control           18 of 20          pending          19 of 20          19 of 20          14
+Lines                      99.27%            pending           99.27%            99.28%            90%
+Branches                   95.98%            pending           94.24%            94.29%            90%
+Bench runs, CPU            84 s (ten)        pending           34 s (ten)        88 s (twelve)     40 s (aim)
+=========================  ================  ================  ================  ================  ==========
+
+The survivors of S3.1 are three of S3's: ``u_input.read_wait`` never reset,
+``u_stage_2.floor_level`` never reset and ``u_stage_1.u_vector.y[15]``
+stuck at 1 in ``y >= 0`` in the full draw, and ``u_config_cdc.settled``
+stuck at 1 in the control draw. The sign-off run of 1.4 is pending. ``make v14-mutant-proofs`` and
+``make s31-mutant-proofs`` prove the ``y[15]`` mutant equivalent on the
+sources of each, as on 1.2 and 1.3, and fail on bit 21 stuck. The proof of
+the unreset ``read_wait`` from reset, which passes on 1.2 and 1.3, ends
+with no answer on the repaired input buffer (``make
+s31-mutant-attempt-input``: at 105 s with the usual budget and after
+9 minutes with 900 s), so on 1.4 and S3.1 that survivor is argued, not
+proved. Without its reset ``read_wait`` holds an unknown value only until
+the first edge after reset, which loads it with ``read_issue``, low until
+a stream runs. A stray high value makes ``read_load`` load a read word
+once, from the idle SRAM, and the reader reads every pair of samples into
+its word again before it delivers the first of them.
+
 Listed weaknesses of version 1.4 and S3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -13,6 +13,74 @@ an APB register file on its own clock.
 
 ## Status
 
+Version **1.4** is the current release of the block. It is version 1.3
+with the input writer's restart after an input error repaired: a
+`comp_sym_start` that transfers in the cycle right after a sync error, or
+`N_STAGES` + 4 cycles after the strobe of an underrunning check slot, is
+now the new sample 0 instead of being lost with its whole symbol
+(*Calamine-PEX specification*, section *Errors and restart*). The repair
+fitted the spare cells of 1.3, so 1.4 is a **metal-only change** of 1.3's
+routed layout: 19 spare cells in three clusters carry it, and every cell,
+the base layers, the ports, pins, pin order and outline are those of 1.3
+(`runs/v1_4-1.rst`). The derivative **S3.1** is S3 with the same repair,
+laid out anew on S3's outline and pins, since S3 has no spares
+(`runs/s3_1-1.rst`). Both bench runs that show the loss fail on 1.3 and S3
+and pass on 1.4 and S3.1 (`runs/bench-4.rst`).
+
+S3.1 is **signed off and released**: its release run from a clean clone of
+`e43ac2e` gave SIGNOFF PASS with nothing open, 31 checks passed
+(`runs/release-s3_1.rst`). Version 1.4 is **not yet signed off**. Its
+first release run, from a clean clone of `3be0871`, passed every check
+that it reached except the kit's DRC deck, which found metal fill too
+close to five wires that the router had moved in the metal change
+(`runs/release-1.4.rst`). The change now finds such wires by their shapes
+(commit `607fe84`), and none of the five fill shapes is left. The mended
+layout's sign-off at the release bars is part of `make signoff`
+(`runs/signoff-11.rst`), whose first attempt lost its run of 1.4 to the
+out-of-memory killer.
+
+| Target | Limit | 1.4 (so14rec, `b375718`, before the fill fix) | S3.1 (release-s3_1, `e43ac2e`) | Source |
+|---|---|---|---|---|
+| Compute clock, setup at the slow corner (1.08 V, 125 C) | 6.45 ns with 0.19 ns uncertainty and 5% OCV | +0.284 ns (+0.284346), func; 1.3's read word path, 8 ps better | +0.132 ns (+0.132018), func; the read word path of S3 | sign-off slack |
+| Hold, all corners including fast | met with 0.05 ns uncertainty | +0.063 ns (+0.062599, fast, both modes) | +0.072 ns (+0.072391, fast, functional mode) | sign-off slack |
+| APB clock | 20 ns, asynchronous | met; crossings bounded at 6.45 ns between registers | met; crossings bounded at 6.45 ns | sign-off slack, crossings |
+| Port budgets and port register skew | as locked | met | met | sign-off clocks |
+| Throughput | at most 100 cycles a polar sample | 100 | 100 | testbench workload |
+| Latency L | constant over three resets, at most 9,500 | 9,359, also after every restart of the two new runs | 9,167, the same | testbench workload, sync_restart, underrun_restart |
+| Power | workload at the typical corner, functional mode; goal of 1.4 at most 123 mW | 119.8 mW (119.83; 1.3: 119.79), clock tree 19.3 mW | 75.2 mW (75.24; S3: 75.36), no goal | sign-off power, goals |
+| Static IR drop | 3% a rail | not yet measured on the mended layout | 0.19% (VDD), 0.26% (VSS) | sign-off ir |
+| DRC with density, LVS | clean | router DRC 0; the kit's deck failed on 5 fill shapes before the fix, not yet run after it | 0 markers with the kit's density rules (590 rules) on the filled GDS; LVS clean | sign-off drc, lvs |
+| Router DRC, antennas | none | 0, 0 | 0, 0 | sign-off routing, antenna |
+| Size | estimate 103,000 cells, ceiling 206,000 (S3: 68,700 and 137,000) | the cells of 1.3; the repaired RTL synthesizes to 64,110 cells for the proofs | 45,079 synthesized | sign-off size |
+| Cell area | | 1,212,681 um2, as 1.3 | 841,584 um2 | sign-off placement |
+| Outline | die 3,242,000 to 3,243,000 um2 (S3: 2,267,400 to 2,268,400) | 1.3's: 2,831.04 x 1,145.34 um | S3's: 2,362.08 x 960.12 um | sign-off goals, frozen |
+| Frozen | ports, pins, pin order and outline of the parent | kept, and the base layers of 1.3 with every cell in its place | kept against S3's routed DEF | sign-off frozen |
+| Per-stage schedule fanout | one stage a register | 954 schedule registers, each within one stage, scan inputs counted, the used spares counted with the input unit | 654 schedule registers, each within one stage, scan inputs counted | fanout check on the final netlist |
+| Scan | 16 chains | 1.3's chains; the two new flops are spare flops on no chain; all 16 shift correctly | three chains a stage, six for the other units, longest 413; all 16 shift correctly | scan shift on the final netlist |
+| Equivalence | final netlist equal to the RTL | routed netlist proved against the repaired RTL | synthesized and routed netlists proved against the RTL of S3.1 | equivalence, sign-off equiv and rtl |
+| Coverage | 90% of lines and branches | not yet measured | 99.3% (1,097 of 1,105) and 94.3% (413 of 438) | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | not yet measured | 27 of 30, 19 of 20; the survivors are S3's | sign-off mutants |
+| Hand-off views | stand-alone and checked | not yet written | 38 view checks in make signoff | make v14-handoff, make s31-handoff |
+
+Still open in 1.4 and S3.1:
+
+- The pin order is that of 1.0 (S3's for S3.1) and still **not agreed**
+  with the neighbours.
+- `underrun_restart` alone takes about 70 s of CPU time, so the twelve
+  bench runs take far longer than the aim of 40 s; the weaknesses of the
+  new runs are listed in `doc/verification.rst`.
+- The two flops that 1.4 takes from the spares are on no scan chain, so
+  scan patterns neither set nor observe `error_echo` and `slot_short`.
+- `scan_en` has no hold check, as in 1.3: the tester changes it only
+  while both test clocks are stopped (*Calamine-PEX integration notes*,
+  section *Version 1.3*).
+- The mutant survivors that 1.3 and S3 argue stay argued, and the
+  unreset `read_wait`, proved on 1.2 and 1.3, is argued again on 1.4 and
+  S3.1, since its proof on the repaired input buffer ends with no answer
+  (`make s31-mutant-attempt-input`, `doc/verification.rst`).
+
+### Earlier versions
+
 Version **1.3** is 1.2 laid out anew with 66 clusters of spare cells for
 metal-only fixes, paid for by the load enables that the clock gates made
 redundant, and with `scan_en` timed in a shift mode of its own. Its cell
@@ -73,6 +141,9 @@ command gave SIGNOFF PASS for both again on layouts with the same hashes
 signoff-6, with which the new runs agree within 0.2 ps and 0.1%.
 `runs/runs.csv` lists every run.
 
+The table below gives the earlier versions, each from the run that its
+column names.
+
 | Target | Limit | 1.0 (signoff-5, `5c7e682`) | 1.1 (signoff-6, `926b878`) | 1.2 (signoff-8, `3c998c9`) | S3 (signoff-9, `9e094ec`) | 1.3 (signoff-10, `ff508d8`) | Source |
 |---|---|---|---|---|---|---|---|
 | Compute clock, setup at the slow corner (1.08 V, 125 C) | 6.45 ns with 0.19 ns uncertainty and 5% OCV | +0.320 ns worst slack, both modes, three corners | +0.320 ns (+0.320034) | +0.200 ns (+0.19967) | +0.225 ns (+0.225376), func, slow corner | +0.276 ns (+0.276304), func, slow corner; the read word path without its multiplexer | sign-off slack |
@@ -96,6 +167,24 @@ signoff-6, with which the new runs agree within 0.2 ps and 0.1%.
 | Coverage | 90% of lines and branches | 99.3% and 98.5% | 99.3% and 98.5% | 99.3% and 94.2% | 99.3% and 94.2% | 99.3% and 96.0% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors proved equivalent, one argued | 28 of 30, 18 of 20; the survivors of 1.0 and an unreset `flush` of stage 3, argued | 26 of 30, 19 of 20; the two survivors of 1.0 proved equivalent, two lost resets argued | 27 of 30, 19 of 20; the survivors are three of 1.2's | 26 of 30, 18 of 20; two survivors proved on the RTL of 1.3, two lost resets and the inverted result gate argued | sign-off mutants, mutant proofs |
 | Hand-off views | stand-alone and checked | 38 of 38 view checks | 38 of 38 view checks for the views of 1.1 | 38 of 38 view checks, with one SPEF a corner (scan ports' hold at fast 0.137 ns against sign-off's 0.139 ns) | 38 of 38 view checks | 38 of 38 view checks, spare outputs and clocks counted apart | make handoff, make eco-handoff, make v12-handoff, make s3-handoff |
+
+## Version 1.4 and S3.1
+
+Version 1.4 (*Calamine-PEX specification*, section *Version 1.4 and
+S3.1*) is the RTL of 1.3 with `v1_4/rtl.patch`: the writer restarts in the
+cycle after a sync error or an underrun, ahead of the flush that the error
+raises, lets that flush pass it by unless an early strobe flushes in the
+same cycle, and leaves an underrun found in its restart cycle to the
+reader. The bench of 1.2 gains two runs in `v1_4/tb.patch`
+(`sync_restart`, `underrun_restart`). `make v14` makes the change on the
+routed database of 1.3: `v1_4/edits.tcl` joins 19 spare cells of the
+clusters `input_01`, `gap1_01` and `stage2_01` to the writer's nets,
+`v1_4/eco.tcl` routes the 51 touched nets again and redraws the metal
+fill, and no cell moves (*Calamine-PEX floorplan*, section *Version 1.4*).
+S3.1 is the RTL of S3 with the same patch, laid out by `make s31` with
+S3's flow and settings.
+
+![The input column of 1.4, used spares highlighted](doc/images/calamine_pex_1_4_after.png)
 
 ## Version 1.3
 
@@ -292,10 +381,15 @@ fanout, scan and equivalence checks. For version 1.3 it runs the same ten
 runs on its RTL through the sign-off command, its synthesis and layout
 through detailed routing and GDS with both modes timed, early sign-off on
 its placed layout, its floorplan and spare rules, fanout, scan and
-equivalence checks, and the mutant proofs on its RTL, in 41 minutes on a loaded
-machine (`doc/ci.rst`). The mutants and coverage of the patched RTL
-of 1.1, of 1.2, of S3 and of 1.3, and the proof of 1.3 against the RTL of
-1.2, run in `make signoff` only. Other targets:
+equivalence checks, and the mutant proofs on its RTL. For version 1.4 it
+runs the twelve runs of its bench through the sign-off command, the bench
+at three stages, the metal change on 1.3's routed layout through
+incremental routing and GDS with both modes timed, and its floorplan and
+spare rules, fanout, scan and equivalence checks; for S3.1 the same twelve
+runs, its layout through detailed routing and GDS, early sign-off and the
+same checks (`doc/ci.rst`). The mutants and coverage of the patched RTL
+of 1.1, of 1.2, of S3, of 1.3, of 1.4 and of S3.1, and the proof of 1.3
+against the RTL of 1.2, run in `make signoff` only. Other targets:
 
 | Target | Does |
 |---|---|---|
@@ -335,7 +429,14 @@ of 1.1, of 1.2, of S3 and of 1.3, and the proof of 1.3 against the RTL of
 | `make v13-bench`, `make v13-bench-verilator`, `make v13-stages-3`, `make v13-crossing-probe`, `make v13-mutant-proofs` | the testbench, its probes and the mutant proofs on the RTL of 1.3 |
 | `make v13-checks`, `make v13-spare-broken` | floorplan and spare rules, fanout, scan shift, reset X-check and equivalence on the layout of 1.3, and the spare rules on broken copies |
 | `make v13-handoff`, `make v13-scan-table`, `make v13-spare-table`, `make v13-gated-banks`, `make v13-unit-table`, `make v13-pictures` | hand-off views, scan chain table, spare list, gated bank table, cells by unit and pictures of 1.3 |
-| `make signoff` | every stage of 1.0 to GDS, the ECO of 1.1 and the layouts of 1.2, S3 and 1.3, the five sign-off runs two at a time, then the project's own scripts and the hand-off views of all five |
+| `make v14` | version 1.4: the patched copy, its synthesis for the proofs, and the metal change on the routed layout of 1.3 through incremental routing, refill, both modes timed and GDS (`build/v1_4/flow/final.*`) |
+| `make v14-equiv`, `make v14-equiv-final` | equivalence of the synthesized and the routed netlist of 1.4 with its RTL |
+| `make v14-bench`, `make v14-bench-verilator`, `make v14-stages-3`, `make v14-crossing-probe` | the testbench and its probes on the RTL of 1.4 |
+| `make v14-checks`, `make v14-handoff`, `make v14-pictures` | floorplan and spare rules with the used spares named, fanout, scan shift, reset X-check and equivalence on the layout of 1.4, its hand-off views, and pictures of the changed area |
+| `make s31` | S3.1: the patched copy, its synthesis and its layout through GDS (`build/s3_1/flow/final.*`) |
+| `make s31-equiv`, `make s31-equiv-final`, `make s31-bench`, `make s31-bench-verilator`, `make s31-crossing-probe` | equivalence, testbench and probes of S3.1 |
+| `make s31-checks`, `make s31-handoff`, `make s31-scan-table`, `make s31-pictures` | the checks, hand-off views, scan chain table and pictures of S3.1 |
+| `make signoff` | every stage of 1.0 to GDS, the ECO of 1.1, the layouts of 1.2, S3, 1.3 and S3.1 and the metal change of 1.4, the seven sign-off runs two at a time, then the project's own scripts and the hand-off views of all seven |
 
 Make `build/` a link to a folder outside the checkout before you start.
 Every stage is redone when the content of its inputs changes.
@@ -351,7 +452,7 @@ record of a run where it was not applicable says so, as
 The project needs the installed sign-off command, `signoff`, which judges
 every result (`signoff/calamine_pex.toml`, with the locked limits in
 `signoff/calamine_pex.limits.toml`, and one configuration for each of
-versions 1.1, 1.2 and 1.3 and of S3); only its SIGNOFF PASS counts as signed
+versions 1.1, 1.2, 1.3 and 1.4 and of S3 and S3.1); only its SIGNOFF PASS counts as signed
 off. Synthesis, layout, simulation and equivalence use the tools that
 `tools/README.rst` lists with their versions. The layout scripts use
 OpenROAD's commands, pictures come from OpenROAD and the GDS merge from
@@ -372,6 +473,7 @@ KLayout, with the IHP SG13G2 PDK from `$PDK_ROOT`.
 | `doc/scan_chains_1_1.rst` | the same for version 1.1, with the new flop's place |
 | `doc/scan_chains_1_2.rst` | the same for version 1.2, chains by stage |
 | `doc/pin_order_s3.rst`, `doc/scan_chains_s3.rst` | pin order and scan chains of S3 |
-| `doc/scan_chains_1_3.rst`, `doc/spares_1_3.rst`, `doc/gated_banks_1_3.rst` | scan chains, spare cells by cluster and gated banks of version 1.3 |
+| `doc/scan_chains_1_3.rst`, `doc/spares_1_3.rst`, `doc/gated_banks_1_3.rst` | scan chains, spare cells by cluster and gated banks of version 1.3 (the chains hold for 1.4, and the spares less the 19 that `v1_4/edits.tcl` uses) |
+| `doc/scan_chains_s3_1.rst` | scan chains of S3.1, whose pin order is S3's |
 | `doc/ci.rst` | what CI runs and how long it takes |
 | `runs/` | the run table and a record of each run that decided something |
