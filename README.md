@@ -13,8 +13,8 @@ an APB register file on its own clock.
 
 ## Status
 
-Version **1.4** is the current release of the block. It is version 1.3
-with the input writer's restart after an input error repaired: a
+Version **1.4** is the repaired block. It is version 1.3 with
+the input writer's restart after an input error repaired: a
 `comp_sym_start` that transfers in the cycle right after a sync error, or
 `N_STAGES` + 4 cycles after the strobe of an underrunning check slot, is
 now the new sample 0 instead of being lost with its whole symbol
@@ -60,7 +60,7 @@ out-of-memory killer.
 | Equivalence | final netlist equal to the RTL | routed netlist proved against the repaired RTL | synthesized and routed netlists proved against the RTL of S3.1 | equivalence, sign-off equiv and rtl |
 | Coverage | 90% of lines and branches | not yet measured | 99.3% (1,097 of 1,105) and 94.3% (413 of 438) | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | not yet measured | 27 of 30, 19 of 20; the survivors are S3's | sign-off mutants |
-| Hand-off views | stand-alone and checked | not yet written | 38 view checks in make signoff | make v14-handoff, make s31-handoff |
+| Hand-off views | stand-alone and checked | not yet written | not yet written | make v14-handoff, make s31-handoff |
 
 Still open in 1.4 and S3.1:
 
