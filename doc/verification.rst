@@ -1070,23 +1070,27 @@ Sign-off of 1.4 and S3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures come from the release run of S3.1 (``runs/release-s3_1.rst``)
-and the sign-off run of 1.4 in ``make signoff`` (``runs/signoff-11.rst``);
+and the sign-off run of 1.4 at the release bars in ``make signoff``
+(``runs/signoff-11.rst``);
 the columns of 1.3 and S3 are those of ``runs/signoff-10.rst``.
 
 =========================  ================  ================  ================  ================  ==========
 Figure                     1.3               1.4               S3                S3.1              Bar
 =========================  ================  ================  ================  ================  ==========
-Mutants, all               26 of 30          pending          27 of 30          27 of 30          26
-Mutants, control           18 of 20          pending          19 of 20          19 of 20          14
-Lines                      99.27%            pending           99.27%            99.28%            90%
-Branches                   95.98%            pending           94.24%            94.29%            90%
-Bench runs, CPU            84 s (ten)        pending           34 s (ten)        88 s (twelve)     40 s (aim)
+Mutants, all               26 of 30          26 of 30          27 of 30          27 of 30          26
+Mutants, control           18 of 20          18 of 20          19 of 20          19 of 20          14
+Lines                      99.27%            99.27%            99.27%            99.28%            90%
+Branches                   95.98%            96.02%            94.24%            94.29%            90%
+Bench runs, CPU            84 s (ten)        134 s (twelve)    34 s (ten)        88 s (twelve)     40 s (aim)
 =========================  ================  ================  ================  ================  ==========
 
 The survivors of S3.1 are three of S3's: ``u_input.read_wait`` never reset,
 ``u_stage_2.floor_level`` never reset and ``u_stage_1.u_vector.y[15]``
 stuck at 1 in ``y >= 0`` in the full draw, and ``u_config_cdc.settled``
-stuck at 1 in the control draw. The sign-off run of 1.4 is pending. ``make v14-mutant-proofs`` and
+stuck at 1 in the control draw. The survivors of 1.4 are those of 1.3: ``read_wait``, ``floor_level``,
+``y[15]`` and stage 5's ``pointer`` in the full draw, and the inverted
+enable of ``u_output.u_result_gate`` and ``u_config_cdc.settled`` in the
+control draw (*Version 1.3*). ``make v14-mutant-proofs`` and
 ``make s31-mutant-proofs`` prove the ``y[15]`` mutant equivalent on the
 sources of each, as on 1.2 and 1.3, and fail on bit 21 stuck. The proof of
 the unreset ``read_wait`` from reset, which passes on 1.2 and 1.3, ends

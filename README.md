@@ -13,8 +13,8 @@ an APB register file on its own clock.
 
 ## Status
 
-Version **1.4** is the repaired block. It is version 1.3 with
-the input writer's restart after an input error repaired: a
+Version **1.4** is the current release of the block. It is version 1.3
+with the input writer's restart after an input error repaired: a
 `comp_sym_start` that transfers in the cycle right after a sync error, or
 `N_STAGES` + 4 cycles after the strobe of an underrunning check slot, is
 now the new sample 0 instead of being lost with its whole symbol
@@ -27,19 +27,17 @@ laid out anew on S3's outline and pins, since S3 has no spares
 (`runs/s3_1-1.rst`). Both bench runs that show the loss fail on 1.3 and S3
 and pass on 1.4 and S3.1 (`runs/bench-4.rst`).
 
-S3.1 is **signed off and released**: its release run from a clean clone of
-`e43ac2e` gave SIGNOFF PASS with nothing open, 31 checks passed
-(`runs/release-s3_1.rst`). Version 1.4 is **not yet signed off**. Its
-first release run, from a clean clone of `3be0871`, passed every check
-that it reached except the kit's DRC deck, which found metal fill too
-close to five wires that the router had moved in the metal change
-(`runs/release-1.4.rst`). The change now finds such wires by their shapes
-(commit `607fe84`), and none of the five fill shapes is left. The mended
-layout's sign-off at the release bars is part of `make signoff`
-(`runs/signoff-11.rst`), whose first attempt lost its run of 1.4 to the
-out-of-memory killer.
+Both are **signed off and released**. Version 1.4 passed sign-off at the
+release bars, with nothing open, in `make signoff` on a clean clone of
+commit `c0b066a` (`runs/signoff-11.rst`, `runs/release-1.4.rst`):
+SIGNOFF PASS, 31 checks, with no cell added, removed, resized or moved
+against 1.3 and 306 nets rerouted. Its first release run, on `3be0871`,
+had failed the kit's fill spacing rules at five wires that the router had
+moved, and the change now finds such wires by their shapes (`607fe84`).
+S3.1's release run from a clean clone of `e43ac2e` gave SIGNOFF PASS with
+nothing open (`runs/release-s3_1.rst`).
 
-| Target | Limit | 1.4 (so14rec, `b375718`, before the fill fix) | S3.1 (release-s3_1, `e43ac2e`) | Source |
+| Target | Limit | 1.4 (signoff-11, `c0b066a`, release bars) | S3.1 (release-s3_1, `e43ac2e`) | Source |
 |---|---|---|---|---|
 | Compute clock, setup at the slow corner (1.08 V, 125 C) | 6.45 ns with 0.19 ns uncertainty and 5% OCV | +0.284 ns (+0.284346), func; 1.3's read word path, 8 ps better | +0.132 ns (+0.132018), func; the read word path of S3 | sign-off slack |
 | Hold, all corners including fast | met with 0.05 ns uncertainty | +0.063 ns (+0.062599, fast, both modes) | +0.072 ns (+0.072391, fast, functional mode) | sign-off slack |
@@ -48,18 +46,18 @@ out-of-memory killer.
 | Throughput | at most 100 cycles a polar sample | 100 | 100 | testbench workload |
 | Latency L | constant over three resets, at most 9,500 | 9,359, also after every restart of the two new runs | 9,167, the same | testbench workload, sync_restart, underrun_restart |
 | Power | workload at the typical corner, functional mode; goal of 1.4 at most 123 mW | 119.8 mW (119.83; 1.3: 119.79), clock tree 19.3 mW | 75.2 mW (75.24; S3: 75.36), no goal | sign-off power, goals |
-| Static IR drop | 3% a rail | not yet measured on the mended layout | 0.19% (VDD), 0.26% (VSS) | sign-off ir |
-| DRC with density, LVS | clean | router DRC 0; the kit's deck failed on 5 fill shapes before the fix, not yet run after it | 0 markers with the kit's density rules (590 rules) on the filled GDS; LVS clean | sign-off drc, lvs |
+| Static IR drop | 3% a rail | 0.28% (VDD), 0.24% (VSS) | 0.19% (VDD), 0.26% (VSS) | sign-off ir |
+| DRC with density, LVS | clean | 0 markers with the kit's density rules (590 rules) on the filled GDS; LVS clean | 0 markers with the kit's density rules (590 rules) on the filled GDS; LVS clean | sign-off drc, lvs |
 | Router DRC, antennas | none | 0, 0 | 0, 0 | sign-off routing, antenna |
 | Size | estimate 103,000 cells, ceiling 206,000 (S3: 68,700 and 137,000) | the cells of 1.3; the repaired RTL synthesizes to 64,110 cells for the proofs | 45,079 synthesized | sign-off size |
 | Cell area | | 1,212,681 um2, as 1.3 | 841,584 um2 | sign-off placement |
 | Outline | die 3,242,000 to 3,243,000 um2 (S3: 2,267,400 to 2,268,400) | 1.3's: 2,831.04 x 1,145.34 um | S3's: 2,362.08 x 960.12 um | sign-off goals, frozen |
-| Frozen | ports, pins, pin order and outline of the parent | kept, and the base layers of 1.3 with every cell in its place | kept against S3's routed DEF | sign-off frozen |
+| Frozen | ports, pins, pin order and outline of the parent | kept, and the base layers of 1.3: 0 cells added, removed, resized or moved, 306 nets rerouted | kept against S3's routed DEF | sign-off frozen |
 | Per-stage schedule fanout | one stage a register | 954 schedule registers, each within one stage, scan inputs counted, the used spares counted with the input unit | 654 schedule registers, each within one stage, scan inputs counted | fanout check on the final netlist |
 | Scan | 16 chains | 1.3's chains; the two new flops are spare flops on no chain; all 16 shift correctly | three chains a stage, six for the other units, longest 413; all 16 shift correctly | scan shift on the final netlist |
 | Equivalence | final netlist equal to the RTL | routed netlist proved against the repaired RTL | synthesized and routed netlists proved against the RTL of S3.1 | equivalence, sign-off equiv and rtl |
-| Coverage | 90% of lines and branches | not yet measured | 99.3% (1,097 of 1,105) and 94.3% (413 of 438) | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | not yet measured | 27 of 30, 19 of 20; the survivors are S3's | sign-off mutants |
+| Coverage | 90% of lines and branches | 99.3% (1,092 of 1,100) and 96.0% (410 of 427) | 99.3% (1,097 of 1,105) and 94.3% (413 of 438) | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20; the survivors are 1.3's | 27 of 30, 19 of 20; the survivors are S3's | sign-off mutants |
 | Hand-off views | stand-alone and checked | not yet written | not yet written | make v14-handoff, make s31-handoff |
 
 Still open in 1.4 and S3.1:
