@@ -57,6 +57,24 @@ each with ``--release`` and 7 jobs, two at a time, ended::
    SIGNOFF PASS calamine_pex: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS calamine_pex_1_1: 31 passed; not applicable: rebuilt, levels, faults
 
-The run of S3 and the project's scripts after the runs had not ended
-when this record was committed; the section below is added when they end.
+   SIGNOFF PASS calamine_pex_s3: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+All seven passed at the release bars with the lock check passing, so this
+run is also the release verdict of 1.4 (``runs/release-1.4.rst``) and a
+second one of S3.1. After the runs, the project's scripts ran in seven
+groups, four at a time, and every one passed: the crossing probes (0
+failures), the bench at three stages and in the four-state simulator, the
+mutant proofs of 1.0, 1.2 and 1.3, the floorplan checks on the placed and
+routed DEFs (12 runs, 0 failed), the fanout checks (14 runs, each PASS),
+the scan shift and reset X-check on each routed netlist (14 passes), 29
+equivalence runs, each EQUIVALENT with exit 0, among them ``make
+v13-equiv-v12``, the bank table (``gated_banks: 88 of 88 banks as
+chosen``), the spare list and the broken copies of the spare rules, and
+the 38 view checks of each of the seven hand-offs (``check_views: 0
+failed`` seven times). The whole command took 2 h 42 min 40 s, with a
+peak of 12.6 GiB in one process, and exited with 0.
+
+The figures of 1.0 to 1.3 and S3 equal those of signoff-10, and those of
+1.4 and S3.1 those of ``runs/release-1.4.rst`` and
+``runs/release-s3_1.rst``; the record check passed in every run.
 

@@ -35,7 +35,11 @@ against 1.3 and 306 nets rerouted. Its first release run, on `3be0871`,
 had failed the kit's fill spacing rules at five wires that the router had
 moved, and the change now finds such wires by their shapes (`607fe84`).
 S3.1's release run from a clean clone of `e43ac2e` gave SIGNOFF PASS with
-nothing open (`runs/release-s3_1.rst`).
+nothing open (`runs/release-s3_1.rst`). The same `make signoff`, one
+command on a clean clone of `c0b066a` beside the locked files, rebuilt
+1.0, 1.1, 1.2, S3 and 1.3 byte for byte, gave SIGNOFF PASS at the release
+bars for all seven versions, and passed every project script and the 38
+view checks of each hand-off, in 2 h 43 min (`runs/signoff-11.rst`).
 
 | Target | Limit | 1.4 (signoff-11, `c0b066a`, release bars) | S3.1 (release-s3_1, `e43ac2e`) | Source |
 |---|---|---|---|---|
@@ -58,7 +62,7 @@ nothing open (`runs/release-s3_1.rst`).
 | Equivalence | final netlist equal to the RTL | routed netlist proved against the repaired RTL | synthesized and routed netlists proved against the RTL of S3.1 | equivalence, sign-off equiv and rtl |
 | Coverage | 90% of lines and branches | 99.3% (1,092 of 1,100) and 96.0% (410 of 427) | 99.3% (1,097 of 1,105) and 94.3% (413 of 438) | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20; the survivors are 1.3's | 27 of 30, 19 of 20; the survivors are S3's | sign-off mutants |
-| Hand-off views | stand-alone and checked | not yet written | not yet written | make v14-handoff, make s31-handoff |
+| Hand-off views | stand-alone and checked | 38 of 38 view checks | 38 of 38 view checks | make v14-handoff, make s31-handoff |
 
 Still open in 1.4 and S3.1:
 
@@ -92,8 +96,8 @@ five with the lock check passing, and passed the project's scripts and
 the 38 view checks of each hand-off, in 3 h 32 min (`runs/signoff-10.rst`).
 The release run of 1.3 from another clean clone of `ff508d8` gave SIGNOFF
 PASS with nothing open (`runs/release-1.3.rst`, `runs/v1_3-1.rst`). The
-proof of 1.3 against the RTL of 1.2 and the bank table were run on the
-same netlist but not yet inside `make signoff` (`runs/gating-1.rst`).
+proof of 1.3 against the RTL of 1.2 and the bank table also pass inside
+`make signoff` since signoff-11.
 
 Version **1.2** is **signed off and released**. It is version 1.1 with
 clock gates on the banks that load once a slot or less, laid out anew with
