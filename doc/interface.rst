@@ -114,7 +114,9 @@ and the stream restarts. The first ``comp_sym_start`` that transfers
 ``N_STAGES`` + 2 or more cycles after the early strobe is the new sample 0;
 an earlier one belongs to the stream that the error ends. After an underrun
 of symbol s, the first ``comp_sym_start`` that transfers ``N_STAGES`` + 4 or
-more cycles after the strobe of slot 8,640 (s + 1) is the new sample 0.
+more cycles after the strobe of slot 8,640 (s + 1) is the new sample 0, or
+the first one ``N_STAGES`` + 3 or more cycles after it if a sync error
+``N_STAGES`` + 2 cycles after that strobe has already restarted the writer.
 
 Polar sample 0 is carried by the first strobe at the pin in the same cycle
 as, or after, the cycle in which composite sample 0 is transferred at the

@@ -466,7 +466,8 @@ writer restarts in the cycle after it finds a sync error or an underrun,
 ahead of the flush that the error raises, so the very next sample can be
 the new sample 0. The flush then passes the writer by, unless an early
 strobe flushes in the same cycle, and an underrun that the reader finds in
-the cycle of the writer's restart still raises UNDERRUN. Of two restarts,
+the cycle of the writer's restart still raises UNDERRUN but does not
+restart the writer again. Of two restarts,
 the later one decides which sample is sample 0. While
 the stream restarts ``polar_valid`` is low and the outputs carry the invalid
 value above. After an underrun of symbol s, polar sample 8,640 (s + 1) is

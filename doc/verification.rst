@@ -1117,5 +1117,10 @@ Listed weaknesses of version 1.4 and S3.1
 - A sync error in the cycles before an underrun check is reached only at
   k = ``N_STAGES`` + 2 and + 3 of ``underrun_restart``; no run sends one
   before the check strobe.
+- No run sends a sync error ``N_STAGES`` + 2 cycles after the check strobe
+  followed by a start in the next cycle, the case in which that start is
+  the new sample 0 (*Calamine-PEX interface*, section *East polar port*).
+  That clause rests on the RTL's restart logic (*Calamine-PEX
+  specification*, section *Errors and restart*), not on a run.
 - The engine's comment in the locked bench still names four tasks, since
   the patch may only add lines.

@@ -31,10 +31,7 @@ Both are **signed off and released**. Version 1.4 passed sign-off at the
 release bars, with nothing open, in `make signoff` on a clean clone of
 commit `c0b066a` (`runs/signoff-11.rst`, `runs/release-1.4.rst`):
 SIGNOFF PASS, 31 checks, with no cell added, removed, resized or moved
-against 1.3 and 306 nets rerouted. Its first release run, on `3be0871`,
-had failed the kit's fill spacing rules at five wires that the router had
-moved, and the change now finds such wires by their shapes (`607fe84`).
-S3.1's release run from a clean clone of `e43ac2e` gave SIGNOFF PASS with
+against 1.3 and 306 nets rerouted. S3.1's release run from a clean clone of `e43ac2e` gave SIGNOFF PASS with
 nothing open (`runs/release-s3_1.rst`). The same `make signoff`, one
 command on a clean clone of `c0b066a` beside the locked files, rebuilt
 1.0, 1.1, 1.2, S3 and 1.3 byte for byte, gave SIGNOFF PASS at the release
