@@ -35,6 +35,7 @@ include tools/eco_sim.mk
 include v1_2/v1_2.mk
 include v1_3/v1_3.mk
 include v1_4/v1_4.mk
+include v1_5/v1_5.mk
 include tools/v1_2_sim.mk
 include tools/v1_3_sim.mk
 include tools/v1_4_sim.mk
@@ -130,7 +131,7 @@ CI_JOBS := 8
 CI_STEPS := ci-sim ci-synth ci-layout ci-floorplan ci-early ci-layout-signoff \
     ci-fanout ci-netsim ci-equiv ci-eco-bench ci-eco ci-eco-equiv ci-v12-bench ci-v12-checks \
     ci-s3-bench ci-s3 ci-s3-early ci-s3-checks ci-v13-bench ci-v13 ci-v13-early ci-v13-checks \
-    ci-v14-bench ci-v14 ci-v14-checks ci-s31-bench ci-s31 ci-s31-early ci-s31-checks
+    ci-v14-bench ci-v14 ci-v14-checks ci-v15 ci-v15-checks ci-s31-bench ci-s31 ci-s31-early ci-s31-checks
 CI_BENCH_CHECKS := lock,design,bench,mutants,coverage
 CI_LAYOUT_CHECKS := placement,macros,grid,routing,antenna,slack,sdc,constrained,exceptions
 FINAL_DEF := $(FLOW_DIR)/final.def
@@ -193,6 +194,7 @@ ci-fanout:
 ci-netsim:
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory xcheck NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory check-scan-coverage NETLIST=$(FINAL_NETLIST)
 
 # Equivalence of the routed netlist
 ci-equiv: equiv-final
@@ -208,7 +210,7 @@ ci-eco: eco
 
 # Equivalence of the patched netlist and the ECO's routed netlist with the
 # patched RTL
-ci-eco-equiv: eco-equiv eco-equiv-final
+ci-eco-equiv: eco-equiv eco-equiv-final eco-scan-coverage
 
 # Testbench of version 1.2 through sign-off
 ci-v12-bench:
@@ -217,7 +219,7 @@ ci-v12-bench:
 
 # Floorplan, scan and fanout rules, scan shift, reset from X and the
 # routed netlist's equivalence, on the layout of version 1.2
-ci-v12-checks: v12-floorplan v12-fanout v12-netsim v12-equiv-final
+ci-v12-checks: v12-floorplan v12-fanout v12-netsim v12-scan-coverage v12-equiv-final
 
 # Testbench of S3 through sign-off
 ci-s3-bench:
@@ -234,7 +236,7 @@ ci-s3-early:
 
 # Floorplan and scan rules, fanout, scan shift, reset from X and the routed
 # netlist's equivalence, on the layout of S3
-ci-s3-checks: s3-floorplan s3-fanout s3-netsim s3-equiv-final
+ci-s3-checks: s3-floorplan s3-fanout s3-netsim s3-scan-coverage s3-equiv-final
 
 # Testbench of version 1.3 through sign-off
 ci-v13-bench:
@@ -251,7 +253,7 @@ ci-v13-early:
 
 # Floorplan, spare, scan and fanout rules, scan shift, reset from X and the
 # routed netlist's equivalence, on the layout of version 1.3
-ci-v13-checks: v13-floorplan v13-fanout v13-netsim v13-equiv-final
+ci-v13-checks: v13-floorplan v13-fanout v13-netsim v13-scan-coverage v13-equiv-final
 
 # Testbench of version 1.4 through sign-off
 ci-v14-bench:
@@ -264,7 +266,16 @@ ci-v14: v14
 
 # Floorplan, spare, scan and fanout rules, scan shift, reset from X and the
 # routed netlist's equivalence, on the layout of version 1.4
-ci-v14-checks: v14-floorplan v14-fanout v14-netsim v14-equiv-final
+ci-v14-checks: v14-floorplan v14-fanout v14-netsim v14-scan-coverage v14-equiv-final
+
+# Metal-only change of version 1.4's routed layout into 1.5, which puts the
+# two flops of 1.4's change on the scan chains, through incremental routing,
+# both modes timed, GDS and chain data
+ci-v15: v15
+
+# Floorplan, spare, scan and fanout rules, scan shift, full scan, reset from
+# X and the routed netlist's equivalence, on the layout of version 1.5
+ci-v15-checks: v15-floorplan v15-fanout v15-netsim v15-scan-coverage v15-equiv-final
 
 # Testbench of S3.1 through sign-off
 ci-s31-bench:
@@ -281,27 +292,27 @@ ci-s31-early:
 
 # Floorplan and scan rules, fanout, scan shift, reset from X and the routed
 # netlist's equivalence, on the layout of S3.1
-ci-s31-checks: s31-floorplan s31-fanout s31-netsim s31-equiv-final
+ci-s31-checks: s31-floorplan s31-fanout s31-netsim s31-scan-coverage s31-equiv-final
 
 # Sign-off from a clean checkout
 # Every stage of version 1.0 is rebuilt to GDS, the ECO of version 1.1 is
-# made on it, 1.2, S3, 1.3 and S3.1 are laid out, and the metal change of
-# 1.4 is made on 1.3. The seven sign-off runs then judge their layouts two
-# at a time at the release bars, and the project's own scripts cover what
-# the runs do not measure.
+# made on it, 1.2, S3, 1.3 and S3.1 are laid out, the metal change of 1.4
+# is made on 1.3 and that of 1.5 on 1.4. The eight sign-off runs then judge
+# their layouts two at a time at the release bars, and the project's own
+# scripts cover what the runs do not measure.
 SIGNOFF_JOBS := 7
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-s3 signoff-1.3 signoff-1.4 signoff-s3.1 \
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-s3 signoff-1.3 signoff-1.4 signoff-1.5 signoff-s3.1 \
     signoff-runs
 
 signoff:
-	$(MAKE) --no-print-directory synth place route gds eco v12 s3 v13 v14 s31
+	$(MAKE) --no-print-directory synth place route gds eco v12 s3 v13 v14 v15 s31
 	$(MAKE) --no-print-directory -j 2 signoff-runs
 	$(MAKE) --no-print-directory -j 4 $(SIGNOFF_CHECKS)
 
 # The project's scripts after the sign-off runs, one group for each version
 # Each group runs in order, and four groups run side by side.
 SIGNOFF_CHECKS := signoff-checks-1.0 signoff-checks-1.1 signoff-checks-1.2 signoff-checks-s3 \
-    signoff-checks-1.3 signoff-checks-1.4 signoff-checks-s3.1
+    signoff-checks-1.3 signoff-checks-1.4 signoff-checks-1.5 signoff-checks-s3.1
 .PHONY: $(SIGNOFF_CHECKS)
 
 signoff-checks-1.0:
@@ -323,13 +334,16 @@ signoff-checks-1.3:
 signoff-checks-1.4:
 	$(MAKE) --no-print-directory v14-crossing-probe v14-bench v14-equiv v14-checks v14-handoff
 
+signoff-checks-1.5:
+	$(MAKE) --no-print-directory v15-checks v15-handoff
+
 signoff-checks-s3.1:
 	$(MAKE) --no-print-directory s31-crossing-probe s31-bench s31-equiv s31-checks s31-handoff
 
 # At most two sign-off runs at a time, for memory
 # Each run holds the release bars, so nothing may be open. The longest runs
 # go first and S3, the shortest, last.
-signoff-runs: signoff-1.4 signoff-1.3 signoff-1.2 signoff-s3.1 signoff-1.0 signoff-1.1 signoff-s3
+signoff-runs: signoff-1.5 signoff-1.4 signoff-1.3 signoff-1.2 signoff-s3.1 signoff-1.0 signoff-1.1 signoff-s3
 
 signoff-1.0:
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS)
@@ -348,6 +362,9 @@ signoff-1.3:
 
 signoff-1.4:
 	signoff run $(V14_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS)
+
+signoff-1.5:
+	signoff run $(V15_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS)
 
 signoff-s3.1:
 	signoff run $(S31_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS)

@@ -157,7 +157,11 @@ eco-scan-table:
 	    --netlist $(ECO_FINAL_NETLIST) --def $(ECO_FLOW)/final.def --since $(FLOW_DIR)/scan_chains.csv \
 	    --sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) --make-target eco-scan-table --out doc/scan_chains_1_1.rst
 
-eco-checks: eco-floorplan eco-fanout eco-netsim eco-equiv-final
+# Every functional flop of both clocks on a chain
+eco-scan-coverage:
+	$(MAKE) --no-print-directory check-scan-coverage NETLIST=$(ECO_FINAL_NETLIST) CHECKS_DIR=$(ECO_CHECKS)
+
+eco-checks: eco-floorplan eco-fanout eco-netsim eco-scan-coverage eco-equiv-final
 # Pictures of the changed area before and after the ECO
 # Both show the area around the new cells, with the APB registers in one
 # colour and the new cells in another.

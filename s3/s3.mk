@@ -103,6 +103,10 @@ s3-pin-order:
 s3-pictures:
 	$(S3_MAKE) place-picture route-picture
 
-s3-checks: s3-floorplan s3-fanout s3-netsim s3-equiv-final
+# Every functional flop of both clocks on a chain
+s3-scan-coverage:
+	$(MAKE) --no-print-directory check-scan-coverage NETLIST=$(S3_FINAL_NETLIST) CHECKS_DIR=$(S3_CHECKS)
+
+s3-checks: s3-floorplan s3-fanout s3-netsim s3-scan-coverage s3-equiv-final
 
 endif

@@ -99,6 +99,10 @@ s31-scan-table:
 s31-pictures:
 	$(S31_MAKE) place-picture route-picture
 
-s31-checks: s31-floorplan s31-fanout s31-netsim s31-equiv-final
+# Every functional flop of both clocks on a chain
+s31-scan-coverage:
+	$(MAKE) --no-print-directory check-scan-coverage NETLIST=$(S31_FINAL_NETLIST) CHECKS_DIR=$(S31_CHECKS)
+
+s31-checks: s31-floorplan s31-fanout s31-netsim s31-scan-coverage s31-equiv-final
 
 endif

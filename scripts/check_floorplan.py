@@ -668,11 +668,11 @@ def main():
     report.check("signal wires", not high_wires,
                  f"{len(design['wire_layers'])} layers routed" + (f", above Metal5: {high_wires}" if high_wires else ""))
 
-    chains = check_scan(report, values, design, directions)
     used = set()
     if args.used_spares:
         with open(args.used_spares) as handle:
             used = {line.split("\t")[0] for line in handle.read().splitlines()[1:] if line.strip()}
+    chains = check_scan(report, values, design, directions, used)
     check_spares(report, values, design, sizes, directions, macros, core, used)
 
     # Scan pins over their own slices
@@ -691,8 +691,13 @@ def main():
     return finish(report)
 
 
-def check_scan(report, values, design, directions):
-    """Trace each chain from scan_in to scan_out through the DEF's nets."""
+def check_scan(report, values, design, directions, used=frozenset()):
+    """Trace each chain from scan_in to scan_out through the DEF's nets.
+
+    Spare flops that a metal change uses may stand on a chain; the trace
+    follows them, and the rule that every scan flop is stitched counts the
+    design's own flops.
+    """
     components = design["components"]
     nets = design["nets"]
     net_of = {}
@@ -769,7 +774,9 @@ def check_scan(report, values, design, directions):
 
     scan_flops = {name for name, item in components.items() if "SCD" in directions.get(item["master"], {})
                   and not name.startswith(SPARE_PREFIX)}
-    domain = {name: clock_root(net_of.get((name, "CLK"))) for name in scan_flops}
+    used_flops = {name for name in used if name in components
+                  and "SCD" in directions.get(components[name]["master"], {})}
+    domain = {name: clock_root(net_of.get((name, "CLK"))) for name in scan_flops | used_flops}
     pattern = re.compile(values["scan_first_stage_pattern"])
     ties = set(values["tie_cells"].split())
 
@@ -796,7 +803,7 @@ def check_scan(report, values, design, directions):
         chain = []
         while True:
             loads = reached(net) if net else []
-            next_flops = [inst for inst, pin, _ in loads if pin == "SCD" and inst in scan_flops]
+            next_flops = [inst for inst, pin, _ in loads if pin == "SCD" and (inst in scan_flops or inst in used_flops)]
             ends = [pin for inst, pin, _ in loads if inst == "PIN" and pin == f"scan_out[{index}]"]
             inverted += sum(1 for inst, pin, flip in loads if flip and (pin == "SCD" or inst == "PIN"))
             if ends and chain:
@@ -831,8 +838,12 @@ def check_scan(report, values, design, directions):
                  f"over {basis} chains, at most {100 * (LENGTH_GOAL - 1):.0f}% above")
     print(f"info  {inverted} chain links invert the shifted data")
     missing = sorted(scan_flops - set(seen))
-    report.check("every scan flop in a chain", not missing, f"{len(seen)} of {len(scan_flops)} stitched"
+    report.check("every scan flop in a chain", not missing,
+                 f"{len(scan_flops) - len(missing)} of {len(scan_flops)} stitched"
                  + (f", missing {missing[:3]}" if missing else ""))
+    if used_flops:
+        print(f"info  used spare flops on a chain: {sum(1 for name in used_flops if name in seen)} of "
+              f"{len(used_flops)}")
     plain_flops = [name for name, item in components.items()
                    if re.match(r"sg13g2_df", item["master"])]
     report.check("flops replaced by scan flops", not plain_flops, f"{len(plain_flops)} plain flops left")
@@ -893,6 +904,8 @@ def check_spares(report, values, design, sizes, directions, macros, core, used=f
     net_of = {pin: net for net, pins in nets.items() for pin in pins}
     loose = []
     widest = 0
+    # A tie may lose every load to a metal change that uses its cluster
+    used_clusters = {SPARE_NAME.match(name).group(1) for name in used if SPARE_NAME.match(name)}
     for name, item in spares.items():
         if name in used:
             continue
@@ -906,7 +919,7 @@ def check_spares(report, values, design, sizes, directions, macros, core, used=f
                 loads = [member for member in nets.get(net, []) if member != (name, pin)]
                 widest = max(widest, len(loads))
                 foreign = [inst for inst, _ in loads if not inst.startswith(f"{SPARE_PREFIX}{label}_")]
-                if not loads or foreign or len(loads) > fanout:
+                if (not loads and label not in used_clusters) or foreign or len(loads) > fanout:
                     loose.append(f"{name} drives {len(loads)} loads" + (f", {foreign[0]} outside" if foreign else ""))
             elif kind == "INPUT":
                 drivers = [inst for inst, other in nets.get(net, [])

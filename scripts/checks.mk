@@ -14,6 +14,16 @@ check-fanout:
 	set -o pipefail; python3 scripts/check_fanout.py $(NETLIST) $(FANOUT_OPTIONS) 2>&1 \
 	    | tee $(CHECKS_DIR)/fanout_$(basename $(notdir $(NETLIST))).log
 
+.PHONY: check-scan-coverage
+
+# full scan: every functional flop of both clocks on a chain
+# The list of flops on no chain goes to scan_coverage.tsv beside the log.
+check-scan-coverage:
+	@mkdir -p $(CHECKS_DIR)
+	rm -f $(CHECKS_DIR)/scan_coverage.tsv
+	set -o pipefail; python3 scripts/check_scan_coverage.py $(NETLIST) --clock clk --clock apb_pclk \
+	    --report $(CHECKS_DIR)/scan_coverage.tsv 2>&1 | tee $(CHECKS_DIR)/scan_coverage.log
+
 .PHONY: crossing-probe
 
 # crossing coincidences, with the probes bound into the RTL

@@ -96,10 +96,12 @@ def check_trace(chains, netlist_path, liberty):
                    if port.startswith("scan_in[") and int(port[len("scan_in["):-1]) not in chains)
     if extra:
         raise InputError(f"{netlist_path} has {join_words(extra)}, which the chain data has no chain for")
-    # Spare flops are scan cells with their inputs tied, and stand in no chain
+    # Spare flops are scan cells with their inputs tied and stand in no
+    # chain, unless a metal change has put them on one
+    chained = {name for names in chains.values() for name in names}
     scan_flops = sum(1 for name, instance in netlist.instances.items()
                      if SCAN_IN_PIN in instance.pins and instance.cell in library.sequential
-                     and not name.startswith(SPARE_PREFIX))
+                     and (not name.startswith(SPARE_PREFIX) or name in chained))
     in_chains = sum(len(names) for names in chains.values())
     if scan_flops != in_chains:
         raise InputError(f"{netlist_path} has {scan_flops} scan flops but the chains hold {in_chains}")

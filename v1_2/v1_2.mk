@@ -97,6 +97,10 @@ v12-scan-table:
 v12-pictures:
 	$(V12_MAKE) place-picture route-picture
 
-v12-checks: v12-floorplan v12-fanout v12-netsim v12-equiv-final
+# Every functional flop of both clocks on a chain
+v12-scan-coverage:
+	$(MAKE) --no-print-directory check-scan-coverage NETLIST=$(V12_FINAL_NETLIST) CHECKS_DIR=$(V12_CHECKS)
+
+v12-checks: v12-floorplan v12-fanout v12-netsim v12-scan-coverage v12-equiv-final
 
 endif

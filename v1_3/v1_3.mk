@@ -119,7 +119,11 @@ v13-unit-table: v12-synth v13-synth
 	python3 scripts/unit_area.py --liberty $(STDCELL_SLOW_LIB) --before $(V12_NETLIST) \
 	    --after $(V13_NETLIST) --rst runs/v1_3-units.rst
 
-v13-checks: v13-floorplan v13-fanout v13-netsim v13-equiv-final
+# Every functional flop of both clocks on a chain
+v13-scan-coverage:
+	$(MAKE) --no-print-directory check-scan-coverage NETLIST=$(V13_FINAL_NETLIST) CHECKS_DIR=$(V13_CHECKS)
+
+v13-checks: v13-floorplan v13-fanout v13-netsim v13-scan-coverage v13-equiv-final
 
 # Gated banks of version 1.2 and their choices, checked in the netlist of 1.3
 # Run the power and slack checks of 1.2 first (signoff run

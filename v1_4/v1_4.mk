@@ -17,7 +17,7 @@ V14_CHECKS := $(V14_DIR)/checks
 V14_HANDOFF := $(V14_DIR)/handoff
 
 .PHONY: v14-src v14-synth v14-equiv v14 v14-route v14-equiv-final v14-floorplan v14-fanout \
-    v14-netsim v14-handoff v14-pictures v14-checks
+    v14-netsim v14-handoff v14-pictures v14-checks v14-scan-coverage
 
 # The synthesis of version 1.4 runs in a make of its own, with its RTL.
 ifndef V12_SUBMAKE
@@ -145,6 +145,22 @@ v14-pictures: $(V14_FLOW)/final.odb
 	    python3 flow/png_palette.py $(V14_FLOW)/eco_$$side.png doc/images/calamine_pex_1_4_$$side.png; \
 	done
 
-v14-checks: v14-floorplan v14-fanout v14-netsim v14-equiv-final
+# Version 1.4 is not full scan: the check fails on it, and this target
+# passes only while it fails on exactly the two flops that 1.5 puts on the
+# chains, so that the listed miss stays as it is stated.
+V14_SCAN_MISSES := spare_gap1_01_flop spare_input_01_flop
+v14-scan-coverage:
+	@mkdir -p $(V14_CHECKS)
+	@status=0; $(MAKE) --no-print-directory check-scan-coverage NETLIST=$(V14_FINAL_NETLIST) \
+	    CHECKS_DIR=$(V14_CHECKS) || status=$$?; \
+	missed="$$(grep -v '^#' $(V14_CHECKS)/scan_coverage.tsv | cut -f1 | sort | tr '\n' ' ' | sed 's/ $$//')"; \
+	if [ $$status -ne 0 ] && [ "$$missed" = "$(V14_SCAN_MISSES)" ]; then \
+	    echo "v1_4: full scan fails as listed: $$missed on no chain (restored in version 1.5)"; \
+	else \
+	    echo "v1_4: FAIL the full scan check gave exit $$status with '$$missed' on no chain, listed: $(V14_SCAN_MISSES)"; \
+	    exit 1; \
+	fi
+
+v14-checks: v14-floorplan v14-fanout v14-netsim v14-scan-coverage v14-equiv-final
 
 endif
