@@ -789,6 +789,56 @@ used spares to driving loads and the others to their ties
 layers, the ports, the pins, the pin order and the outline to 1.3's routed
 DEF (run v1_4-1).
 
+Version 1.5
+-----------
+
+Version 1.5 keeps every cell of version 1.4, and so of 1.3, in its place
+and changes only wires and metal fill. It puts the two spare flops that
+carry ``error_echo`` and ``slot_short`` since 1.4 on the scan chains.
+``v1_5/scan_links.tsv`` names, for each of them, the chain flop that it
+goes before, the delay spare of its own cluster that carries its output to
+that flop's ``SCD``, and the flop whose ``scan_en`` branch it joins;
+``v1_5/edits.tcl`` turns each line into pin edits in the format of 1.4's,
+and 1.4's ``v1_4/eco.tcl`` makes them on 1.4's routed database (``make
+v15``):
+
+================  ============  =====================================  ====================================
+Flop              Cluster       Chain place                            ``scan_en`` branch
+================  ============  =====================================  ====================================
+``error_echo``    ``input_01``  chain 0, after ``u_input.mark[0]``,    that of ``u_input.mark[1]`` (8
+                                before ``u_input.mark[1]``             loads after the edit)
+``slot_short``    ``gap1_01``   chain 1, after                         that of ``u_input.begun_load``,
+                                ``u_sched.sched_west[75]``, before     94 um away, the nearest with room
+                                ``u_input.mark[6]``                    (6 loads after the edit)
+================  ============  =====================================  ====================================
+
+Each flop goes between two chain flops on the same ``clk`` trunk as its
+own leaf. The link from ``mark[0]`` into ``mark[1]`` already passed a
+hold buffer, which now feeds ``error_echo``; the new link out of each
+flop passes a delay spare (``sg13g2_dlygate4sd3_1``), since a metal
+change adds no hold buffer. Shift-mode hold at the fast corner stays at
++0.110 ns, as in 1.4 (run v1_5-1). The change uses the two delay spares
+besides the two flops, 21 of the 990 spare cells in all, and leaves the tie ``tie_0`` of both clusters with no
+load, which the floorplan check allows in a cluster whose spares are in
+use.
+
+.. image:: images/calamine_pex_1_5_after.png
+   :alt: The input column of version 1.5 with the spare cells in use
+
+The picture (``make v15-pictures``) shows the same area as 1.4's, from
+``input_01`` in the west to ``gap1_01`` in the input column;
+``calamine_pex_1_5_before.png`` shows it in 1.4.
+
+The start must be 1.4's released layout, whose DEF and netlist hashes
+``v1_5/start.sha256`` holds. The edit joins 10 pins, and the router
+routes 10 nets again and moves 51 others out of their way, with no router
+violation and no antenna violation. ``scripts/eco_scan_chains.py`` writes
+the chain data of 1.5 from 1.3's and the link list, ``make
+v15-scan-table`` checks it against a trace of the routed netlist
+(``doc/scan_chains_1_5.rst``), and the floorplan check follows the chains
+through the two flops. Sign-off's ``frozen`` check holds the base layers,
+ports, pins, pin order and outline to 1.4's routed DEF.
+
 Derivative S3.1
 ---------------
 

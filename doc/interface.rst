@@ -286,5 +286,8 @@ Test pins
 In the shift mode both clocks run at 20 ns, ``scan_en`` and ``test_mode``
 are 1, and ``scan_in[i]`` shifts into chain i, whose last register drives
 ``scan_out[i]``. Chain 15 holds the ``apb_pclk`` registers and chains 0 to
-14 the ``clk`` registers. In ``test_mode`` the reset synchronizers are
+14 the ``clk`` registers. In version 1.4 two ``clk`` registers of the input
+writer, ``error_echo`` and ``slot_short``, are on no chain; version 1.5
+puts them on chains 0 and 1 (*Calamine-PEX scan chains* of 1.5,
+``doc/scan_chains_1_5.rst``). In ``test_mode`` the reset synchronizers are
 bypassed, so ``rst_n`` and ``apb_presetn`` act directly.

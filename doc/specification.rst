@@ -947,12 +947,27 @@ S3.1 is S3 with the same patch, which ``make`` applies after S3's patches,
 laid out anew on S3's outline and pins. Its ID (0x23CF0013) and L (9,167)
 are those of S3.
 
+Version 1.5
+-----------
+
+Version 1.5 is version 1.4 with full scan. The metal change of 1.4 built
+``error_echo`` and ``slot_short`` from two spare scan flops and left their
+scan inputs on their ties, so 1.4 has two ``clk`` registers on no chain.
+Version 1.5 puts them on chains 0 and 1, in the metal layers of 1.4's
+routed layout alone (*Calamine-PEX floorplan*, section *Version 1.5*):
+``error_echo`` goes before ``u_input.mark[1]`` and ``slot_short`` before
+``u_input.mark[6]``. Chain 0 then holds 467 registers and chain 1 holds
+573; the longest chain still holds 588. Its RTL, function, register map,
+ID (0x248F0015), ports and L (9,359) are those of 1.4.
+
 Test
 ----
 
 Full scan uses sixteen chains: fifteen for ``clk`` registers and one for
 ``apb_pclk`` registers, so no chain crosses a domain, and no chain ends on a
-synchronizer's first stage. The scan ports are declared in the RTL with
+synchronizer's first stage. Every version holds every register on a chain
+except version 1.4, whose registers ``error_echo`` and ``slot_short`` are
+on none (*Version 1.5*). The scan ports are declared in the RTL with
 ``scan_out`` driven low, and the chains are stitched after placement. Clock
 gates (``sg13g2_slgcp_1`` through ``pex_clock_gate``) gate the CORDIC
 iteration registers, the interpolator delay lines and idle units, with their

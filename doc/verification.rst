@@ -195,6 +195,10 @@ Check                      What it holds                                    Seen
                            one stage (synthesized and routed netlists)      stage 2's flush copy
 ``make scan-shift``        every chain shifts a pattern through its         a chain with one scan
                            traced length in shift mode                      enable tied low
+``make``                   every flop whose output reaches a load, clocked  the routed netlist of
+``check-scan-coverage``    from ``clk`` or ``apb_pclk``, lies on a traced   version 1.4, whose two
+                           chain, and no chain mixes clocks (routed         flops of its metal change
+                           netlists of every version)                       are on no chain
 ``make xcheck``            no control output is unknown after reset, from   ``polar_valid`` with its
                            an all-X start                                   reset tied off
 ``make equiv-final``       routed netlist equal to the RTL, scan held off   one gate swapped
@@ -1124,3 +1128,47 @@ Listed weaknesses of version 1.4 and S3.1
   specification*, section *Errors and restart*), not on a run.
 - The engine's comment in the locked bench still names four tasks, since
   the patch may only add lines.
+
+Version 1.5
+-----------
+
+Version 1.5 changes no RTL: its function is that of 1.4, so the bench,
+the mutants and the coverage of 1.4 stand for it, and its sign-off
+configuration reads 1.4's design file. What 1.5 changes is tested on its
+routed netlist:
+
+==============================  ======================================================
+Target                          Result (run v1_5-1)
+==============================  ======================================================
+``make v15-scan-coverage``      PASS, 8,301 of 8,301 functional flops on 16 chains
+                                (8,053 of ``clk``, 248 of ``apb_pclk``)
+``make v14-scan-coverage``      the check fails on 1.4 with exactly
+                                ``spare_gap1_01_flop`` and ``spare_input_01_flop``
+                                on no chain, as listed; the target fails if that
+                                changes
+``make v15-netsim``             SCAN SHIFT PASS 16 chains (chain 0 of 467 flops and
+                                chain 1 of 573), RESET XCHECK PASS
+``make v15-scan-table``         every chain of the chain data agrees with its trace
+``make v15-equiv-final``        EQUIVALENT with the RTL of 1.4, scan held off
+``make v15-floorplan``,         0 failed; 954 schedule registers within one stage
+``make v15-fanout``
+==============================  ======================================================
+
+The full scan check runs on the routed netlist of every version in CI and
+in ``make signoff``; it passes on 1.0, 1.1, 1.2, S3, 1.3, S3.1 and 1.5.
+
+Listed weaknesses of version 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The scan shift simulation shows that both flops shift; no simulation
+  captures into them with ``scan_en`` low, and no ATPG run measures the
+  fault coverage of the restart logic around them.
+- The full scan check takes a flop as functional when its output reaches
+  any pin. A flop whose output reaches only logic that drives nothing
+  would count as functional and be asked to stand on a chain; none does
+  in any version.
+- The flow's report of ``scan_en`` arrivals (``flow/mode_timing.tcl``)
+  leaves out every cell named ``spare_*``, so it does not list the two
+  flops' ``SCE`` pins. The shift-mode constraints bound ``scan_en`` to
+  every load, these two included, and sign-off times them.
+

@@ -80,3 +80,4 @@ eco-1.4-1,final,0.306,0.000,0.110,0,0,2107541
 signoff-1.4-1,signoff,0.284,0.000,0.063,0,0,3156740
 signoff-11-1.4,signoff,0.284,0.000,0.063,0,0,3156740
 signoff-11-s3.1,signoff,0.132,0.000,0.072,0,0,2196309
+v1_5-1,signoff,0.284,0.000,0.063,0,0,3156740

@@ -74,6 +74,21 @@ calamine_pex_1_4,setup_slack_ns,0.284346
 calamine_pex_1_4,synth_cells,64110
 calamine_pex_1_4,timed_endpoints,52186
 calamine_pex_1_4,wire_length_um,2.77268e+06
+calamine_pex_1_5,bench_cycles_per_sample,100
+calamine_pex_1_5,bench_latency_samples,9359
+calamine_pex_1_5,cell_area_um2,1.21268e+06
+calamine_pex_1_5,core_area_um2,3.15674e+06
+calamine_pex_1_5,die_area_um2,3.2425e+06
+calamine_pex_1_5,excepted_endpoints,25852
+calamine_pex_1_5,exceptions,18
+calamine_pex_1_5,hold_slack_ns,0.062632
+calamine_pex_1_5,max_delays_ns,6.45
+calamine_pex_1_5,period_ns,6.45
+calamine_pex_1_5,power_mw,119.826
+calamine_pex_1_5,setup_slack_ns,0.284329
+calamine_pex_1_5,synth_cells,64110
+calamine_pex_1_5,timed_endpoints,52192
+calamine_pex_1_5,wire_length_um,2.77283e+06
 calamine_pex_s3,bench_cycles_per_sample,100
 calamine_pex_s3,bench_latency_samples,9167
 calamine_pex_s3,cell_area_um2,841669
