@@ -86,7 +86,14 @@ Target                 Runs                                                     
                        incremental routing, refill, timing of both modes and GDS
 ``ci-v14-checks``      ``make v14-floorplan v14-fanout v14-netsim                      82 s
                        v14-equiv-final`` on the layout of 1.4, with the used
-                       spares named
+                       spares named; since ``7e76957`` also ``make
+                       v14-scan-coverage``, which passes only while the full
+                       scan check fails on 1.4 with its two listed flops
+``ci-v15``             ``make v15``: the metal change on 1.4's routed layout,          new
+                       incremental routing, refill, timing of both modes, GDS
+                       and chain data of 1.5
+``ci-v15-checks``      ``make v15-floorplan v15-fanout v15-netsim                      new
+                       v15-scan-coverage v15-equiv-final`` on the layout of 1.5
 ``ci-s31-bench``       the twelve runs of S3.1 through sign-off's lock, design         65 s
                        and bench checks (``build/signoff-ci-s31``)
 ``ci-s31``             ``make s31``: the layout of S3.1 through GDS                    71 s
@@ -102,7 +109,11 @@ clean clone and the environment that CI gives, with a peak of 4.6 GiB in
 one process. It shared the machine with the two sign-off runs of ``make
 signoff`` that ran at the time, so every step took longer than alone. The
 last run on an idle machine, on commit ``06e9b79`` before the steps of 1.3,
-took 19 minutes 15 seconds. The steps of 1.4 and S3.1 add about 7 minutes
+took 19 minutes 15 seconds. The steps of 1.5 and the full scan check
+in the checks of every version (``check-scan-coverage``, about 5 s a
+netlist) came after that run and have not been timed in CI; alone on the
+machine, ``make v15`` took about 40 s and ``v15-equiv-final`` 62 s
+(run v1_5-1). The steps of 1.4 and S3.1 add about 7 minutes
 under that load, most of it in the bench, whose run ``underrun_restart``
 alone takes about a minute; ``ci-sim`` also runs the twelve runs of 1.4 at
 three stages. ``ci-v12-bench``, ``ci-s3-bench`` and ``ci-v13-bench`` run

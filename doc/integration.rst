@@ -309,7 +309,7 @@ and ``stage2_01`` (*Calamine-PEX floorplan*, section *Version 1.4*). Two of
 them are flops that now carry function, ``error_echo`` and
 ``slot_short``; they sit on a leaf of the ``clk`` tree and on the compute
 reset, and they stay outside the scan chains, so scan patterns neither set
-nor observe them. The other 971 spare cells keep their ties and remain
+nor observe them; version 1.5 puts them on chains. The other 971 spare cells keep their ties and remain
 available for a later metal fix; the list of 1.3 gives their places, less
 the cells that ``v1_4/edits.tcl`` names.
 
@@ -324,6 +324,42 @@ Hold slack, worst                      +0.058 ns           +0.063 ns
 Power, workload, typical corner        119.8 mW            119.8 mW
 Of which clock tree                    19.3 mW             19.3 mW
 Cells and their places                 as placed           unchanged
+=====================================  ==================  ==================
+
+Version 1.5
+-----------
+
+Version 1.5 is version 1.4 with ``error_echo`` and ``slot_short`` on the
+scan chains, made in the metal layers alone on the routed layout of 1.4.
+Every cell, the base layers, the ports, pins, pin order, outline and
+supply straps are those of 1.4 and 1.3, and its function, registers, ID
+(0x248F0015) and L are those of 1.4. You can take its views in place of
+those of 1.4 or 1.3 without touching the floorplan, the power grid or the
+routing over the block. Its views are written by ``make v15-handoff`` into
+``build/v1_5/handoff/``, with the same files, checks and shift-mode
+constraints as those of 1.4.
+
+For test, 1.5 differs from 1.4 in two chains: chain 0 holds 467 flops, with
+``error_echo`` at position 415, and chain 1 holds 573, with
+``slot_short`` at position 97 (``doc/scan_chains_1_5.rst``). The longest
+chain still holds 588 flops, so a load or unload takes as many shift
+cycles as before, but patterns written for the chains of 1.3 and 1.4 must
+be regenerated for chains 0 and 1. Every functional flop of ``clk`` and
+``apb_pclk`` is on a chain. The delay spares ``spare_input_01_delay``
+and ``spare_gap1_01_delay`` now carry the chain links out of the two
+flops, so 969 spare cells remain for a later metal fix.
+
+The figures come from the recording run of 1.5 (run v1_5-1,
+``runs/v1_5-1.rst``) and the sign-off run of 1.4 (signoff-11).
+
+=====================================  ==================  ==================
+Figure                                 Version 1.4         Version 1.5
+=====================================  ==================  ==================
+Setup slack, worst                     +0.284 ns           +0.284 ns
+Hold slack, worst                      +0.063 ns           +0.063 ns
+Power, workload, typical corner        119.8 mW            119.8 mW
+Functional flops on scan chains        8,299 of 8,301      8,301 of 8,301
+Cells and their places                 as 1.3              unchanged
 =====================================  ==================  ==================
 
 Derivative S3.1

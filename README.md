@@ -13,63 +13,67 @@ an APB register file on its own clock.
 
 ## Status
 
-Version **1.4** is the current release of the block. It is version 1.3
-with the input writer's restart after an input error repaired: a
-`comp_sym_start` that transfers in the cycle right after a sync error, or
-`N_STAGES` + 4 cycles after the strobe of an underrunning check slot, is
-now the new sample 0 instead of being lost with its whole symbol
-(*Calamine-PEX specification*, section *Errors and restart*). The repair
-fitted the spare cells of 1.3, so 1.4 is a **metal-only change** of 1.3's
-routed layout: 19 spare cells in three clusters carry it, and every cell,
-the base layers, the ports, pins, pin order and outline are those of 1.3
-(`runs/v1_4-1.rst`). The derivative **S3.1** is S3 with the same repair,
-laid out anew on S3's outline and pins, since S3 has no spares
-(`runs/s3_1-1.rst`). Both bench runs that show the loss fail on 1.3 and S3
-and pass on 1.4 and S3.1 (`runs/bench-4.rst`).
+Version **1.5** is the current block. It is version 1.4 with **full
+scan**: the two flops that carry `error_echo` and `slot_short` since 1.4
+now lie on scan chains 0 and 1, so every one of the 8,301 functional
+flops of `clk` and `apb_pclk` is on a chain (`doc/scan_chains_1_5.rst`).
+Its function, RTL, registers, ID, ports and L are those of 1.4. It is a
+**metal-only change** of 1.4's routed layout: every cell, the base
+layers, the ports, pins, pin order and outline are those of 1.4 (and of
+1.3), and the change wires the two flops and the delay spares of their
+clusters into the chains (*Calamine-PEX floorplan*, section *Version
+1.5*; `runs/v1_5-1.rst`). Its recording run (v1_5-1, commit `7e76957`)
+passed bench, size, placement, routing, power, slack, exceptions and
+constrained, and its routed netlist passed the full scan check, the scan
+shift of all 16 chains and the equivalence with the RTL of 1.4. Its
+sign-off at the release bars, with equivalence, DRC, LVS, the `frozen`
+table against 1.4 and the hand-off view checks, runs in `make signoff`
+on a clean clone of `17332d1`; until that run is recorded, 1.5 is **not
+yet signed off**.
 
-Both are **signed off and released**. Version 1.4 passed sign-off at the
-release bars, with nothing open, in `make signoff` on a clean clone of
-commit `c0b066a` (`runs/signoff-11.rst`, `runs/release-1.4.rst`):
-SIGNOFF PASS, 31 checks, with no cell added, removed, resized or moved
-against 1.3 and 306 nets rerouted. S3.1's release run from a clean clone of `e43ac2e` gave SIGNOFF PASS with
-nothing open (`runs/release-s3_1.rst`). The same `make signoff`, one
-command on a clean clone of `c0b066a` beside the locked files, rebuilt
-1.0, 1.1, 1.2, S3 and 1.3 byte for byte, gave SIGNOFF PASS at the release
-bars for all seven versions, and passed every project script and the 38
-view checks of each hand-off, in 2 h 43 min (`runs/signoff-11.rst`).
+Version **1.4** stays released but is **not full scan**: two of its
+8,301 functional flops of `clk` and `apb_pclk`, `error_echo` and
+`slot_short`, are on no chain, so scan patterns neither set nor observe
+them. The full scan check fails on its routed netlist with exactly those
+two (`make v14-scan-coverage` holds that listed miss); the sign-off
+command does not trace chains, and its SIGNOFF PASS of 1.4
+(`runs/signoff-11.rst`) does not cover scan. The derivative **S3.1** is
+S3 with the writer's repair, laid out anew, and is full scan; it is
+signed off and released (`runs/release-s3_1.rst`).
 
-| Target | Limit | 1.4 (signoff-11, `c0b066a`, release bars) | S3.1 (release-s3_1, `e43ac2e`) | Source |
-|---|---|---|---|---|
-| Compute clock, setup at the slow corner (1.08 V, 125 C) | 6.45 ns with 0.19 ns uncertainty and 5% OCV | +0.284 ns (+0.284346), func; 1.3's read word path, 8 ps better | +0.132 ns (+0.132018), func; the read word path of S3 | sign-off slack |
-| Hold, all corners including fast | met with 0.05 ns uncertainty | +0.063 ns (+0.062599, fast, both modes) | +0.072 ns (+0.072391, fast, functional mode) | sign-off slack |
-| APB clock | 20 ns, asynchronous | met; crossings bounded at 6.45 ns between registers | met; crossings bounded at 6.45 ns | sign-off slack, crossings |
-| Port budgets and port register skew | as locked | met | met | sign-off clocks |
-| Throughput | at most 100 cycles a polar sample | 100 | 100 | testbench workload |
-| Latency L | constant over three resets, at most 9,500 | 9,359, also after every restart of the two new runs | 9,167, the same | testbench workload, sync_restart, underrun_restart |
-| Power | workload at the typical corner, functional mode; goal of 1.4 at most 123 mW | 119.8 mW (119.83; 1.3: 119.79), clock tree 19.3 mW | 75.2 mW (75.24; S3: 75.36), no goal | sign-off power, goals |
-| Static IR drop | 3% a rail | 0.28% (VDD), 0.24% (VSS) | 0.19% (VDD), 0.26% (VSS) | sign-off ir |
-| DRC with density, LVS | clean | 0 markers with the kit's density rules (590 rules) on the filled GDS; LVS clean | 0 markers with the kit's density rules (590 rules) on the filled GDS; LVS clean | sign-off drc, lvs |
-| Router DRC, antennas | none | 0, 0 | 0, 0 | sign-off routing, antenna |
-| Size | estimate 103,000 cells, ceiling 206,000 (S3: 68,700 and 137,000) | the cells of 1.3; the repaired RTL synthesizes to 64,110 cells for the proofs | 45,079 synthesized | sign-off size |
-| Cell area | | 1,212,681 um2, as 1.3 | 841,584 um2 | sign-off placement |
-| Outline | die 3,242,000 to 3,243,000 um2 (S3: 2,267,400 to 2,268,400) | 1.3's: 2,831.04 x 1,145.34 um | S3's: 2,362.08 x 960.12 um | sign-off goals, frozen |
-| Frozen | ports, pins, pin order and outline of the parent | kept, and the base layers of 1.3: 0 cells added, removed, resized or moved, 306 nets rerouted | kept against S3's routed DEF | sign-off frozen |
-| Per-stage schedule fanout | one stage a register | 954 schedule registers, each within one stage, scan inputs counted, the used spares counted with the input unit | 654 schedule registers, each within one stage, scan inputs counted | fanout check on the final netlist |
-| Scan | 16 chains | 1.3's chains; the two new flops are spare flops on no chain; all 16 shift correctly | three chains a stage, six for the other units, longest 413; all 16 shift correctly | scan shift on the final netlist |
-| Equivalence | final netlist equal to the RTL | routed netlist proved against the repaired RTL | synthesized and routed netlists proved against the RTL of S3.1 | equivalence, sign-off equiv and rtl |
-| Coverage | 90% of lines and branches | 99.3% (1,092 of 1,100) and 96.0% (410 of 427) | 99.3% (1,097 of 1,105) and 94.3% (413 of 438) | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20; the survivors are 1.3's | 27 of 30, 19 of 20; the survivors are S3's | sign-off mutants |
-| Hand-off views | stand-alone and checked | 38 of 38 view checks | 38 of 38 view checks | make v14-handoff, make s31-handoff |
+| Target | Limit | 1.5 (v1_5-1, `7e76957`) | 1.4 (signoff-11, `c0b066a`, release bars) | S3.1 (release-s3_1, `e43ac2e`) | Source |
+|---|---|---|---|---|---|
+| Compute clock, setup at the slow corner (1.08 V, 125 C) | 6.45 ns with 0.19 ns uncertainty and 5% OCV | +0.284 ns (+0.284329), func | +0.284 ns (+0.284346), func; 1.3's read word path, 8 ps better | +0.132 ns (+0.132018), func; the read word path of S3 | sign-off slack |
+| Hold, all corners including fast | met with 0.05 ns uncertainty | +0.063 ns (+0.062632) | +0.063 ns (+0.062599, fast, both modes) | +0.072 ns (+0.072391, fast, functional mode) | sign-off slack |
+| APB clock | 20 ns, asynchronous | met (slack, exceptions, constrained) | met; crossings bounded at 6.45 ns between registers | met; crossings bounded at 6.45 ns | sign-off slack, crossings |
+| Port budgets and port register skew | as locked | not yet run | met | met | sign-off clocks |
+| Throughput | at most 100 cycles a polar sample | 100 | 100 | 100 | testbench workload |
+| Latency L | constant over three resets, at most 9,500 | 9,359, the RTL of 1.4 | 9,359, also after every restart of the two new runs | 9,167, the same | testbench workload, sync_restart, underrun_restart |
+| Power | workload at the typical corner, functional mode; goal of 1.4 and 1.5 at most 123 mW | 119.8 mW (119.83) | 119.8 mW (119.83; 1.3: 119.79), clock tree 19.3 mW | 75.2 mW (75.24; S3: 75.36), no goal | sign-off power, goals |
+| Static IR drop | 3% a rail | not yet run | 0.28% (VDD), 0.24% (VSS) | 0.19% (VDD), 0.26% (VSS) | sign-off ir |
+| DRC with density, LVS | clean | not yet run | 0 markers with the kit's density rules (590 rules) on the filled GDS; LVS clean | 0 markers with the kit's density rules (590 rules) on the filled GDS; LVS clean | sign-off drc, lvs |
+| Router DRC, antennas | none | 0 router violations (sign-off routing, 6 of 6); 0 antenna violations in the router's check | 0, 0 | 0, 0 | sign-off routing, antenna |
+| Size | estimate 103,000 cells, ceiling 206,000 (S3: 68,700 and 137,000) | the cells of 1.4 and 1.3 | the cells of 1.3; the repaired RTL synthesizes to 64,110 cells for the proofs | 45,079 synthesized | sign-off size |
+| Cell area | | 1,212,681 um2, as 1.3 | 1,212,681 um2, as 1.3 | 841,584 um2 | sign-off placement |
+| Outline | die 3,242,000 to 3,243,000 um2 (S3: 2,267,400 to 2,268,400) | 1.3's: 2,831.04 x 1,145.34 um | 1.3's: 2,831.04 x 1,145.34 um | S3's: 2,362.08 x 960.12 um | sign-off goals, frozen |
+| Frozen | ports, pins, pin order and outline of the parent | 0 cells added, removed, resized or moved against 1.4 in the change (sign-off frozen not yet run) | kept, and the base layers of 1.3: 0 cells added, removed, resized or moved, 306 nets rerouted | kept against S3's routed DEF | sign-off frozen |
+| Per-stage schedule fanout | one stage a register | 954 schedule registers, each within one stage, scan inputs counted | 954 schedule registers, each within one stage, scan inputs counted, the used spares counted with the input unit | 654 schedule registers, each within one stage, scan inputs counted | fanout check on the final netlist |
+| Scan | full scan: every register on one of 16 chains, 15 on `clk`, 1 on `apb_pclk` | 8,301 of 8,301 functional flops on chains; chains 0 and 1 of 467 and 573 flops, longest 588; all 16 shift correctly | **missed**: 8,299 of 8,301 functional flops on chains, `error_echo` and `slot_short` on none; all 16 shift correctly | 6,001 of 6,001 on chains, three chains a stage, longest 413; all 16 shift correctly | full scan check and scan shift on the final netlist |
+| Equivalence | final netlist equal to the RTL | routed netlist proved against the RTL of 1.4 | routed netlist proved against the repaired RTL | synthesized and routed netlists proved against the RTL of S3.1 | equivalence, sign-off equiv and rtl |
+| Coverage | 90% of lines and branches | the bench of 1.4 | 99.3% (1,092 of 1,100) and 96.0% (410 of 427) | 99.3% (1,097 of 1,105) and 94.3% (413 of 438) | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | the bench of 1.4 | 26 of 30, 18 of 20; the survivors are 1.3's | 27 of 30, 19 of 20; the survivors are S3's | sign-off mutants |
+| Hand-off views | stand-alone and checked | not yet written | 38 of 38 view checks | 38 of 38 view checks | make v15-handoff, make v14-handoff, make s31-handoff |
 
-Still open in 1.4 and S3.1:
+Still open:
 
+- Version 1.5's sign-off at the release bars and its hand-off views are
+  not yet recorded.
+- Version 1.4 is not full scan (above).
 - The pin order is that of 1.0 (S3's for S3.1) and still **not agreed**
   with the neighbours.
 - `underrun_restart` alone takes about 70 s of CPU time, so the twelve
   bench runs take far longer than the aim of 40 s; the weaknesses of the
   new runs are listed in `doc/verification.rst`.
-- The two flops that 1.4 takes from the spares are on no scan chain, so
-  scan patterns neither set nor observe `error_echo` and `slot_short`.
 - `scan_en` has no hold check, as in 1.3: the tester changes it only
   while both test clocks are stopped (*Calamine-PEX integration notes*,
   section *Version 1.3*).
@@ -77,6 +81,8 @@ Still open in 1.4 and S3.1:
   unreset `read_wait`, proved on 1.2 and 1.3, is argued again on 1.4 and
   S3.1, since its proof on the repaired input buffer ends with no answer
   (`make s31-mutant-attempt-input`, `doc/verification.rst`).
+- No simulation captures into the two flops of 1.5 and no ATPG run
+  measures fault coverage (`doc/verification.rst`, *Version 1.5*).
 
 ### Earlier versions
 
@@ -161,11 +167,26 @@ column names.
 | ECO size | goals of `signoff/calamine_pex_1_1.toml`: at most 110 cells added, 40 removed, 0 resized or moved, 500 nets rerouted | | 99 added, 37 removed, 0 resized, 0 moved, 401 nets rerouted | | |  | sign-off frozen, goals |
 | Frozen | 1.1: ports, pins, pin order, outline, placement and clock tree of 1.0, apart from the listed exceptions; 1.2: ports, pins, pin order and outline of 1.1 | | kept; TopMetal2 and TopVia2 unchanged | kept | none; own outline, pins in 1.2's order per edge | ports, pins, pin order and outline of 1.2 kept | sign-off frozen |
 | Per-stage schedule fanout | one stage a register | 619 schedule registers, each within one stage | the same | 954 schedule registers (the stages' local copies now included), each within one stage, scan inputs counted | 654 schedule registers, each within one stage, scan inputs counted | 954 schedule registers, each within one stage, scan inputs counted | fanout check on the final netlist |
-| Scan | 16 chains, 15 on `clk`, 1 on `apb_pclk`; 1.2: chains within one stage, longest within 10% of 537 | 16 chains (15 of 536 to 537 flops, 1 of 247) shift correctly | chain 15 holds 248 flops; all 16 shift correctly | two chains a stage, five for the other units, longest 590; all 16 shift correctly | three chains a stage, six for the other units, longest 412, within 10% of the mean of all 16 (375); all 16 shift correctly | chains by stage as in 1.2, longest 588; all 16 shift correctly; spare flops on no chain | scan shift on the final netlist |
+| Scan | full scan: every register on one of 16 chains, 15 on `clk`, 1 on `apb_pclk`; 1.2: chains within one stage, longest within 10% of 537 | 16 chains (15 of 536 to 537 flops, 1 of 247) shift correctly; 8,298 of 8,298 functional flops on chains | chain 15 holds 248 flops; all 16 shift correctly; 8,299 of 8,299 on chains | two chains a stage, five for the other units, longest 590; all 16 shift correctly; 8,299 of 8,299 on chains | three chains a stage, six for the other units, longest 412, within 10% of the mean of all 16 (375); all 16 shift correctly; 5,999 of 5,999 on chains | chains by stage as in 1.2, longest 588; all 16 shift correctly; 8,299 of 8,299 on chains, the unused spare flops on none | scan shift on the final netlist; full scan check on the same routed netlists (run v1_5-1) |
 | Equivalence | final netlist equal to the RTL | proved | proved against the patched RTL | synthesized and routed netlists proved against the RTL of 1.2 | synthesized and routed netlists proved against the RTL of S3 | synthesized and routed netlists proved against the RTL of 1.3, and the synthesized netlist against the RTL of 1.2 with clock gates as enables | equivalence, sign-off equiv and rtl |
 | Coverage | 90% of lines and branches | 99.3% and 98.5% | 99.3% and 98.5% | 99.3% and 94.2% | 99.3% and 94.2% | 99.3% and 96.0% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; two survivors proved equivalent, one argued | 28 of 30, 18 of 20; the survivors of 1.0 and an unreset `flush` of stage 3, argued | 26 of 30, 19 of 20; the two survivors of 1.0 proved equivalent, two lost resets argued | 27 of 30, 19 of 20; the survivors are three of 1.2's | 26 of 30, 18 of 20; two survivors proved on the RTL of 1.3, two lost resets and the inverted result gate argued | sign-off mutants, mutant proofs |
 | Hand-off views | stand-alone and checked | 38 of 38 view checks | 38 of 38 view checks for the views of 1.1 | 38 of 38 view checks, with one SPEF a corner (scan ports' hold at fast 0.137 ns against sign-off's 0.139 ns) | 38 of 38 view checks | 38 of 38 view checks, spare outputs and clocks counted apart | make handoff, make eco-handoff, make v12-handoff, make s3-handoff |
+
+## Version 1.5
+
+Version 1.5 (*Calamine-PEX specification*, section *Version 1.5*) is
+1.4 with its two spare flops on the scan chains. `make v15` makes the
+change on the routed database of 1.4 with 1.4's change script:
+`v1_5/scan_links.tsv` names each flop's place in its chain, its
+`scan_en` branch and the delay spare that carries its output to the next
+flop, and `v1_5/edits.tcl` turns each line into pin edits. 10 pins are
+joined and 10 nets routed again, with no cell moved.
+`scripts/eco_scan_chains.py` writes its chain data, and
+`scripts/check_scan_coverage.py`, run on every version's routed netlist,
+checks that every functional flop of both clocks is on a chain.
+
+![The input column of 1.5, used spares highlighted](doc/images/calamine_pex_1_5_after.png)
 
 ## Version 1.4 and S3.1
 
@@ -384,9 +405,12 @@ equivalence checks, and the mutant proofs on its RTL. For version 1.4 it
 runs the twelve runs of its bench through the sign-off command, the bench
 at three stages, the metal change on 1.3's routed layout through
 incremental routing and GDS with both modes timed, and its floorplan and
-spare rules, fanout, scan and equivalence checks; for S3.1 the same twelve
-runs, its layout through detailed routing and GDS, early sign-off and the
-same checks (`doc/ci.rst`). The mutants and coverage of the patched RTL
+spare rules, fanout, scan and equivalence checks; for version 1.5 the
+metal change on 1.4's routed layout and the same checks; for S3.1 the
+same twelve runs, its layout through detailed routing and GDS, early
+sign-off and the same checks. The full scan check runs on the routed
+netlist of every version, and on 1.4 it must fail with its two listed
+flops (`doc/ci.rst`). The mutants and coverage of the patched RTL
 of 1.1, of 1.2, of S3, of 1.3, of 1.4 and of S3.1, and the proof of 1.3
 against the RTL of 1.2, run in `make signoff` only. Other targets:
 
@@ -435,7 +459,10 @@ against the RTL of 1.2, run in `make signoff` only. Other targets:
 | `make s31` | S3.1: the patched copy, its synthesis and its layout through GDS (`build/s3_1/flow/final.*`) |
 | `make s31-equiv`, `make s31-equiv-final`, `make s31-bench`, `make s31-bench-verilator`, `make s31-crossing-probe` | equivalence, testbench and probes of S3.1 |
 | `make s31-checks`, `make s31-handoff`, `make s31-scan-table`, `make s31-pictures` | the checks, hand-off views, scan chain table and pictures of S3.1 |
-| `make signoff` | every stage of 1.0 to GDS, the ECO of 1.1, the layouts of 1.2, S3, 1.3 and S3.1 and the metal change of 1.4, the seven sign-off runs two at a time, then the project's own scripts and the hand-off views of all seven |
+| `make v15` | version 1.5: the metal change on the routed layout of 1.4 that puts 1.4's two spare flops on the scan chains, through incremental routing, refill, both modes timed, GDS and chain data (`build/v1_5/flow/`) |
+| `make v15-checks`, `make v15-handoff`, `make v15-scan-table`, `make v15-pictures` | floorplan and spare rules, fanout, scan shift, full scan and equivalence with the RTL of 1.4 on the layout of 1.5, its hand-off views, its scan chain table and pictures of the changed area |
+| `make v14-scan-coverage` | the full scan check on 1.4, which must fail with exactly its two listed flops |
+| `make signoff` | every stage of 1.0 to GDS, the ECO of 1.1, the layouts of 1.2, S3, 1.3 and S3.1 and the metal changes of 1.4 and 1.5, the eight sign-off runs two at a time, then the project's own scripts and the hand-off views of all eight |
 
 Make `build/` a link to a folder outside the checkout before you start.
 Every stage is redone when the content of its inputs changes.
