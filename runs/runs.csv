@@ -81,3 +81,5 @@ signoff-1.4-1,signoff,0.284,0.000,0.063,0,0,3156740
 signoff-11-1.4,signoff,0.284,0.000,0.063,0,0,3156740
 signoff-11-s3.1,signoff,0.132,0.000,0.072,0,0,2196309
 v1_5-1,signoff,0.284,0.000,0.063,0,0,3156740
+signoff-12-1.5,signoff,0.284,0.000,0.063,0,0,3156740
+signoff-12-1.4,signoff,0.284,0.000,0.063,0,0,3156740

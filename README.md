@@ -13,8 +13,8 @@ an APB register file on its own clock.
 
 ## Status
 
-Version **1.5** is the current block. It is version 1.4 with **full
-scan**: the two flops that carry `error_echo` and `slot_short` since 1.4
+Version **1.5** is the current release of the block. It is version 1.4
+with **full scan**: the two flops that carry `error_echo` and `slot_short` since 1.4
 now lie on scan chains 0 and 1, so every one of the 8,301 functional
 flops of `clk` and `apb_pclk` is on a chain (`doc/scan_chains_1_5.rst`).
 Its function, RTL, registers, ID, ports and L are those of 1.4. It is a
@@ -22,14 +22,18 @@ Its function, RTL, registers, ID, ports and L are those of 1.4. It is a
 layers, the ports, pins, pin order and outline are those of 1.4 (and of
 1.3), and the change wires the two flops and the delay spares of their
 clusters into the chains (*Calamine-PEX floorplan*, section *Version
-1.5*; `runs/v1_5-1.rst`). Its recording run (v1_5-1, commit `7e76957`)
-passed bench, size, placement, routing, power, slack, exceptions and
-constrained, and its routed netlist passed the full scan check, the scan
-shift of all 16 chains and the equivalence with the RTL of 1.4. Its
-sign-off at the release bars, with equivalence, DRC, LVS, the `frozen`
-table against 1.4 and the hand-off view checks, runs in `make signoff`
-on a clean clone of `17332d1`; until that run is recorded, 1.5 is **not
-yet signed off**.
+1.5*; `runs/v1_5-1.rst`). It is **signed off and released**: in `make signoff` on a clean clone of
+commit `17332d1` beside the locked files, which rebuilt 1.0 to 1.4 byte
+for byte and made 1.5 with the DEF of its record, its run at the release
+bars gave SIGNOFF PASS, 31 checks, with the lock check passing and
+`frozen` finding 0 cells added, removed, resized or moved against 1.4
+(`runs/release-1.5.rst`, `runs/signoff-12.rst`). Its hand-off views,
+written in the same build, passed 38 of 38 view checks, and its routed
+netlist passed the full scan check, the scan shift of all 16 chains and
+the equivalence with the RTL of 1.4 (`runs/v1_5-1.rst`). The same `make
+signoff` gave SIGNOFF PASS again for 1.4, 1.3 and 1.2; its runs of S3.1,
+1.0, 1.1 and S3 and the project's script groups had not ended when this
+was written.
 
 Version **1.4** stays released but is **not full scan**: two of its
 8,301 functional flops of `clk` and `apb_pclk`, `error_echo` and
@@ -41,33 +45,31 @@ command does not trace chains, and its SIGNOFF PASS of 1.4
 S3 with the writer's repair, laid out anew, and is full scan; it is
 signed off and released (`runs/release-s3_1.rst`).
 
-| Target | Limit | 1.5 (v1_5-1, `7e76957`) | 1.4 (signoff-11, `c0b066a`, release bars) | S3.1 (release-s3_1, `e43ac2e`) | Source |
+| Target | Limit | 1.5 (signoff-12, `17332d1`, release bars) | 1.4 (signoff-11, `c0b066a`, release bars) | S3.1 (release-s3_1, `e43ac2e`) | Source |
 |---|---|---|---|---|---|
-| Compute clock, setup at the slow corner (1.08 V, 125 C) | 6.45 ns with 0.19 ns uncertainty and 5% OCV | +0.284 ns (+0.284329), func | +0.284 ns (+0.284346), func; 1.3's read word path, 8 ps better | +0.132 ns (+0.132018), func; the read word path of S3 | sign-off slack |
+| Compute clock, setup at the slow corner (1.08 V, 125 C) | 6.45 ns with 0.19 ns uncertainty and 5% OCV | +0.284 ns (+0.284329), func, as 1.4 | +0.284 ns (+0.284346), func; 1.3's read word path, 8 ps better | +0.132 ns (+0.132018), func; the read word path of S3 | sign-off slack |
 | Hold, all corners including fast | met with 0.05 ns uncertainty | +0.063 ns (+0.062632) | +0.063 ns (+0.062599, fast, both modes) | +0.072 ns (+0.072391, fast, functional mode) | sign-off slack |
-| APB clock | 20 ns, asynchronous | met (slack, exceptions, constrained) | met; crossings bounded at 6.45 ns between registers | met; crossings bounded at 6.45 ns | sign-off slack, crossings |
-| Port budgets and port register skew | as locked | not yet run | met | met | sign-off clocks |
+| APB clock | 20 ns, asynchronous | met; crossings bounded at 6.45 ns between registers | met; crossings bounded at 6.45 ns between registers | met; crossings bounded at 6.45 ns | sign-off slack, crossings |
+| Port budgets and port register skew | as locked | met; port skew 0.123 ns (limit 0.5 ns) | met | met | sign-off clocks |
 | Throughput | at most 100 cycles a polar sample | 100 | 100 | 100 | testbench workload |
 | Latency L | constant over three resets, at most 9,500 | 9,359, the RTL of 1.4 | 9,359, also after every restart of the two new runs | 9,167, the same | testbench workload, sync_restart, underrun_restart |
-| Power | workload at the typical corner, functional mode; goal of 1.4 and 1.5 at most 123 mW | 119.8 mW (119.83) | 119.8 mW (119.83; 1.3: 119.79), clock tree 19.3 mW | 75.2 mW (75.24; S3: 75.36), no goal | sign-off power, goals |
-| Static IR drop | 3% a rail | not yet run | 0.28% (VDD), 0.24% (VSS) | 0.19% (VDD), 0.26% (VSS) | sign-off ir |
-| DRC with density, LVS | clean | not yet run | 0 markers with the kit's density rules (590 rules) on the filled GDS; LVS clean | 0 markers with the kit's density rules (590 rules) on the filled GDS; LVS clean | sign-off drc, lvs |
-| Router DRC, antennas | none | 0 router violations (sign-off routing, 6 of 6); 0 antenna violations in the router's check | 0, 0 | 0, 0 | sign-off routing, antenna |
+| Power | workload at the typical corner, functional mode; goal of 1.4 and 1.5 at most 123 mW | 119.8 mW (119.83), clock tree 19.3 mW | 119.8 mW (119.83; 1.3: 119.79), clock tree 19.3 mW | 75.2 mW (75.24; S3: 75.36), no goal | sign-off power, goals |
+| Static IR drop | 3% a rail | 0.28% (VDD), 0.24% (VSS) | 0.28% (VDD), 0.24% (VSS) | 0.19% (VDD), 0.26% (VSS) | sign-off ir |
+| DRC with density, LVS | clean | 0 markers with the kit's density rules (590 rules) on the filled GDS; LVS clean | 0 markers with the kit's density rules (590 rules) on the filled GDS; LVS clean | 0 markers with the kit's density rules (590 rules) on the filled GDS; LVS clean | sign-off drc, lvs |
+| Router DRC, antennas | none | 0, 0 | 0, 0 | 0, 0 | sign-off routing, antenna |
 | Size | estimate 103,000 cells, ceiling 206,000 (S3: 68,700 and 137,000) | the cells of 1.4 and 1.3 | the cells of 1.3; the repaired RTL synthesizes to 64,110 cells for the proofs | 45,079 synthesized | sign-off size |
 | Cell area | | 1,212,681 um2, as 1.3 | 1,212,681 um2, as 1.3 | 841,584 um2 | sign-off placement |
 | Outline | die 3,242,000 to 3,243,000 um2 (S3: 2,267,400 to 2,268,400) | 1.3's: 2,831.04 x 1,145.34 um | 1.3's: 2,831.04 x 1,145.34 um | S3's: 2,362.08 x 960.12 um | sign-off goals, frozen |
-| Frozen | ports, pins, pin order and outline of the parent | 0 cells added, removed, resized or moved against 1.4 in the change (sign-off frozen not yet run) | kept, and the base layers of 1.3: 0 cells added, removed, resized or moved, 306 nets rerouted | kept against S3's routed DEF | sign-off frozen |
+| Frozen | ports, pins, pin order and outline of the parent | kept, and the base layers of 1.4: 0 cells added, removed, resized or moved, 64 nets rerouted | kept, and the base layers of 1.3: 0 cells added, removed, resized or moved, 306 nets rerouted | kept against S3's routed DEF | sign-off frozen |
 | Per-stage schedule fanout | one stage a register | 954 schedule registers, each within one stage, scan inputs counted | 954 schedule registers, each within one stage, scan inputs counted, the used spares counted with the input unit | 654 schedule registers, each within one stage, scan inputs counted | fanout check on the final netlist |
-| Scan | full scan: every register on one of 16 chains, 15 on `clk`, 1 on `apb_pclk` | 8,301 of 8,301 functional flops on chains; chains 0 and 1 of 467 and 573 flops, longest 588; all 16 shift correctly | **missed**: 8,299 of 8,301 functional flops on chains, `error_echo` and `slot_short` on none; all 16 shift correctly | 6,001 of 6,001 on chains, three chains a stage, longest 413; all 16 shift correctly | full scan check and scan shift on the final netlist |
-| Equivalence | final netlist equal to the RTL | routed netlist proved against the RTL of 1.4 | routed netlist proved against the repaired RTL | synthesized and routed netlists proved against the RTL of S3.1 | equivalence, sign-off equiv and rtl |
-| Coverage | 90% of lines and branches | the bench of 1.4 | 99.3% (1,092 of 1,100) and 96.0% (410 of 427) | 99.3% (1,097 of 1,105) and 94.3% (413 of 438) | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | the bench of 1.4 | 26 of 30, 18 of 20; the survivors are 1.3's | 27 of 30, 19 of 20; the survivors are S3's | sign-off mutants |
-| Hand-off views | stand-alone and checked | not yet written | 38 of 38 view checks | 38 of 38 view checks | make v15-handoff, make v14-handoff, make s31-handoff |
+| Scan | full scan: every register on one of 16 chains, 15 on `clk`, 1 on `apb_pclk` | 8,301 of 8,301 functional flops on chains; chains 0 and 1 of 467 and 573 flops, longest 588; all 16 shift correctly (v1_5-1, same netlist) | **missed**: 8,299 of 8,301 functional flops on chains, `error_echo` and `slot_short` on none; all 16 shift correctly | 6,001 of 6,001 on chains, three chains a stage, longest 413; all 16 shift correctly | full scan check and scan shift on the final netlist |
+| Equivalence | final netlist equal to the RTL | routed netlist proved against the RTL of 1.4 (v1_5-1); sign-off equiv and rtl passed | routed netlist proved against the repaired RTL | synthesized and routed netlists proved against the RTL of S3.1 | equivalence, sign-off equiv and rtl |
+| Coverage | 90% of lines and branches | 99.3% (1,092 of 1,100) and 96.0% (410 of 427), the RTL and bench of 1.4 | 99.3% (1,092 of 1,100) and 96.0% (410 of 427) | 99.3% (1,097 of 1,105) and 94.3% (413 of 438) | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20, as 1.4 | 26 of 30, 18 of 20; the survivors are 1.3's | 27 of 30, 19 of 20; the survivors are S3's | sign-off mutants |
+| Hand-off views | stand-alone and checked | 38 of 38 view checks | 38 of 38 view checks | 38 of 38 view checks | make v15-handoff, make v14-handoff, make s31-handoff |
 
 Still open:
 
-- Version 1.5's sign-off at the release bars and its hand-off views are
-  not yet recorded.
 - Version 1.4 is not full scan (above).
 - The pin order is that of 1.0 (S3's for S3.1) and still **not agreed**
   with the neighbours.
