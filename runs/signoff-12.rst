@@ -24,7 +24,7 @@ S3.1     ``d5c6af606f9a``    ``abdf213db9c7``    signoff-11
 
 The eight sign-off runs, each with ``--release`` and 7 jobs, two at a
 time, longest first, had ended as follows when this record was written
-(17:10 UTC)::
+(17:08 UTC)::
 
    SIGNOFF PASS calamine_pex_1_5: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS calamine_pex_1_4: 31 passed; not applicable: rebuilt, levels, faults
