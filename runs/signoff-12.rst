@@ -43,5 +43,17 @@ it wrote the views of 1.5 and passed the 38 view checks (``check_views:
 0 failed``, exit 0 in 512 s). ``make signoff`` finds those views up to
 date in its group of 1.5.
 
-The runs of S3.1, 1.0, 1.1 and S3 and the project's scripts in eight
-groups were still to come.
+By 18:04 UTC two more had ended::
+
+   SIGNOFF PASS calamine_pex: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS calamine_pex_s3_1: 31 passed; not applicable: rebuilt, levels, faults
+
+In the same clone and build, between the runs, the full scan check ran
+on every routed netlist: PASS on 1.0 (8,298 functional flops), 1.1,
+1.2 and 1.3 (8,299 each), S3 (5,999), S3.1 (6,001) and 1.5 (8,301), and
+on 1.4 it failed with exactly ``spare_gap1_01_flop`` and
+``spare_input_01_flop`` on no chain, which ``make v14-scan-coverage``
+accepts as 1.4's listed miss (exit 0 for the whole command).
+
+The runs of 1.1 and S3 and the project's scripts in eight groups were
+still to come.
