@@ -55,5 +55,22 @@ on 1.4 it failed with exactly ``spare_gap1_01_flop`` and
 ``spare_input_01_flop`` on no chain, which ``make v14-scan-coverage``
 accepts as 1.4's listed miss (exit 0 for the whole command).
 
-The runs of 1.1 and S3 and the project's scripts in eight groups were
-still to come.
+The last two ended at 18:12 UTC::
+
+   SIGNOFF PASS calamine_pex_s3: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS calamine_pex_1_1: 31 passed; not applicable: rebuilt, levels, faults
+
+So all eight versions passed at the release bars, each with the lock
+check passing. The project's scripts then ran in eight groups, four at a
+time, and every one passed: 30 equivalence runs, each EQUIVALENT with
+exit 0 (among them ``make v15-equiv-final`` and ``make v13-equiv-v12``),
+16 scan shift and 16 reset X-check passes, 13 floorplan checks with 0
+failed, 15 fanout checks PASS, the full scan check on every routed
+netlist (1.4 failing as listed), the broken copies of the spare rules
+failing as they should, the bank table, and the 38 view checks of the
+hand-offs of 1.0 to 1.4, S3 and S3.1 (``check_views: 0 failed`` seven
+times; 1.5's had passed earlier in the same build and were up to date).
+The whole command took 3 h 31 min 5 s (12,665 s), with a peak of
+12.9 GiB in one process, and exited with 0::
+
+   make signoff exit 0 after 12665 s

@@ -31,9 +31,10 @@ bars gave SIGNOFF PASS, 31 checks, with the lock check passing and
 written in the same build, passed 38 of 38 view checks, and its routed
 netlist passed the full scan check, the scan shift of all 16 chains and
 the equivalence with the RTL of 1.4 (`runs/v1_5-1.rst`). The same `make
-signoff` gave SIGNOFF PASS again for 1.4, 1.3, 1.2, 1.0 and S3.1; its
-runs of 1.1 and S3 and the project's script groups had not ended when
-this was written.
+signoff`, one command, gave SIGNOFF PASS at the release bars for all eight
+versions (1.0, 1.1, 1.2, S3, 1.3, 1.4, 1.5, S3.1), passed every project
+script, the full scan check of every version (1.4 failing as listed) and
+the view checks of every hand-off, and exited with 0 in 3 h 31 min.
 
 Version **1.4** stays released but is **not full scan**: two of its
 8,301 functional flops of `clk` and `apb_pclk`, `error_echo` and
